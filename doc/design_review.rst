@@ -1,0 +1,153 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and the
+plan was fixed wherever the case held. The specification carries every fix.
+Rows R1 to R10 are from that review and rows S1 to S5 from a second review of
+the plan.
+
+No test has run yet, so every entry in the last column is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 16-entry candidate queue needed 24 free entries before each stack
+       read, so even an empty queue refused the read. The first last-die tile
+       froze its lane and, through the common ``in_ready``, the whole block.
+     - high
+     - 32 entries. A word is read only with room for four candidates from it
+       and from every word in flight (28 at most). Entries hold the pixel fields
+       only.
+     - flood run (planned)
+   * - R2
+     - Refusing a stack read that met the write-back bank locked the lane after
+       two input bubbles four cycles apart, with a refusal every third cycle
+       from then on. That gives about 10,700 pixels per kcycle against 15,940.
+     - high
+     - The read always goes ahead and the write-back waits one cycle in a
+       one-word buffer, so the latency is 5 or 6 cycles.
+     - bubbles run, with bank and latency checks, and workload run (planned)
+   * - R3
+     - The tile buffer was guarded by a time bound only. A resampler held up by
+       a burst of candidates let the intake overwrite rows of tile N with tile
+       N+2 before they were read, and nothing reported it.
+     - high
+     - Position rule. Row j of a slot is written only after the resampler has
+       passed output row j+R+2 of the old tile.
+     - flood run, over the following tiles (planned)
+   * - R4
+     - Framing by beat count never recovered. A core reset in mid-tile, or a
+       tile of 1025 beats, misaligned every later tile, so die 0 of one site
+       was stacked as the last die of the one before.
+     - high
+     - Every ``in_first`` starts a tile. Beats are dropped after a reset or an
+       over-long tile until ``in_first``. A short tile is padded and discarded.
+       Each event sets a sticky status bit.
+     - framing run (planned)
+   * - R5
+     - With the SAD minimum at the edge of the range, the fit needed the sum one
+       step beyond it, which was not computed. A shift of +3.75 pixels came out
+       as +4.0.
+     - high
+     - SADs over -(R+1) .. +(R+1) on a common window, minimum taken within
+       -R .. +R.
+     - shifts run (planned)
+   * - R6
+     - The kit's SRAM models OR a write into the old word and return unknown
+       data after a cycle without a read. One site inherited another's
+       statistics, and power-up X reached ``out_valid``.
+     - medium
+     - Overwrite models for the three macros, used by sign-off. Read data are
+       used only in the cycle after a read.
+     - four-state reset simulation and workload run with two sites in one lane
+       (planned)
+   * - R7
+     - With only the core in reset, the AXI4-Lite slave took a threshold write
+       that ``rdr_regs`` applied after its reset and answered OKAY.
+     - medium
+     - Each domain's in-reset state crosses to the other. The address and data
+       readies are low while either domain is in reset, and an access in
+       flight at a core reset ends with SLVERR.
+     - resets run and registers run (planned)
+   * - R8
+     - Flops behind a clock gate whose enable ignored reset kept their power-up
+       value through a synchronous reset.
+     - medium
+     - Every clock gate is forced open while its domain is in reset.
+     - four-state reset simulation and resets run on the netlist from random
+       starts (planned)
+   * - R9
+     - The lane outline was sized from synthesis area alone. Hold buffers on
+       884 SRAM inputs and routing growth raised utilisation to 55.6%, and the
+       macro columns were wider than the outline.
+     - medium
+     - Outline from a routed estimate (136 x 185 um), SRAM clocks ahead of
+       their input registers by up to 50 ps, R set from placed cells.
+     - utilisation script on the routed lane and the hold buffer count in the
+       run records (planned)
+   * - R10
+     - The keep-out was placed in a strip north of the lanes, where the spine
+       does not jog. The requirements put it on the spine beside the north
+       pair.
+     - medium
+     - The north pair moves 30 um east and the spine jogs through the channel
+       between the pairs. Top logic sits above the keep-out. The die is about
+       314 x 380 um.
+     - floorplan check in CI and the layout picture (planned)
+   * - S1
+     - A site whose die 0 was cut short or lost to a reset still had its later
+       dies accepted. They accumulated on the previous site's stack, or on
+       unknown SRAM after power-up, and the last die reported those counts.
+     - high
+     - Site validity in the framer. A tile with die != 0 is discarded unless
+       die 0 of its site completed since the last reset, and a sticky status
+       bit records it.
+     - framing run (planned)
+   * - S2
+     - During a long egress stall the candidate queue could hold entries of
+       more last-die tiles than there were tags, so a candidate left with the
+       site of a later tile.
+     - high
+     - Tags go to last-die tiles only, with two records. The first stack read
+       of such a tile waits until no queued or in-flight candidate carries its
+       tag, which is a permitted stall.
+     - flood run, with ``out_ready`` held low (planned)
+   * - S3
+     - At the edge of the range with a lower outer neighbour, or with a
+       degenerate fit, the parabolic fit gave shifts far beyond R + 1/2 pixel,
+       a zero divisor or a wrong sign. The tile was stacked misaligned and the
+       tile buffer's reach bound no longer held.
+     - high
+     - The fraction is set to the outward half pixel at the edge, to 0 for a
+       zero divisor and is clamped to half a pixel otherwise. Equal minima go
+       to the smallest shift.
+     - shifts run and the reference model's self-test (planned)
+   * - S4
+     - The asynchronous assertion of one domain's reset reached running logic
+       through single flops. A metastable sample could let parts of
+       ``rdr_regs`` disagree on whether an access was cancelled, corrupting the
+       table or hanging the handshake. Static timing and RTL simulation do not
+       show it.
+     - medium
+     - Synchronous resets, clock-gate overrides and cross-domain flags use a
+       level synchronized through two flops on both edges. Asynchronous
+       assertion only forces port outputs low.
+     - resets run (planned)
+   * - S5
+     - Counted from the clock port, up to 600 ps of insertion delay leaves no
+       room in the 420 ps and 380 ps port budgets, and the lane's constraints
+       carried only the trunk latency.
+     - medium
+     - Sign-off counts port budgets from the mean clock arrival at the
+       registers, so insertion delay is not taken out of them. The lane's port
+       delays are referenced the same way.
+     - constraints and flat timing (planned)

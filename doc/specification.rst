@@ -1,0 +1,541 @@
+=========================
+Calcite-RDR specification
+=========================
+
+Calcite-RDR registers repeater defects across the dies of a reticle. It receives
+die images as 64x64 tiles of 8-bit pixels, aligns every tile to the first die of
+its reticle site, keeps per-pixel statistics over up to 63 dies and reports the
+pixels whose exceedance count reaches a die-count threshold. It is built in
+ASAP7 for 1.06 GHz (943 ps) at the SS corner, as a top level that holds four
+hardened copies of one partition, one for each sensor tap.
+
+=========  ============  ==================================================  =============  =======
+level      module        instances                                           planned cells  macros
+=========  ============  ==================================================  =============  =======
+top        calcite_rdr   1                                                   12,000         none
+partition  rdr_lane      u_lane0 (SW), u_lane1 (SE), u_lane2 (NW), u_lane3   24,000 each    9 each
+                         (NE)
+=========  ============  ==================================================  =============  =======
+
+The four lanes share one ingress handshake, so they run in lockstep on four
+tiles of the same die. Ports,
+formats, registers and the reset behaviour seen at the ports are given in the
+interface specification.
+
+Lane data flow
+==============
+
+Each lane is a fixed pipeline of five units:
+
+- ``rdr_intake`` packs two ingress beats into one 64-bit tile-buffer word and
+  accumulates the 64 row and 64 column projections of the tile.
+- ``rdr_shift_est`` matches the projections with the reference projections of
+  the site and estimates the shift of the tile on each axis in 1/16 pixel. It
+  holds the reference memory.
+- ``rdr_resampler`` reads the tile back in raster order and produces four
+  bilinear samples a cycle at the estimated shift.
+- ``rdr_stack_update`` reads the stack word of those four pixels, updates
+  median, sum and count, and writes the word back.
+- ``rdr_detect`` tests the updated counts of a last-die tile against the
+  die-count threshold and queues the candidates.
+
+The lane itself holds the four tile-buffer banks and the ``buffer_phase``
+toggle that shares them between intake and resampler.
+
+A tile with die index 0 is the reference of its site. Its projections go to the
+reference memory and it initialises the stack. Every later die of the site is
+aligned to it and accumulated. The per-tile fields travel with the tile as one
+record (``tile_info_t``, 46 bits):
+
+====================  ====  ===================================================
+field                 bits  meaning
+====================  ====  ===================================================
+``site``              22    reticle site
+``die``               6     die index within the site
+``last_die``          1     last die of the site
+``discard``           1     set by the framer, the tile changes nothing
+``exceed_threshold``  10    exceedance threshold, compared with the residual in 8.2 grey levels
+``count_threshold``   6     die-count threshold
+====================  ====  ===================================================
+
+Algorithms
+==========
+
+The reference model and the RTL must agree bit for bit on every rule of this
+section. R is the search range (``SEARCH_RANGE`` in the package).
+
+Shift estimate
+--------------
+
+The x shift is estimated from the column projections and the y shift from the
+row projections, in the same way. With ``cur`` the projection of the tile and
+``ref`` that of the reference:
+
+1. SAD(s) = sum over i = R+1 .. 62-R of \|cur[i+s] - ref[i]\|, for every s in
+   -(R+1) .. +(R+1). Every shift sums the same 62-2R terms and i+s stays within
+   0..63. The accumulators are 20 bits wide, since 58 terms of at most 16,320
+   (the case R = 2) stay below 2^20.
+2. s* is the s in -R .. +R with the smallest SAD. Ties go to the smallest \|s\|,
+   then to the negative s.
+3. A = SAD(s*-1), B = SAD(s*), C = SAD(s*+1).
+4. The fraction is found as follows:
+
+   - if s* = +R and C < B, frac = +8;
+   - else if s* = -R and A < B, frac = -8;
+   - else den = A - 2B + C, which is never negative here. If den = 0, frac = 0.
+     Otherwise q = floor(16 \|A - C\| / den), mag = min(8, floor((q + 1) / 2))
+     and frac = sign(A - C) mag.
+
+5. shift = 16 s* + frac, as 8-bit two's complement in 1/16 pixel.
+
+The edge rules and the clamp of the magnitude keep \|shift\| within 16R + 8
+(72 at R = 4) even when the true shift lies outside the search range or the fit
+is degenerate. The tile buffer schedule relies on that bound.
+
+A die-0 tile that is not discarded writes its projections to the reference
+memory and has shift 0. A discarded tile has shift 0 and writes nothing.
+``est_valid`` pulses once for every tile with its shift.
+
+The tile is taken as displaced by the shift relative to the reference, so that
+cur(x) is close to ref(x - shift), and the resampler samples the tile at
+(y + sy/16, x + sx/16).
+
+Resampling
+----------
+
+For output pixel (y, x) at shift (sx, sy):
+
+- ix = x + (sx >>> 4), fx = sx & 15, iy = y + (sy >>> 4), fy = sy & 15, with an
+  arithmetic shift (floor);
+- clamp(v) = min(63, max(0, v)), so edge pixels are replicated outside the tile;
+- p00 = cur(clamp(iy), clamp(ix)), p01 = cur(clamp(iy), clamp(ix+1)),
+  p10 = cur(clamp(iy+1), clamp(ix)), p11 = cur(clamp(iy+1), clamp(ix+1));
+- out = ((16-fx)(16-fy) p00 + fx(16-fy) p01 + (16-fx) fy p10 + fx fy p11 + 128) >> 8,
+  which is 8 bits and never exceeds 255.
+
+Because of the shift bound, output row y reads input rows y-R-1 to y+R+1 at
+most.
+
+Stack update and detection
+--------------------------
+
+Each stack entry holds a median m (10 bits, unsigned 8.2 grey levels), a sum
+(16 bits) and a count (6 bits). With P = 4 out:
+
+- discarded tile: no read, no write, no candidate;
+- die 0: no read, write {m = P, sum = 0, count = 0};
+- die > 0: read the old entry, r = \|P - m\|, sum' = min(65535, sum + r),
+  count' = min(63, count + 1) if r > exceed_threshold and count otherwise,
+  m' = m + 4 if P > m + 4, m - 4 if m > P + 4, and P otherwise.
+
+A last-die tile that is not discarded gives a candidate for every pixel with
+count' >= count_threshold, carrying count' and sum'. A die-0 tile that is also
+the last die gives count' = 0 and sum' = 0. A die-count threshold of 0 makes
+every pixel of the tile a candidate.
+
+A site adds at most 62 residuals of at most 1020 to a sum (63,240), so the sum
+saturates only on corrupt input.
+
+Memories
+========
+
+===========  ===================  ====================  ========  ==========
+use          macro                wrapper               per lane  size (um)
+===========  ===================  ====================  ========  ==========
+stack        ``fakeram_256x128``  ``rdr_sram_256x128``  4         16.72 x 84
+tile buffer  ``fakeram_256x64``   ``rdr_sram_256x64``   4         16.72 x 42
+reference    ``fakeram7_64x28``   ``rdr_sram_64x28``    1         14.63 x 6
+===========  ===================  ====================  ========  ==========
+
+The nine macros take 8,515 um2 in a lane. They are organised as follows:
+
+- stack: word w = y*16 + x/4 sits in bank w mod 4 at address w/4. Pixel
+  n = x mod 4 is at [32n+31:32n], as {median at [31:22], sum at [21:6], count
+  at [5:0]}.
+- tile buffer: word m of row y holds x = 8m .. 8m+7, pixel n = x mod 8 at
+  [8n+7:8n]. It sits in bank 2 slot + (y mod 2) at address (y/2)*8 + m.
+- reference: word i = {row_projection[i] at [27:14], column_projection[i] at
+  [13:0]}. row_projection[i] is the sum of row i and column_projection[j] the
+  sum of column j, 14 bits each (at most 64 x 255 = 16,320). On flat buses
+  element i sits at [14i+13:14i].
+
+Every macro is reached through its wrapper only. Read data are valid exactly in
+the cycle after a read (enable high, write low) and unknown in any other cycle,
+so no unit uses them later. The kit's simulation models OR a write into the old
+word, so the project supplies overwrite models of all three, and sign-off
+simulates with them.
+
+Tile buffer schedule
+--------------------
+
+- The intake fills the two slots alternately, tile by tile, from slot 0 after
+  reset. The slot is the tile parity.
+- ``buffer_phase`` toggles every cycle and is 0 after reset. A bank takes intake
+  writes in cycles with ``buffer_phase`` = 1 and resampler reads in cycles with
+  ``buffer_phase`` = 0. Read data return in the next cycle.
+- The intake writes one word every two beats. The resampler reads the even-row
+  and the odd-row bank of its slot once every two cycles each, and it fetches
+  the first word of the next row ahead, so a row change costs no extra read.
+
+A tile takes 1024 cycles to arrive and 1024 to resample. The resampler starts
+tile N once its shift is known, E cycles after the tile has ended. Meanwhile the
+intake begins tile N+2 in the slot that the resampler is still reading. We guard
+this by position, not by time, because a resampler held up by candidates can
+fall behind without bound.
+
+**Position rule.** The intake may write row j of slot s only if slot s holds no
+tile still to be resampled, or the resampler is working on slot s and has
+passed output row j+R+2 (``resample_row`` > j+R+2). ``pix_ready`` is low while
+the next beat could not be written. A slot is full from the intake's
+``tile_valid`` until the resampler's ``resample_done`` for it. Output row j+R+1
+is the last to read row j, and the extra row covers the fetch ahead.
+
+At full rate the rule never holds the intake. Row j of tile N+2 arrives
+1024 + 16j cycles after tile N ends, and the resampler has passed output row
+j+R+2 by E + 16(j+R+3) cycles, so no stall occurs while E <= 16(61-R), which is
+912 cycles at R = 4. The estimator is designed for about 100 cycles, and we hold
+E under 400.
+
+Stack bank schedule
+-------------------
+
+- The update pipeline never stalls once a word has been read, and every bank
+  takes one access a cycle.
+- A word read in cycle c is due for write-back in cycle c+5. In steady state the
+  read bank is w mod 4 and the write bank (w-5) mod 4, which always differ.
+- After a bubble in the input the two can meet. The read then goes ahead and
+  the write waits one cycle in a one-word write buffer, so the read-to-write-back
+  latency is 5 or 6 cycles. The requirements allow 6.
+- A cycle model with random bubbles from 1% to 80% never needed a second buffer
+  word. Refusing the read instead locks the lane at two thirds of full rate
+  after two bubbles four cycles apart.
+- A word is read once a tile, and the next tile of a lane comes at least 1024
+  cycles later, so a read never meets a pending write-back of its own word.
+
+The read register sits in the middle of the stack channel. The farthest bank
+pin is then about 95 um away.
+
+Throughput and stalls
+=====================
+
+At full rate each lane accepts four pixels a cycle and the block 16, which is
+16,000 pixels per kcycle or 16.97 Gpixel/s at 943 ps. The sustained workload
+run prints ``FIGURE pixels_per_kcycle N`` with N = 1000 x pixels accepted /
+cycles between the first and the last accepted ingress beat, with ``out_ready``
+held high. The specification's limit is N >= 15,940 (16.9 Gpixel/s).
+
+These are the only stalls:
+
+====================  =========================================  ==============================================
+stall                 where it shows                             while
+====================  =========================================  ==============================================
+padding a short tile  ``in_ready`` low                           the framer pads the tile to 1024 beats
+position rule         ``pix_ready`` low                          the resampler has not passed output row j+R+2 of the old tile
+queue admission       stack read held                            ``queue_free`` < 4 (1 + words accepted but not yet delivered)
+tag wait              first stack read of a detecting tile held  ``tag_busy`` of its tag is high
+egress backpressure   ``cand_ready`` low                         ``out_ready`` is low or the merge serves another lane
+reset                 every ready low                            either domain is in reset
+====================  =========================================  ==============================================
+
+A station pops only when every consumer is ready, so a stall in one lane holds
+``in_ready`` low for all four. With ``out_ready`` high, only candidates that
+come faster than the merge takes them (one a cycle for the block) stall a lane.
+
+Candidate queue and tile records
+--------------------------------
+
+- ``rdr_detect`` holds a 32-entry queue that takes up to four candidates a cycle.
+  An entry holds the pixel fields (y, x, count, sum) and a 1-bit tag.
+- Tags go to detecting tiles only (last die and not discarded) and alternate
+  from tile to tile. Two tile records, one for each tag, hold site and die count
+  (``dies`` = die + 1). They are joined with the entry at the queue output.
+- The stack update accepts a word of a detecting tile only if ``queue_free`` >=
+  4 (1 + words accepted but not yet delivered to ``rdr_detect``). At most 7
+  words are in flight, so at most 28 entries are reserved, the queue never
+  overflows and an empty queue always admits a word.
+- ``tag_busy[t]`` is high from the first word of a tile with tag t until its last
+  word has passed and no queued or output-register candidate carries tag t. The
+  first word of a detecting tile waits until ``tag_busy`` of its tag is low.
+
+So a record is never rewritten while a candidate still refers to it. A third
+detecting tile waits until every candidate of the first has left the lane.
+
+Top level
+=========
+
+Framing
+-------
+
+``rdr_ingress_framer`` sits ahead of station 0 and cuts the ingress stream into
+tiles of 1024 beats:
+
+- every beat with ``in_first`` starts a tile, and its ``in_header`` is sampled;
+- beat 1023 of a tile leaves with ``pix_last`` and the trailer;
+- after reset, and after a tile has reached 1024 beats, beats without
+  ``in_first`` are accepted and dropped. If a tile runs past 1024 beats, the
+  sticky ``STATUS.long_tile`` is set. Its first 1024 beats are processed
+  normally.
+- an ``in_first`` before beat 1024 ends the current tile early. The framer pads
+  the tile to 1024 beats with zero pixels, holds ``in_ready`` low meanwhile,
+  marks it discard and sets the sticky ``STATUS.short_tile``. The ``in_first``
+  beat then starts the next tile.
+
+Site validity
+-------------
+
+No candidate may come from a site whose die 0 has not been stacked completely
+since the last reset. The framer keeps ``site_open`` and ``open_site`` (22 bits)
+for this:
+
+- a die-0 tile that completes without discard opens its site (``site_open``
+  set, ``open_site`` = its site);
+- a tile with die != 0 is marked discard, and sets the sticky
+  ``STATUS.orphan_tile``, unless ``site_open`` is set and its site equals
+  ``open_site``;
+- a discarded die-0 tile closes the site, the end of a last-die tile closes it
+  and reset closes it.
+
+``STATUS.site_open`` shows the flag.
+
+Stations and threshold lookup
+-----------------------------
+
+- ``rdr_ingress_station`` is a full-rate register slice with a 2-entry skid
+  buffer and registered valid and ready. Station 0 holds the framer output,
+  station 1 feeds lanes 0 and 1 and station 2, and station 2 feeds lanes 2 and
+  3. A station pops only when all its consumers are ready.
+- When a header passes the framer, ``THRESH[(die+1) mod 64]`` is looked up in
+  ``rdr_regs`` by a pipelined round trip of fixed latency below 16 cycles. The
+  result is attached to the last beat of that tile as the trailer, together with
+  the discard flag, and travels with that beat through the stations.
+
+A tile therefore uses the thresholds in force when its header passed the
+framer. The last die of a site with n dies uses entry n mod 64 for both
+thresholds, and every other die uses its own entry for the exceedance
+threshold.
+
+Candidate merge and registers
+-----------------------------
+
+- ``rdr_cand_merge`` serves the four lanes' candidate streams round robin, one
+  candidate a cycle at most, with registered ``out_valid`` and ``out_data``, and
+  inserts the lane number. Lanes 0 and 1 first pass an extra register slice,
+  since they are far from the north region.
+- ``rdr_regs`` holds the status, the counters, the ``SHIFT`` registers fed by the
+  lanes' ``est_`` ports and the 64-entry threshold table.
+- ``rdr_axil_slave`` runs the AXI4-Lite protocol on ``axi_clk`` and hands each
+  access to ``rdr_regs``.
+
+Clocks, resets and modes
+========================
+
+===========  =======  ===========================================================
+clock        period   source and domain
+===========  =======  ===========================================================
+``clk``      943 ps   port, drives everything but the AXI4-Lite protocol logic
+``axi_clk``  1886 ps  port, drives ``rdr_axil_slave``. It is ``clk`` divided by two in the chip's clock controller, its rising edges aligned with every second rising edge of ``clk``.
+===========  =======  ===========================================================
+
+- The two clocks are timed together as related clocks, so data passing between
+  them need no synchronizer. ``rdr_axil_slave`` hands each access to
+  ``rdr_regs`` by a 4-phase request and acknowledge handshake that carries about
+  80 bits, held stable by the requester.
+- The ``axi_clk`` tree is balanced to the ``clk`` arrival at the top's
+  registers.
+- ``rdr_reset_sync`` gives each domain two levels. ``async_n`` is asserted
+  asynchronously and released through two flops, and it only forces the ready,
+  valid and response outputs at the ports low. ``sync_n`` is the port level
+  through two plain flops, for both edges, and drives every synchronous reset,
+  every clock-gate override and the in-reset flag passed to the other domain.
+- Each in-reset flag crosses to the other domain through ``rdr_sync_bit`` (two
+  flops).
+- No other flop has an asynchronous reset, because ASAP7 has no scan flop with
+  one. Every register that holds control state is reset, and wide datapath
+  registers are not.
+- Every clock gate is a ``rdr_clock_gate`` (the kit's ICG) with its test enable
+  driven by ``scan_en`` and its enable forced on while its domain is in reset,
+  so a synchronous reset reaches the flops behind a closed gate.
+- The lane's ``rst_n`` is the top's core ``sync_n``, registered once more in the
+  lane. In ``test_mode`` the synchronizers and that register are bypassed and
+  every reset follows its port.
+
+==========  =============  ===========  ===================================
+mode        ``test_mode``  ``scan_en``  clocks
+==========  =============  ===========  ===================================
+``func``    0              0            ``clk`` 943 ps, ``axi_clk`` 1886 ps
+``shift``   1              1            both clock ports at 10 ns
+==========  =============  ===========  ===================================
+
+Every flop but those of the reset synchronizers is on a scan chain. A lane has
+two chains, and the top has one on ``clk`` and one on ``axi_clk``, so no chain
+crosses clocks. Chains are stitched after placement. ASAP7 scan flops have a QN
+output only, so the data invert along a chain.
+
+Clock tree budgets
+------------------
+
+- Insertion delay is at most 600 ps from the ``clk`` port to every register of
+  the top and of the four lanes, and skew at most 100 ps across all of them, so
+  one clock latency serves every instance.
+- We plan 300 ps inside a lane and the rest in the top's trunk up the spine. The
+  lane's constraint set gives it the trunk latency as source latency.
+- SRAM clock pins are planned up to 50 ps ahead of the registers that feed them.
+  That covers most of the macros' input hold without buffers, adds the same
+  margin to the read path and stays within the skew budget.
+- The project's own script measures insertion delay and skew on flat timing.
+
+Timing budgets
+==============
+
+- A stack read spends 240 ps in the macro (218 ps typical plus 10%, an
+  estimate). With 28 ps setup uncertainty and 30 ps for the setup of the read
+  register, 943 - 28 - 240 - 30 = 645 ps remain for the wire and the four-way
+  select.
+- Every SRAM input needs 55 ps of hold at every corner (50 ps plus 10%, an
+  estimate). A lane has 884 SRAM inputs (address, data, enable and write of the
+  nine macros, 4 x 138 + 4 x 74 + 36), so one buffer on every input costs about
+  60 um2.
+- Top port budgets are 420 ps each way for ``in_``, 380 ps for ``out_`` and
+  940 ps for ``s_axil_`` (on ``axi_clk``). Sign-off counts them from the mean
+  clock arrival at the registers, so the insertion delay does not come out of
+  them. Ingress and egress are register to port on both sides.
+- The lane's ``pix_``, ``cand_`` and ``est_`` budgets start at half a period each
+  way, referenced the same way to the mean arrival at the lane's registers. The
+  lane's port registers and the top's lie within the common skew budget, which
+  flat timing checks. The budgets are revised once from flat timing of the
+  assembled top with extracted parasitics, and each port's worst slack in every
+  context is recorded before and after.
+- ``clk`` and ``axi_clk`` are the only clocks in ``func``.
+
+Floorplan
+=========
+
+The figures below are estimates from the planned cell count. They are redone
+at the first synthesis and fixed at RTL freeze.
+
+Lane outline
+------------
+
+Utilisation is the area of standard cells, taps and macros over the core, fill
+and decap aside, measured on the routed lane. The target is 53%.
+
+=================================================================  ======
+item                                                               um2
+=================================================================  ======
+7,000 scan flops at 0.36 um2 and 17,000 other cells at 0.09 um2    4,100
+10% growth from synthesis (scan, clock tree, repair, hold)         410
+hold buffers on the SRAM inputs (about five an input)              300
+macros (4 x 1,404 + 4 x 702 + 88)                                  8,515
+total                                                              13,325
+core at 53%                                                        25,140
+=================================================================  ======
+
+We take 136 x 185 um (25,160 um2), a rectangle whose height holds two stack
+banks or four tile-buffer banks (168 um) with 17 um to spare. Macros sit flush
+with a core edge, since short rows beside them get no taps.
+
+For the west instances (R0, spine to the east) the columns run from west to
+east as follows:
+
+======  ===============================================================  ==========
+column  content                                                          width (um)
+======  ===============================================================  ==========
+1       two stack banks stacked (MY, pins east)                          16.72
+2       stack channel with ``rdr_stack_update`` and its read register    22
+3       two stack banks stacked (R0, pins west)                          16.72
+gap                                                                      4
+4       four tile-buffer banks stacked (MY, pins east)                   16.72
+5       intake, estimator with the reference memory, resampler,          59
+        detection and queue, against the port edge
+total                                                                    135.16
+======  ===============================================================  ==========
+
+The wide buses stay local, 128 bits from the stack banks into the channel and
+64 bits from the tile banks into the logic column. Only the 32-bit resampled
+pixel stream and the update results cross the macro columns, on M5 and M6.
+
+Every lane pin is on the edge that faces the spine, from south to north in this
+order: test, ``pix_``, ``clk``, ``rst_n``, ``est_``, ``cand_``. The pins keep
+clear of the lowest 40 um of that edge, which faces the keep-out on the
+north-west instance.
+
+Top placement
+-------------
+
+The west instances are R0 and the east ones MY, so every lane's port edge faces
+the spine.
+
+===================================  ====================  ==========
+object                               x (um)                y (um)
+===================================  ====================  ==========
+``u_lane0`` (SW), ``u_lane1`` (SE)   0 to 136, 148 to 284  0 to 185
+south spine                          136 to 148            0 to 185
+channel between the pairs            0 to 314              185 to 195
+``u_lane2`` (NW), ``u_lane3`` (NE)   0 to 136, 178 to 314  195 to 380
+process monitor keep-out             136 to 166            195 to 225
+north region (top logic)             136 to 166            225 to 380
+north spine                          166 to 178            195 to 380
+===================================  ====================  ==========
+
+- The die is 136 + 30 + 12 + 136 = 314 um wide and 185 + 10 + 185 = 380 um high.
+- The spines are 12 um and the channel between the pairs 10 um wide, within
+  the 12 um allowed.
+- The 30 um keep-out sits on the line of the south spine beside the north pair.
+  The spine jogs 30 um east through the channel between the pairs, and the
+  north routes run longer. The strip east of ``u_lane1`` (284 to 314) holds no
+  lane and is the cost of the keep-out.
+- Ingress pins are on the south edge, egress and AXI4-Lite pins on the north
+  edge. The 160 ingress pins must sit at the foot of the south spine, because
+  the top cannot route horizontally over a lane. In 11 um of it one layer
+  gives at most 152 places at every second track (M3, 36 nm pitch), so the
+  pins alternate between M3, M5 and M7. The 174 north pins (egress, AXI4-Lite,
+  ``axi_clk`` and ``axi_rst_n``) have the 42 um above the north region and
+  spine.
+- ``clk`` and ``rst_n`` enter on the west edge and the test ports on the east
+  edge, both in the channel between the pairs, which is the top's only route
+  from those edges to the spines.
+- Station 0 sits at the south end of the south spine, station 1 at the south
+  pair's ``pix_`` pins and station 2 at the north pair's. The merge, ``rdr_regs``
+  and ``rdr_axil_slave`` sit in the north region, next to the egress and
+  AXI4-Lite pins.
+- Lanes route signals and supplies on M1 to M6 and block them for the top. M7
+  runs vertically, so the top routes horizontally only in its own area (the
+  spines, the channel and the north region).
+
+Power grid and IR drop
+======================
+
+- A lane's power pins are its M6 straps. The top's mesh on M8 and M9 lands on
+  them through M7 vias.
+- The top is fed from the chip's upper grid on M9, at an assumed 50 um pitch.
+- Static IR drop is at most 2% per rail in all. Because the drops of the two
+  levels add, a lane gets 0.5% and the top 1.5%.
+- Macro power is taken as 4 mW for a 256x128, 2.5 mW for a 256x64 and 0.5 mW for
+  a 64x28, so 26.5 mW a lane and 106 mW for the block (estimates).
+- SLVT cells are at most 35% of all cells, which the project's own script
+  measures.
+
+Sizing parameter
+================
+
+The search range R sets the size of the estimator, which holds 2R+3 difference
+units per axis (11 at R = 4). R starts at 4 and may be set from 2 to 6 without a
+change in throughput. The shift bound 16R + 8 stays within 8 bits over that
+range. Cells are counted at the first synthesis and again at the first
+placement, and R is set to the value that brings the placed lane nearest to
+24,000 cells. The position rule and the SAD window follow R.
+
+Estimates
+=========
+
+The fakeram views are typical-only abstracts. Sign-off derates them by 10%, and
+every figure that rests on them is an estimate: the macro sizes and the outline
+built on them, the 240 ps access and the 645 ps read budget, the 55 ps hold and
+the hold-buffer area, and the macro power with the IR drop that follows from it.
+
+RTL freeze
+==========
+
+RTL freeze has not been declared yet. At freeze R is fixed, the lane outline and
+the top placement are set from the placed cell count, and the outline joins the
+specification's limits.
