@@ -525,6 +525,22 @@ range. Cells are counted at the first synthesis and again at the first
 placement, and R is set to the value that brings the placed lane nearest to
 24,000 cells. The position rule and the SAD window follow R.
 
+We counted the lane at R = 2, 3 and 4 with the same flow, after global
+placement with scan flops and before clock tree and repair (run record
+*Search range from the placed cell count*):
+
+====  ================  ============  ===========
+R     placed cells      flops         utilisation
+====  ================  ============  ===========
+2     24,407            7,961         53.0%
+3     25,261            8,057         53.4%
+4     26,343            8,153         54.0%
+====  ================  ============  ===========
+
+R is therefore set to 2. The lane searches shifts of up to 2 pixels on each
+axis and reports at most 2.5 pixels (40 sixteenths). The review's shift cases
+scale with R: R - 0.25, R and R + 0.4 pixels, on both axes and both signs.
+
 Estimates
 =========
 

@@ -1,7 +1,7 @@
 // Sizes and tile records shared by the registrar's units.
 package rdr_pkg;
 
-  localparam int SEARCH_RANGE = 4;  // R, within 2..6
+  localparam int SEARCH_RANGE = 2;  // R, within 2..6, set from the placed cell count
 
   // TILE RECORD
   typedef struct packed {
