@@ -1,0 +1,41 @@
+# LANE PARTITION
+DESIGN_TOP = rdr_lane
+SDC_FUNC = constraints/rdr_lane.func.sdc
+SDC_SHIFT = constraints/rdr_lane.shift.sdc
+
+VT_LIST = LVT RVT SLVT
+MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x28
+
+# FLOORPLAN
+# Outline of the plan's lane (136 x 185 um, about 53% with the macros).
+DIE_AREA = 0 0 136 185
+CORE_AREA = 0 0 136 185
+TOP_SIGNAL_LAYER = M6
+TOP_SUPPLY_LAYER = M6
+
+# PLACEMENT
+PLACE_DENSITY = 0.62
+SCAN_CHAINS = 2
+
+# CLOCK TREE
+# Buffers of the first flavour, built against the M5 wire values. Skew is
+# bounded so that the port registers stay close to the mean arrival.
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_VT)
+CTS_BUFFERS = BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx8_ASAP7_75t_$(PRIMARY_VT) BUFx12_ASAP7_75t_$(PRIMARY_VT)
+CTS_GATE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT)
+CTS_MAX_SKEW = 25
+CTS_CLUSTER_SIZE = 24
+
+# TIMING REPAIR
+# Margins in ps, for the difference between the flow's estimates and the
+# sign-off extraction, and for flat timing at the top.
+SETUP_MARGIN = 10
+HOLD_MARGIN = 10
+HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*
+# SRAM clock pins lead the registers by up to this, in ps at the slow corner.
+MACRO_CLOCK_LEAD = 45
+
+# FILL
+# Each flavour's rows take its own fillers.
+FILL_CELLS = $(foreach vt,$(VT_LIST),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
+  $(cell)_ASAP7_75t_$(call vt_tag,$(vt))))

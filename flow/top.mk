@@ -1,0 +1,183 @@
+# TOP LEVEL
+# The top, calcite_rdr, is built against the lane's abstract. Its stages are
+# OpenROAD Tcl under flow/top/, each reading the last stage's DEF and writing
+# its own.
+TOP = calcite_rdr
+TOP_BUILD = build/$(TOP)
+TOP_LOGS = $(TOP_BUILD)/logs
+TOP_REPORTS = $(TOP_BUILD)/reports
+TOP_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(TOP).json)
+TOP_SDC_FUNC = constraints/$(TOP).func.sdc
+TOP_SDC_SHIFT = constraints/$(TOP).shift.sdc
+TOP_SCRIPTS = flow/top/load.tcl flow/top/settings.tcl
+
+# LANE VIEWS
+# Until the routed lane hands over its views, the top reads an abstract and a
+# slow timing model of the placed lane, written without driving cells.
+LANE_BUILD = build/rdr_lane
+LANE_VIEWS = $(TOP_BUILD)/lane
+LANE_LEF ?= $(LANE_VIEWS)/rdr_lane.lef
+LANE_LIB ?= $(LANE_VIEWS)/rdr_lane_slow.lib
+LANE_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(LIB_DIR)/$(macro).lib)
+LANE_MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: top-synth top-floorplan top-place top-early top-check top-check-bad top-signoff-ci ci
+
+$(LANE_VIEWS)/rdr_lane.views.sdc: constraints/rdr_lane.func.sdc | $(LANE_VIEWS)
+	grep -v set_driving_cell $< > $@
+
+# The lane's database with its clock tree gives views whose clock tree paths
+# the top's tree balances; the placed lane's views have none.
+LANE_VIEW_DB ?= $(if $(wildcard $(LANE_BUILD)/4_cts.odb),$(LANE_BUILD)/4_cts.odb,$(LANE_BUILD)/3_place.odb)
+LANE_VIEW_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LANE_DB=$(LANE_VIEW_DB) \
+  LANE_SDC=$(LANE_VIEWS)/rdr_lane.views.sdc LANE_CLOCK_TREE=$(if $(findstring cts,$(notdir $(LANE_VIEW_DB))),1,0)
+
+$(LANE_VIEWS)/rdr_lane.lef $(LANE_VIEWS)/rdr_lane_slow.lib &: $(LANE_VIEW_DB) $(LANE_VIEWS)/rdr_lane.views.sdc \
+    flow/top/lane_views.tcl | $(TOP_LOGS)
+	@echo "top: lane views, slow corner and abstract"
+	@$(LANE_VIEW_ENV) LANE_CORNER=slow LANE_LIB_FILES="$(LIBS_SLOW) $(LANE_MACRO_LIBS)" \
+	  LANE_ABSTRACT_LEF=$(LANE_VIEWS)/rdr_lane.lef LANE_ABSTRACT_LIB=$(LANE_VIEWS)/rdr_lane_slow.lib \
+	  $(PNR) flow/top/lane_views.tcl > $(TOP_LOGS)/lane_views_slow.log 2>&1 || (tail -20 $(TOP_LOGS)/lane_views_slow.log; exit 1)
+
+$(LANE_VIEWS)/rdr_lane_typical.lib: $(LANE_VIEW_DB) $(LANE_VIEWS)/rdr_lane.views.sdc flow/top/lane_views.tcl | $(TOP_LOGS)
+	@echo "top: lane views, typical corner"
+	@$(LANE_VIEW_ENV) LANE_CORNER=typical LANE_LIB_FILES="$(LIBS_TYPICAL) $(LANE_MACRO_LIBS)" LANE_ABSTRACT_LIB=$@ \
+	  $(PNR) flow/top/lane_views.tcl > $(TOP_LOGS)/lane_views_typical.log 2>&1 || (tail -20 $(TOP_LOGS)/lane_views_typical.log; exit 1)
+
+$(LANE_VIEWS)/rdr_lane_fast.lib: $(LANE_VIEW_DB) $(LANE_VIEWS)/rdr_lane.views.sdc flow/top/lane_views.tcl | $(TOP_LOGS)
+	@echo "top: lane views, fast corner"
+	@$(LANE_VIEW_ENV) LANE_CORNER=fast LANE_LIB_FILES="$(LIBS_FAST) $(LANE_MACRO_LIBS)" LANE_ABSTRACT_LIB=$@ \
+	  $(PNR) flow/top/lane_views.tcl > $(TOP_LOGS)/lane_views_fast.log 2>&1 || (tail -20 $(TOP_LOGS)/lane_views_fast.log; exit 1)
+
+# SYNTHESIS
+# The lane's timing model stands for the lane, so its RTL is not built here.
+# The reset synchronizers need the kit's flop with an asynchronous clear.
+TOP_DONT_USE = $(filter-out DFFASRHQN*,$(DONT_USE))
+
+top-synth: $(TOP_BUILD)/1_synth.v
+
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC_FUNC) $(LANE_LIB) $(LANE_LEF) tools/synth.tcl | $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "top: synthesis -> $@"
+	@rm -rf $(TOP_BUILD)/1_synth_stages
+	@DESIGN_TOP=$(TOP) BUILD_DIR=$(TOP_BUILD) RTL_FILES="$(TOP_RTL)" SDC_FUNC=$(TOP_SDC_FUNC) \
+	  MACRO_LIBS="$(LANE_LIB)" MACRO_LEFS="$(LANE_LEF)" DONT_USE="$(TOP_DONT_USE)" \
+	  $(SYNTHESIZE) > $(TOP_LOGS)/1_synth.log 2>&1 || (tail -20 $(TOP_LOGS)/1_synth.log; exit 1)
+
+# STAGES
+# One stage a script: outline, lanes, keep-out, taps, pins and fences; power
+# grid; scan flops; global placement; scan chains; repair; legalisation.
+TOP_STAGE_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TOP_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" TOP_LIB_FILES="$(LIBS_SLOW) $(LANE_LIB)" \
+  TOP_SDC=$(TOP_SDC_FUNC) STAGE_REPORT_DIR=$(TOP_REPORTS)
+
+define top_stage
+	@echo "top: $(1) -> $@"
+	@$(TOP_STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR) flow/top/$(1).tcl > $(TOP_LOGS)/$(basename $(notdir $@)).log 2>&1 \
+	  || (tail -20 $(TOP_LOGS)/$(basename $(notdir $@)).log; exit 1)
+endef
+
+top-floorplan: $(TOP_BUILD)/2_3_scan.def
+top-place: $(TOP_BUILD)/3_place.def
+
+$(TOP_BUILD)/2_1_floorplan.def: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_SCRIPTS) $(LANE_LEF)
+	$(call top_stage,floorplan)
+
+$(TOP_BUILD)/2_2_pdn.def: $(TOP_BUILD)/2_1_floorplan.def flow/top/pdn.tcl $(TOP_SCRIPTS)
+	$(call top_stage,pdn)
+
+$(TOP_BUILD)/2_3_scan.def: $(TOP_BUILD)/2_2_pdn.def flow/top/scan_swap.tcl $(TOP_SCRIPTS)
+	$(call top_stage,scan_swap)
+
+$(TOP_BUILD)/3_1_global_place.def: $(TOP_BUILD)/2_3_scan.def flow/top/global_place.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC)
+	$(call top_stage,global_place)
+
+$(TOP_BUILD)/3_2_scan_stitch.def: $(TOP_BUILD)/3_1_global_place.def flow/top/scan_stitch.tcl $(TOP_SCRIPTS)
+	$(call top_stage,scan_stitch)
+
+$(TOP_BUILD)/3_3_repair.def: $(TOP_BUILD)/3_2_scan_stitch.def flow/top/repair.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC)
+	$(call top_stage,repair)
+
+$(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_3_repair.def flow/top/detail_place.tcl $(TOP_SCRIPTS)
+	$(call top_stage,detail_place)
+	@cat $(TOP_REPORTS)/3_place_summary.rpt
+
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+# From the clock tree on, the stages time the fast corner too.
+LANE_FAST_LIB ?= $(LANE_VIEWS)/rdr_lane_fast.lib
+TOP_LATE_ENV = $(TOP_STAGE_ENV) TOP_FAST_LIB_FILES="$(LIBS_FAST) $(LANE_FAST_LIB)" TOP_SHIFT_SDC=$(TOP_SDC_SHIFT)
+
+define top_late_stage
+	@echo "top: $(1) -> $@"
+	@$(TOP_LATE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR) flow/top/$(1).tcl > $(TOP_LOGS)/$(basename $(notdir $@)).log 2>&1 \
+	  || (tail -20 $(TOP_LOGS)/$(basename $(notdir $@)).log; exit 1)
+endef
+
+.PHONY: top-cts top-route top-final
+
+top-cts: $(TOP_BUILD)/4_cts.def
+top-route: $(TOP_BUILD)/5_route.def
+top-final: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
+
+$(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/3_place.def flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(LANE_FAST_LIB)
+	$(call top_late_stage,cts)
+	@cat $(TOP_REPORTS)/4_cts_insertion.rpt $(TOP_REPORTS)/4_cts_slack.rpt
+
+$(TOP_BUILD)/5_route.def: $(TOP_BUILD)/4_cts.def flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+	$(call top_late_stage,route)
+	@cat $(TOP_REPORTS)/5_route_slack.rpt
+
+$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/5_route.def flow/top/final.tcl $(TOP_SCRIPTS)
+	$(call top_late_stage,final)
+
+# The layout's GDS takes the cells' GDS and the lane's, where the routed lane
+# has handed it over.
+LANE_GDS ?= $(wildcard $(LANE_BUILD)/6_final.gds)
+TOP_GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(LANE_GDS)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/top/merge_gds.py
+	@echo "top: GDS -> $@"
+	@klayout -zz -r flow/top/merge_gds.py -rd def=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" -rd gds="$(TOP_GDS_FILES)" > $(TOP_LOGS)/6_final_gds.log 2>&1 \
+	  || (tail -20 $(TOP_LOGS)/6_final_gds.log; exit 1)
+
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.def flow/top/picture.tcl
+	@echo "top: picture -> $@"
+	@QT_QPA_PLATFORM=offscreen TOP_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/6_final_png.log 2>&1 \
+	  || (tail -20 $(TOP_LOGS)/6_final_png.log; exit 1)
+
+# SIGN-OFF, EARLY
+top-early: $(TOP_BUILD)/3_place.def $(LANE_VIEWS)/rdr_lane_typical.lib $(LANE_VIEWS)/rdr_lane_fast.lib
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def -D lane=$(LANE_VIEWS)
+
+# FLOORPLAN AND SCAN CHECK
+# The placed top and lane, and the flow's settings, against the floorplan and
+# scan targets. The deliberately bad floorplan in tests/cases must fail it on
+# the items named below, and a crash there counts as a failure of the test.
+TOP_CHECK_ENV = CHECK_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS) $(LANE_LEF)" \
+  CHECK_LANE_DEF=$(LANE_BUILD)/3_place.def CHECK_TOP_SETTINGS=flow/top/settings.tcl \
+  CHECK_LANE_CONFIG=flow/lane/config.mk CHECK_PENDING=signoff/pending
+TOP_CHECK = $(OPENROAD_CHECK) -no_init -no_splash -exit checks/floorplan.tcl
+OPENROAD_CHECK ?= openroad
+BAD_CASE_FAILS = lane_orientation channels keepout top_pin_sides top_scan_chains routing_layers
+
+top-check: $(TOP_BUILD)/3_place.def $(LANE_BUILD)/3_place.def $(LANE_LEF)
+	@$(TOP_CHECK_ENV) CHECK_TOP_DEF=$(TOP_BUILD)/3_place.def $(TOP_CHECK) > $(TOP_REPORTS)/floorplan_check.rpt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN) |open on the pending|floorplan check:|Error' $(TOP_REPORTS)/floorplan_check.rpt; exit $$status
+
+top-check-bad: $(LANE_BUILD)/3_place.def $(LANE_LEF) | $(TOP_REPORTS)
+	@$(TOP_CHECK_ENV) CHECK_TOP_DEF=tests/cases/floorplan_bad.def $(TOP_CHECK) > $(TOP_REPORTS)/floorplan_check_bad.rpt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN) |floorplan check:' $(TOP_REPORTS)/floorplan_check_bad.rpt; \
+	  test $$status -ne 0 || { echo "the bad floorplan passed the check"; exit 1; }; \
+	  for item in $(BAD_CASE_FAILS); do \
+	    grep -q "^FAIL  $$item " $(TOP_REPORTS)/floorplan_check_bad.rpt || { echo "the bad floorplan did not fail $$item"; exit 1; }; \
+	  done; echo "the bad floorplan fails as expected"
+
+# CONTINUOUS INTEGRATION
+top-signoff-ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+ci: top-signoff-ci ci-flow top-early top-check top-check-bad
+
+$(TOP_LOGS) $(TOP_REPORTS) $(LANE_VIEWS):
+	mkdir -p $@

@@ -1,0 +1,123 @@
+# FLOORPLAN
+set die_area {0 0 314.01 380.16}
+set site_name asap7sc7p5t
+
+# Lane origins and orientations. The north pair sits on the common grid of
+# the M4 and M6 tracks, so its pins and supply straps stay on track.
+set lane_master rdr_lane
+set lane_places {
+  u_lane0 {0   0       R0}
+  u_lane1 {148 0       MY}
+  u_lane2 {0   195.072 R0}
+  u_lane3 {178 195.072 MY}
+}
+set lane_halo 1.0
+
+# Process monitor of the die, kept clear of cells and of every signal layer
+set keepout_box {136 195 166 225}
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# East of the south-east lane no lane stands and no route leaves but through
+# the channel between the pairs, so it holds no cells.
+set unused_box {284 0 314.01 185}
+
+# Fences for the registers of the top's units, each beside the pins that it
+# serves: the framer and station 0 at the ingress pins, station 1 at the south
+# pair's pix_ pins, the merge's slices for the south pair at their cand_ pins,
+# station 2 at the north pair's pix_ pins, and the registers, AXI4-Lite slave
+# and merge next to the north pins. Logic follows its registers. A register
+# joins the first fence that names a prefix of its name.
+set fences {
+  ingress    {136 0   148 60}     {u_framer. u_station0.}
+  south_pair {136 60  148 125}    {u_station1.}
+  south_cand {136 125 148 185}    {u_merge.g_lane[0]. u_merge.g_lane[1].}
+  north_pair {136 225 178 300}    {u_station2.}
+  north      {136 300 178 380.16} {u_regs. u_axil. u_merge. u_axi_reset.}
+}
+
+# Rows outside every fence, where cells that join no fence stay: the channel
+# between the pairs and the north spine beside the keep-out
+set free_boxes {
+  {0   185 314.01 195}
+  {166 195 178    225}
+}
+
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+# Each group is laid along one edge segment in the order given, cycling
+# through the layers so that neighbours on one layer keep several tracks.
+set ingress_span {136.5 147.5}
+set ingress_layers {M3 M5 M7}
+set north_span {137 177}
+set north_layers {M5 M7}
+set clock_span {186 194}
+set test_span {186 194}
+set side_layers {M4 M6}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# POWER GRID
+# M1 and M2 follow the rows, M5 and M6 form the cell grid of the top's own
+# area, M7 crosses the lanes and lands on their M6 straps, M8 and M9 carry the
+# mesh that the chip's upper grid feeds every 50 um.
+set rail_width 0.018
+set m5_strap {0.12 5.4 0.3}
+set m6_strap {0.288 5.4 0.513}
+set m7_strap {0.544 10.8 2.0}
+set m8_strap {1.6 21.6 4.0}
+set m9_strap {1.6 25.0 12.5}
+
+# PLACEMENT AND REPAIR
+# Scan flops and clock gates come only from the scan step and the RTL, and
+# the kit's thin cells crowd the routing.
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set port_buffer BUFx4_ASAP7_75t_L
+
+# SCAN
+# Plain flops and their scan twins, which keep the inverted output QN.
+set scan_pairs {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+# The synchronizers are kept as modules, so their flops carry a hierarchy
+# separator.
+set scan_unswapped {u_core_reset/* u_axi_reset/* u_core_reset.* u_axi_reset.*}
+
+# First stages of the crossing synchronizers, by part of their names. No chain
+# may end on one.
+set synchronizer_first_stages {u_core_in_reset.stage[0] u_axi_in_reset.stage[0]}
+set scan_chains {
+  8 clk
+  9 axi_clk
+}
+
+# CLOCK TREE
+# The tree's cells come from the flavour of the flops. The axi_clk tree is
+# delayed at its root by buffers of the smallest usable size until it is
+# within the tolerance of the core tree at the top's registers.
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_gate_buffer BUFx4_ASAP7_75t_R
+set cts_cluster_size 24
+set cts_max_skew 40
+set axi_delay_buffer BUFx2_ASAP7_75t_R
+set axi_balance_tolerance 15
+
+# TIMING REPAIR AFTER THE TREE
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING AND FILL
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -1,0 +1,52 @@
+include = "signoff/rdr_lane.limits.toml"
+design = "designs/rdr_lane.json"
+
+[files]
+synth = "build/rdr_lane/1_synth.v"
+def = "build/rdr_lane/6_final.def"
+gds = "build/rdr_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rdr_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdr_lane.shift.sdc"]
+
+# Lane port budgets: half a period each way until the rebudget from flat timing.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Shift mode gives each port 40% of its 10 ns period, which leaves 2 ns for
+# the test-mode paths from rst_n to the ready and valid outputs.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
