@@ -12,6 +12,9 @@ EQUIV = eqcheck --config
 # SIMULATION
 SIMULATE = poppy sim
 
+# Four-state simulation of a testbench: $(call simulate,TOP,SOURCES AND PLUSARGS)
+simulate = $(SIMULATE) --top $(1) -nospecify --seed 1 --threads $(THREADS) $(2)
+
 # EQUIVALENCE JOB
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down. The scan
