@@ -15,6 +15,15 @@ module rdr_cand_merge (
   output logic             candidate_sent
 );
 
+  // LOCAL RESETS
+  // The core reset is registered again for each lane's slices and for the
+  // arbiter and output, so that each reset net starts beside its flops.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // LANE SLICES
   // Every lane enters through a two-entry slice with registered valid and
   // ready. Lanes 0 and 1 sit at the far end of the spine and get a second one.
@@ -28,6 +37,11 @@ module rdr_cand_merge (
     logic [STAGES:0]       stage_valid;
     logic [STAGES:0]       stage_ready;
     logic [STAGES:0][61:0] stage_data;
+    logic                  slice_reset_n;
+
+    always_ff @(posedge clk) begin
+      slice_reset_n <= rst_n;
+    end
 
     assign stage_valid[0] = cand_valid[lane];
     assign cand_ready[lane] = stage_ready[0];
@@ -46,7 +60,7 @@ module rdr_cand_merge (
       assign pop = main_valid & stage_ready[stage + 1];
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!slice_reset_n) begin
           main_valid <= 1'b0;
           skid_valid <= 1'b0;
           ready_q <= 1'b0;
@@ -82,41 +96,49 @@ module rdr_cand_merge (
   end
 
   // ROUND-ROBIN ARBITER
-  // The search starts at the lane after the last one granted.
-  logic [1:0] last_grant;
-  logic       grant_valid;
-  logic [1:0] grant_lane;
-  logic       output_ready;
+  // The lane after the last one granted has first priority. The priority is
+  // kept one-hot, so that each grant is a short function of registered flags
+  // and the data multiplexer is an AND-OR of one-hot selects.
+  logic [3:0]  priority_q;
+  logic [3:0]  grant;
+  logic        grant_valid;
+  logic        output_ready;
+  logic [63:0] push_data;
 
   always_comb begin
-    grant_valid = 1'b0;
-    grant_lane = last_grant;
-    for (int offset = 4; offset >= 1; offset--) begin
-      if (head_valid[2'(last_grant + offset)]) begin
-        grant_valid = 1'b1;
-        grant_lane = 2'(last_grant + offset);
-      end
+    for (int lane = 0; lane < 4; lane++) begin
+      grant[lane] = head_valid[lane]
+                  & (priority_q[lane]
+                     | (~head_valid[(lane + 3) % 4]
+                        & (priority_q[(lane + 3) % 4]
+                           | (~head_valid[(lane + 2) % 4]
+                              & (priority_q[(lane + 2) % 4]
+                                 | ~head_valid[(lane + 1) % 4])))));
     end
   end
 
-  always_comb begin
-    head_ready = 4'b0000;
-    head_ready[grant_lane] = grant_valid & output_ready;
-  end
+  assign grant_valid = |head_valid;
+  assign head_ready = grant & {4{output_ready}};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_grant <= 2'd3;
+    if (!reset_n) begin
+      priority_q <= 4'b0001;
     end else if (grant_valid && output_ready) begin
-      last_grant <= grant_lane;
+      priority_q <= {grant[2:0], grant[3]};
+    end
+  end
+
+  // The lane number goes in above the candidate's own fields.
+  always_comb begin
+    push_data = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      push_data = push_data | ({64{grant[lane]}} & {head_data[lane][61:40], 2'(lane), head_data[lane][39:0]});
     end
   end
 
   // OUTPUT SLICE
-  // The lane number goes in above the candidate's own fields.
   logic        push;
   logic        pop;
-  logic [63:0] push_data;
   logic        main_valid;
   logic [63:0] main_data;
   logic        skid_valid;
@@ -124,14 +146,13 @@ module rdr_cand_merge (
   logic        ready_q;
 
   assign push = grant_valid & output_ready;
-  assign push_data = {head_data[grant_lane][61:40], grant_lane, head_data[grant_lane][39:0]};
   assign out_valid = main_valid & async_n;
   assign out_data = main_data;
   assign pop = out_valid & out_ready;
   assign output_ready = ready_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready_q <= 1'b0;
@@ -157,7 +178,7 @@ module rdr_cand_merge (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       candidate_sent <= 1'b0;
     end else begin
       candidate_sent <= pop;

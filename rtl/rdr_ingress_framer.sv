@@ -33,6 +33,15 @@ module rdr_ingress_framer (
   localparam logic [9:0] LAST_BEAT = 10'd1023;
   localparam int PORT_WIDTH = 158;       // data 128, first, header 29
 
+  // LOCAL RESET
+  // The core reset is registered again beside the framer, so that its reset
+  // net starts from a flop in this region. The port slice does the same.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // PORT SLICE
   // The port lands in a register slice, so the framing decisions below start
   // from registers and in_valid reaches only the slice's own valid flags.
@@ -118,7 +127,7 @@ module rdr_ingress_framer (
 
   // TILE STATE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       active_q <= 1'b0;
       complete_q <= 1'b0;
       beat_q <= '0;
@@ -158,7 +167,7 @@ module rdr_ingress_framer (
 
   // SITE VALIDITY
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       site_open_q <= 1'b0;
     end else if (end_beat) begin
       if (header_last_die) begin
@@ -177,7 +186,7 @@ module rdr_ingress_framer (
 
   // THRESHOLD LOOKUP
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lookup_valid <= 1'b0;
     end else begin
       lookup_valid <= check_q;
@@ -191,7 +200,7 @@ module rdr_ingress_framer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       threshold_q <= '0;
     end else if (result_valid) begin
       threshold_q <= result_data;
@@ -202,7 +211,7 @@ module rdr_ingress_framer (
   logic padding_q;                       // the open tile is being padded
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       padding_q <= 1'b0;
     end else if (start) begin
       padding_q <= 1'b0;
@@ -212,7 +221,7 @@ module rdr_ingress_framer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       tile_started <= 1'b0;
       tile_discarded <= 1'b0;
       short_tile <= 1'b0;

@@ -15,6 +15,15 @@ module rdr_ingress_station #(
   output logic [WIDTH-1:0]     out_data
 );
 
+  // LOCAL RESET
+  // The reset is registered again inside the station, so that each station's
+  // reset net starts from a flop in its own region.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // STATE
   logic             main_valid;
   logic [WIDTH-1:0] main_data;
@@ -64,7 +73,7 @@ module rdr_ingress_station #(
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready_q <= 1'b0;

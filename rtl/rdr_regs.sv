@@ -36,12 +36,24 @@ module rdr_regs (
   localparam logic [9:0]  EXCEED_RESET = 10'd40;
   localparam logic [5:0]  COUNT_RESET = 6'd63;
 
+  // LOCAL RESETS
+  // The core reset is registered again here. The threshold table gets one
+  // copy for every eight entries, so that no reset net has to reach more
+  // than about 130 flops and eight clock gates within the cycle.
+  logic       reset_n;
+  logic [7:0] table_reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+    table_reset_n <= {8{rst_n}};
+  end
+
   // AXI DOMAIN RESET FLAG
   logic axi_in_reset;
 
   rdr_sync_bit u_axi_in_reset (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_n),
     .data_in  (~axi_rst_n),
     .data_out (axi_in_reset)
   );
@@ -62,7 +74,7 @@ module rdr_regs (
   assign start = request & ~acknowledge & ~access_q & ~respond_q & ~axi_in_reset;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       access_q <= 1'b0;
       respond_q <= 1'b0;
     end else begin
@@ -120,7 +132,7 @@ module rdr_regs (
     logic [9:0] exceed_q;
     logic [5:0] count_q;
 
-    assign entry_enable = (threshold_write & (threshold_select == entry)) | ~rst_n;
+    assign entry_enable = (threshold_write & (threshold_select == entry)) | ~table_reset_n[entry / 8];
 
     rdr_clock_gate u_gate (
       .clk         (clk),
@@ -130,7 +142,7 @@ module rdr_regs (
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
+      if (!table_reset_n[entry / 8]) begin
         exceed_q <= EXCEED_RESET;
         count_q <= COUNT_RESET;
       end else begin
@@ -159,7 +171,7 @@ module rdr_regs (
   logic [15:0] table_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lookup_valid_q <= 1'b0;
       table_valid_q <= 1'b0;
       result_valid <= 1'b0;
@@ -189,7 +201,7 @@ module rdr_regs (
   assign sticky_clear = (write_access & hit_status & access_strobe[0]) ? access_write_data[2:0] : 3'b000;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sticky <= 3'b000;
     end else begin
       sticky <= (sticky & ~sticky_clear) | {orphan_tile, long_tile, short_tile};
@@ -224,7 +236,7 @@ module rdr_regs (
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < 3; counter++) begin
       for (int segment = 0; segment < 4; segment++) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
           count_segment[counter][segment] <= '0;
           segment_full[counter][segment] <= 1'b0;
         end else if (segment_step[counter][segment]) begin
@@ -244,7 +256,7 @@ module rdr_regs (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         shift[lane] <= '0;
       end else if (est_valid[lane]) begin
         shift[lane] <= {est_shift_y[lane], est_shift_x[lane]};
@@ -294,7 +306,7 @@ module rdr_regs (
 
   // RESPONSE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       acknowledge <= 1'b0;
       response_error <= 1'b0;
       response_read_data <= '0;
