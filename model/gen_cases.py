@@ -269,11 +269,12 @@ def case_bubbles():
 
     # Gaps of 0 to 24 cycles between tiles reach the stack update as gaps
     # between resampler jobs, where a write-back can meet the next tile's read.
-    # Row 63 holds defects from x = 44 on in every die, so a lost write-back
-    # of the last five stack words shows in the candidates' sums.
+    # Row 63 holds defects from x = 44 on in every die, and the last die makes
+    # every pixel a candidate, so a lost or misdirected write-back of any
+    # earlier die shows in the candidates' sums.
     case.bubbles(0, 0, gap_modulus=25)
     case.throttle(0)
-    case.set_threshold(13, 40, 8)
+    case.set_threshold(13, 40, 0)
     corner = [(63, x) for x in range(44, 64)]
     case.run_site(0x1D1E5, 13, span=0.4, drain=False, extra_defects=corner, repeat_image=True)
     case.run_site(0x1D1E6, 13, span=0.4, drain=False, extra_defects=corner, repeat_image=True)
@@ -430,6 +431,19 @@ def find_render_shift(case, site, lane, axis, target):
     raise RuntimeError("no rendering shift gives %s = %d" % (axis, target))
 
 
+def wave_tile(period_x, period_y, shift_x, shift_y, amplitude=63):
+    """Sum of a sine wave across x and one across y, displaced by (shift_x, shift_y)."""
+    tile = []
+    for y in range(model.TILE_SIZE):
+        row = []
+        for x in range(model.TILE_SIZE):
+            value = 127 + amplitude * (math.sin(2.0 * math.pi * (x - shift_x) / period_x)
+                                       + math.sin(2.0 * math.pi * (y - shift_y) / period_y))
+            row.append(int(round(value)))
+        tile.append(row)
+    return tile
+
+
 def case_shifts():
     case = Case("shifts", 15)
     case.set_threshold(2, 60, 1)
@@ -463,6 +477,21 @@ def case_shifts():
             summary.append((site, lane, kind, value, case.top.shifts[lane]))
         case.drain(300)
         case.check_shifts()
+
+    # High-contrast waves make the SAD rises on both sides of the minimum
+    # exceed 2^14 on both axes, so the fit's upper bits decide the fraction.
+    waves = [(14, 18, 0.3, 0.3), (18, 14, 0.2, 1.75), (18, 14, -1.3, -0.35), (14, 18, -0.35, 1.3)]
+    case.set_threshold(2, 400, 1)
+    reference_tiles = [wave_tile(period_x, period_y, 0.0, 0.0) for period_x, period_y, _, _ in waves]
+    current_tiles = [wave_tile(*wave) for wave in waves]
+    case.tile(case.add_tile_set(reference_tiles), 0x6FF, 0, False)
+    case.tile(case.add_tile_set(current_tiles), 0x6FF, 1, True)
+    for lane, wave in enumerate(waves):
+        summary.append((0x6FF, lane, "wave", wave, case.top.shifts[lane]))
+    case.drain(300)
+    case.check_shifts()
+    case.set_threshold(2, 60, 1)
+
     # two sites in a row with different data in the same lanes
     case.run_site(0x700, 2, quiet=300)
     case.check_shifts()
@@ -637,6 +666,74 @@ def case_registers():
     return case
 
 
+def checkered_rows(rows, phase, background=100, low=0, high=255):
+    """Flat tile whose given rows hold a checkerboard of low and high pixels.
+
+    Every row and column projection equals that of the other phase, so a tile
+    of one phase against a reference of the other estimates a zero shift.
+    """
+    tile = [[background] * model.TILE_SIZE for _ in range(model.TILE_SIZE)]
+    for y in rows:
+        for x in range(model.TILE_SIZE):
+            tile[y][x] = high if (x + y + phase) % 2 else low
+    return tile
+
+
+def case_lanes():
+    case = Case("lanes", 18)
+
+    # One lane at a time floods the egress with candidates while out_ready is
+    # mostly low. Its resampler falls behind, the position rule holds its
+    # pix_ready, and the station that feeds it must wait while the other lanes
+    # are ready. The last dies are 40 to 43, so the die count reaches bit 5.
+    flat = [[100] * model.TILE_SIZE for _ in range(model.TILE_SIZE)]
+    flood = checkered_rows(range(16), 0, background=100, low=40, high=160)
+    reference = case.add_tile_set([flat] * model.LANES)
+    for lane in range(model.LANES):
+        case.set_threshold(41 + lane, 40, 1)
+    case.throttle(80)
+    for lane in range(model.LANES):
+        site = 0xA00 + lane
+        tiles = [flat] * model.LANES
+        tiles[lane] = flood
+        case.tile(reference, site, 0, False)
+        case.tile(case.add_tile_set(tiles), site, 40 + lane, True)
+
+    # Textured sites behind the last flood show a beat lost by any lane.
+    case.set_threshold(2, 44, 1)
+    case.set_threshold(3, 44, 1)
+    case.run_site(0xA04, 3, drain=False)
+    case.run_site(0xA05, 2, drain=False)
+    case.drain(400)
+    case.check_counters()
+    case.check_shifts()
+    return case
+
+
+def case_saturation():
+    case = Case("saturation", 19)
+
+    # Rows 0 and 1 swap their checkerboard phase after die 0, so each of their
+    # pixels meets a residual near 1020 on every later die. Die 1 comes 76
+    # times before the last die, far more than a real site has, and the sums
+    # of those rows saturate at 65535 and their counts at 63.
+    case.set_threshold(2, 40, 63)
+    case.set_threshold(3, 40, 5)
+    reference = case.add_tile_set([checkered_rows((0, 1), 0)] * model.LANES)
+    swapped = case.add_tile_set([checkered_rows((0, 1), 1)] * model.LANES)
+    case.tile(reference, 0xB00, 0, False)
+    for _ in range(76):
+        case.tile(swapped, 0xB00, 1, False)
+    case.tile(swapped, 0xB00, 2, True)
+    case.drain(400)
+    case.check_counters()
+    case.check_shifts()
+    found = [word for lane in case.top.expected for word in lane]
+    if not any(word & 0xFFFF == 0xFFFF for word in found):
+        raise RuntimeError("no candidate sum reached 65535")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "bubbles": case_bubbles,
@@ -645,6 +742,8 @@ CASES = {
     "shifts": case_shifts,
     "resets": case_resets,
     "registers": case_registers,
+    "lanes": case_lanes,
+    "saturation": case_saturation,
 }
 
 

@@ -12,6 +12,7 @@ module calcite_rdr_tb;
   localparam int CORE_RESET_CYCLES = 16;   // minimum rst_n length in clk cycles
   localparam int AXI_RESET_CYCLES = 8;     // minimum axi_rst_n length in axi_clk cycles
   localparam int READY_SETTLE_CYCLES = 9;  // clk cycles for the core reset to reach the AXI readies
+  localparam int THROUGHPUT_LIMIT = 15940; // the specification's pixels per kcycle
 
   localparam logic [7:0] OPCODE_TILE = 8'h01;
   localparam logic [7:0] OPCODE_WRITE = 8'h02;
@@ -1013,9 +1014,21 @@ module calcite_rdr_tb;
                    received, beats_accepted, ingress_stalls);
           $display("FIGURE cycles %0d", cycle);
           if (test_name == "workload") begin
-            $display("FIGURE pixels_per_kcycle %0d",
-                     (64'd16000 * beats_accepted) / ((last_accept_cycle > first_accept_cycle)
-                                                     ? (last_accept_cycle - first_accept_cycle) : 1));
+            longint unsigned throughput;
+            throughput = (64'd16000 * beats_accepted) / ((last_accept_cycle > first_accept_cycle)
+                                                         ? (last_accept_cycle - first_accept_cycle) : 1);
+            $display("FIGURE pixels_per_kcycle %0d", throughput);
+            if (throughput < THROUGHPUT_LIMIT) begin
+              fail($sformatf("sustained workload took %0d pixels per kcycle, below %0d", throughput,
+                             THROUGHPUT_LIMIT));
+            end
+
+            // With out_ready high and candidates far slower than the merge,
+            // no stall of the specification may hold a beat.
+            if (ingress_stalls != 0) begin
+              fail($sformatf("in_ready was low under a beat in %0d cycles of the sustained workload",
+                             ingress_stalls));
+            end
           end
           $display("BENCH PASS");
           finished = 1'b1;
