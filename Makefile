@@ -184,6 +184,11 @@ ci-flow: place early equiv
 # The top level's stages, built against the lane's views
 -include flow/top.mk
 
+# The project's own checks: flat timing, hierarchy figures, four-state and scan shift simulation
+include checks/checks.mk
+include checks/four_state.mk
+include checks/scan_shift/scan_shift.mk
+
 $(LOG_DIR) $(REPORT_DIR) $(VIEW_DIR):
 	mkdir -p $@
 

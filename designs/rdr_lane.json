@@ -48,7 +48,9 @@
       "+test=framing",
       "+test=shifts",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=lanes",
+      "+test=saturation"
     ],
     "data": [
       "tests/cases"

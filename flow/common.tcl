@@ -68,20 +68,22 @@ proc read_flow_constraints {mode} {
 }
 
 # Hold repair may use the kit's delay cells, which are barred elsewhere with
-# the other thin cells; they give a hold buffer's delay in fewer cells.
+# the other thin cells; they give a hold buffer's delay in fewer cells. Ends
+# that meet the margin get no further padding, because the margin already
+# covers the difference to sign-off.
 set hold_buffers 0
 proc repair_hold {args} {
   set before [llength [[ord::get_db_block] getInsts]]
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$args
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only {*}$args
   set_dont_use $::env(HOLD_CELLS)
   incr ::hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
 }
 
 # Checks and reports of each mode by its own constraints, as sign-off reads
-# them
+# them. The functional mode comes last and stays loaded for the summary.
 proc report_modes {stage} {
-  foreach mode {func shift} {
+  foreach mode {shift func} {
     read_constraints $::env(SDC_[string toupper $mode])
     set_propagated_clock [all_clocks]
     {*}$::estimate_parasitics

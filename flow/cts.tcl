@@ -8,7 +8,7 @@ set_wire_estimates
 set estimate_parasitics {estimate_parasitics -placement}
 set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
 
-# The tree is routed on M5 and M6, whose resistance is a third of the
+# The tree is routed on M5 and M6, whose resistance is about a third of the
 # platform's estimate for clock wires.
 set_wire_rc -clock -layer M5
 
@@ -54,7 +54,7 @@ source flow/scan_reorder.tcl
 
 # SRAM CLOCK REPORT
 # Lead of each SRAM clock over the mean clock of the registers that drive its
-# inputs, at the fast corner, where hold binds
+# inputs, at each corner
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -95,7 +95,6 @@ read_flow_constraints func
 estimate_parasitics -placement
 report_clock_skew > $reports/4_cts_skew_before_repair.rpt
 set cells_before [llength [$block getInsts]]
-
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold -setup_margin $::env(SETUP_MARGIN)

@@ -21,8 +21,10 @@ top = layout.top_cell()
 
 # CELL LAYOUTS
 # Each cell of the DEF that the kit draws takes its drawn layout and stays an
-# instance. Vias keep the DEF's geometry. The fakerams have no drawn layout
-# and stay as their LEF abstract.
+# instance. Vias keep the DEF's geometry. The fakerams have no drawn layout,
+# so they stay empty instances, as in the kit's own flow: their LEF abstract
+# puts signal pins 24 nm from the ends of their own supply stripes, which
+# would read as spacing faults of the block.
 library = pya.Layout()
 for path in cell_gds.split():
     library.read(path)
@@ -33,7 +35,9 @@ for cell in list(layout.each_cell()):
         continue
     source = library.cell(cell.name)
     if source is None:
-        if not cell.name.startswith("fakeram") and not cell.name.startswith("VIA") and cell.is_empty():
+        if cell.name.startswith("fakeram"):
+            cell.clear()
+        elif not cell.name.startswith("VIA") and cell.is_empty():
             missing.append(cell.name)
         continue
     cell.clear()

@@ -23,7 +23,6 @@ report_wns >> $reports/5_1_global_route_slack.rpt
 report_worst_slack -min >> $reports/5_1_global_route_slack.rpt
 
 # REPAIR ON GLOBAL ROUTES
-
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold -setup_margin $::env(SETUP_MARGIN)

@@ -50,3 +50,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# COVERAGE
+# No input reaches the estimator's default state arm.
+[[coverage.exclude]]
+module = "rdr_shift_est"
+text = ["default: begin"]
+reason = "the estimator's state register holds only its thirteen named codes from reset on, so no input reaches the default arm"
