@@ -1,0 +1,356 @@
+# SETTINGS
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "flat timing: $name is not set"
+  }
+  return [string trim $::env($name)]
+}
+
+proc input_file {path} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    error "flat timing: missing or empty input $path"
+  }
+  return $path
+}
+
+set corner [setting FLAT_CORNER]
+set report_dir [setting FLAT_REPORT_DIR]
+set top_netlist [input_file [setting FLAT_TOP_NETLIST]]
+set lane_netlist [input_file [setting FLAT_LANE_NETLIST]]
+set lane_spef [input_file [setting FLAT_LANE_SPEF]]
+set sdc [input_file [setting FLAT_SDC]]
+set top_spef [setting FLAT_TOP_SPEF]
+if {$top_spef ne "none"} {
+  input_file $top_spef
+}
+set insertion_limit [setting FLAT_INSERTION_LIMIT]
+set skew_limit [setting FLAT_SKEW_LIMIT]
+foreach limit [list $insertion_limit $skew_limit] {
+  if {![string is double -strict $limit]} {
+    error "flat timing: limit '$limit' is not a number"
+  }
+}
+set_thread_count [setting THREADS]
+file mkdir $report_dir
+
+# LIBRARIES AND NETLISTS
+# The lane is read as its routed netlist, so each copy is a module of the top
+# and not a Liberty cell. The hierarchy is kept for the lanes' parasitics.
+foreach lef [setting FLAT_LEF_FILES] {
+  read_lef [input_file $lef]
+}
+foreach lib [setting FLAT_LIB_FILES] {
+  read_liberty [input_file $lib]
+}
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design -hier calcite_rdr
+
+# Linking keeps the module of each copy apart, under a name of its own
+# (rdr_lane, rdr_lane_u_lane1 and so on).
+set lanes {}
+foreach cell [get_cells -quiet -filter "is_hierarchical == 1" *] {
+  if {[string match rdr_lane* [get_property $cell ref_name]] && [string first / [get_full_name $cell]] < 0} {
+    lappend lanes [get_full_name $cell]
+  }
+}
+set lanes [lsort $lanes]
+if {[llength $lanes] != 4} {
+  error "flat timing: expected four rdr_lane instances in $top_netlist, found [llength $lanes] ($lanes)"
+}
+
+# PARASITICS
+if {$top_spef ne "none"} {
+  read_spef $top_spef
+}
+foreach lane $lanes {
+  read_spef -path $lane $lane_spef
+}
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival, over the registers of
+# the top and of all four lanes.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+if {[llength [get_clocks -quiet clk]] != 1} {
+  error "flat timing: the constraints define no clock clk"
+}
+
+# The SRAM macros have a typical view only, so their delays and checks take
+# twice the derate of the cells, as in the lane's own constraints.
+set macros [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x28}]
+if {[llength $macros] != 3} {
+  error "flat timing: the three SRAM macro views are not all loaded"
+}
+set_timing_derate -cell_delay -early 0.90 $macros
+set_timing_derate -cell_delay -late 1.10 $macros
+set_timing_derate -cell_check -early 1.10 $macros
+set_timing_derate -cell_check -late 1.10 $macros
+
+# ANNOTATION
+set annotation_report $report_dir/flat_${corner}_annotation.rpt
+report_parasitic_annotation -report_unannotated > $annotation_report
+set annotation [read [set channel [open $annotation_report]]]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "flat timing: unreadable annotation report $annotation_report"
+}
+
+# RESULTS
+set results {}
+set failures 0
+
+proc figure {name value} {
+  lappend ::results [format "%-34s %s" $name $value]
+}
+
+proc verdict {passed text} {
+  if {$passed} {
+    lappend ::results "PASS  $text"
+  } else {
+    lappend ::results "FAIL  $text"
+    incr ::failures
+  }
+}
+
+proc slack_text {value} {
+  if {$value eq ""} {
+    return "-"
+  }
+  return [format %.1f $value]
+}
+
+proc finite_value {value} {
+  if {$value eq "" || ![string is double -strict $value] || abs($value) > 1e20} {
+    return ""
+  }
+  return $value
+}
+
+figure corner $corner
+figure top_netlist $top_netlist
+figure top_parasitics $top_spef
+figure lane_parasitics $lane_spef
+figure unannotated_drivers $unannotated
+figure partially_unannotated_drivers $partial
+verdict [expr {$top_spef ne "none"}] "top parasitics read"
+
+# ENDPOINT SLACK BY INSTANCE
+# Each timed endpoint counts for the lane copy that holds it, or for the top.
+set contexts [concat top $lanes]
+foreach context $contexts {
+  set worst(setup,$context) ""
+  set worst(hold,$context) ""
+  set endpoint_count($context) 0
+  set unconstrained($context) 0
+  set unconstrained_pins($context) {}
+}
+# Input ports that drive nothing (unused address and data bits) end no path
+# and are left out.
+foreach pin [sta::endpoints] {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0 && [get_property $pin direction] eq "input"} {
+    continue
+  }
+  set context top
+  foreach lane $lanes {
+    if {[string match "$lane/*" $name]} {
+      set context $lane
+      break
+    }
+  }
+  incr endpoint_count($context)
+  foreach {check property} {setup slack_max hold slack_min} {
+    set slack [finite_value [get_property $pin $property]]
+    if {$check eq "setup" && $slack eq ""} {
+      incr unconstrained($context)
+      lappend unconstrained_pins($context) $name
+    }
+    if {$slack ne "" && ($worst($check,$context) eq "" || $slack < $worst($check,$context))} {
+      set worst($check,$context) $slack
+      set worst_pin($check,$context) $name
+    }
+  }
+}
+# An endpoint that no clock or exception constrains would pass unseen.
+foreach context $contexts {
+  figure "endpoints $context" $endpoint_count($context)
+  set text "every endpoint in $context is constrained ($unconstrained($context) of $endpoint_count($context) are not"
+  if {$unconstrained($context) > 0} {
+    append text ", such as [join [lrange $unconstrained_pins($context) 0 2] {, }]"
+  }
+  verdict [expr {$endpoint_count($context) > 0 && $unconstrained($context) == 0}] "$text)"
+}
+foreach check {setup hold} {
+  foreach context $contexts {
+    set slack $worst($check,$context)
+    if {$slack eq ""} {
+      figure "${check}_slack_ps $context" -
+    } else {
+      figure "${check}_slack_ps $context" "[slack_text $slack]  $worst_pin($check,$context)"
+    }
+    verdict [expr {$slack ne "" && $slack >= 0}] "$check slack at $corner, endpoints in $context: [slack_text $slack] ps (at least 0)"
+  }
+}
+
+# The instances together must hold the worst slack of the whole design, so
+# that no endpoint was left out.
+foreach {check flag} {setup -max hold -min} {
+  set overall [finite_value [sta::worst_slack $flag]]
+  set worst_of_contexts ""
+  foreach context $contexts {
+    set slack $worst($check,$context)
+    if {$slack ne "" && ($worst_of_contexts eq "" || $slack < $worst_of_contexts)} {
+      set worst_of_contexts $slack
+    }
+  }
+  verdict [expr {$overall ne "" && $worst_of_contexts ne "" && abs($overall - $worst_of_contexts) < 0.05}] \
+    "worst $check slack at $corner over all instances: [slack_text $worst_of_contexts] ps, as the design's [slack_text $overall] ps"
+}
+
+# SLACK THROUGH EACH LANE PORT
+# Paths through a port of a lane copy pass its hierarchical pin. A port that
+# no timed data path crosses (held by case analysis, or the clock, whose pin
+# every path inside the lane passes) has no slack.
+set port_table $report_dir/flat_${corner}_ports.tsv
+set channel [open $port_table w]
+puts $channel "instance\tport\tdirection\tsetup_slack_ps\thold_slack_ps"
+set port_rows 0
+foreach lane $lanes {
+  foreach pin [lsort -dictionary -command {apply {{a b} {string compare -nocase [get_full_name $a] [get_full_name $b]}}} [get_pins $lane/*]] {
+    set port [string range [get_full_name $pin] [string length $lane/] end]
+    if {[llength [get_property $pin clocks]] > 0} {
+      puts $channel "$lane\t$port\tclock\t-\t-"
+    } else {
+      set setup [slack_text [finite_value [get_property $pin slack_max]]]
+      set hold [slack_text [finite_value [get_property $pin slack_min]]]
+      puts $channel "$lane\t$port\t[get_property $pin direction]\t$setup\t$hold"
+    }
+    incr port_rows
+  }
+}
+close $channel
+figure port_rows $port_rows
+verdict [expr {$port_rows > 0}] "lane port slack table written ($port_rows rows)"
+
+# CLOCK INSERTION AND SKEW
+# Arrivals are the late rising arrivals of clk at each clock pin, from the clk
+# port, so that the spread holds no derate difference. Clock gates are left
+# out, because they sit ahead of the registers that they clock. A register
+# that no clock reaches fails the check, since its arrival is unknown.
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [finite_value [get_property $path arrival]]
+}
+
+# The SRAM macros count as registers or not by their views, so their clock
+# pins are added by name and counted once.
+set clock_pins [all_registers -edge_triggered -clock_pins]
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*" *] {
+  lappend clock_pins [get_pins [get_full_name $cell]/clk]
+}
+set register_arrivals {}
+set sram_arrivals {}
+set unclocked {}
+set other_arrivals {}
+set seen [dict create]
+foreach pin $clock_pins {
+  set name [get_full_name $pin]
+  if {[dict exists $seen $name]} {
+    continue
+  }
+  dict set seen $name 1
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    lappend unclocked $name
+    continue
+  }
+  set arrival [late_arrival $pin]
+  if {$arrival eq ""} {
+    lappend unclocked $name
+    continue
+  }
+  set clock_names [lmap clock $clocks {get_name $clock}]
+  if {"clk" ni $clock_names} {
+    foreach clock_name $clock_names {
+      dict lappend other_arrivals $clock_name $arrival
+    }
+    continue
+  }
+  set entry [list $arrival $name]
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sram_arrivals $entry
+  } else {
+    lappend register_arrivals $entry
+  }
+}
+dict for {clock_name values} $other_arrivals {
+  figure "${clock_name}_insertion_ps" [format "%.1f to %.1f (%d pins)" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+figure clock_pins_without_clock [llength $unclocked]
+if {[llength $unclocked] == 0} {
+  verdict 1 "a clock reaches every register and SRAM clock pin"
+} else {
+  verdict 0 "a clock reaches every register and SRAM clock pin ([llength $unclocked] without, such as [join [lrange $unclocked 0 2] {, }])"
+}
+
+foreach {group arrivals} [list registers $register_arrivals srams $sram_arrivals] {
+  if {[llength $arrivals] == 0} {
+    verdict 0 "clk reaches $group"
+    continue
+  }
+  set sorted [lsort -real -index 0 $arrivals]
+  lassign [lindex $sorted 0] earliest earliest_pin
+  lassign [lindex $sorted end] latest latest_pin
+  set by_context {}
+  foreach entry $sorted {
+    set context top
+    foreach lane $lanes {
+      if {[string match "$lane/*" [lindex $entry 1]]} {
+        set context $lane
+      }
+    }
+    dict lappend by_context $context [lindex $entry 0]
+  }
+  figure "${group}_clocked" [llength $sorted]
+  figure "${group}_insertion_min_ps" [format "%.1f  %s" $earliest $earliest_pin]
+  figure "${group}_insertion_max_ps" [format "%.1f  %s" $latest $latest_pin]
+  foreach context [lsort [dict keys $by_context]] {
+    set values [dict get $by_context $context]
+    figure "${group}_insertion_ps $context" [format "%.1f to %.1f (%d pins)" \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+  if {$group eq "registers"} {
+    set skew [expr {$latest - $earliest}]
+    figure registers_skew_ps [format %.1f $skew]
+    verdict [expr {$latest <= $insertion_limit}] [format "clk insertion delay at %s, registers of the top and all lanes: %.1f ps (at most %s)" $corner $latest $insertion_limit]
+    verdict [expr {$skew <= $skew_limit}] [format "clk skew at %s, registers of the top and all lanes: %.1f ps (at most %s)" $corner $skew $skew_limit]
+  } else {
+    figure srams_insertion_spread_ps [format %.1f [expr {$latest - $earliest}]]
+  }
+}
+
+# WORST PATHS
+set path_report $report_dir/flat_${corner}_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $path_report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $path_report
+foreach lane $lanes {
+  report_checks -path_delay max -through [get_pins $lane/*] -digits 1 >> $path_report
+  report_checks -path_delay min -through [get_pins $lane/*] -digits 1 >> $path_report
+}
+
+# SUMMARY
+lappend results [format "flat timing %s: %d checks failed" $corner $failures]
+set channel [open $report_dir/flat_${corner}.rpt w]
+puts $channel [join $results \n]
+close $channel
+puts [join $results \n]
+if {$failures > 0} {
+  exit 1
+}

@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+
+class CannotRun(Exception):
+    pass
+
+
+def read_text(path):
+    path = Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        raise CannotRun(f"missing or empty input {path}")
+    return path.read_text()
+
+
+# SLVT SHARE
+# Cells are the kit's standard cells of the level's own netlist. Fill, decap
+# and tap cells carry no logic and are left out, and so are the SRAM macros
+# and the lane copies at the top.
+CELL_NAME = re.compile(r"^(?P<family>\w+?)_ASAP7_75t_(?P<flavour>L|R|SL|SRAM)$")
+PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)")
+DECLARATIONS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
+INSTANCE = re.compile(r"^(?P<master>[A-Za-z_][\w$]*)\s+(?P<name>\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.S)
+
+
+def netlist_masters(path):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", read_text(path), flags=re.S)
+    text = re.sub(r"\bendmodule\b", ";", text)
+    modules = set()
+    masters = {}
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        keyword = statement.split(None, 1)[0]
+        if keyword == "module":
+            modules.add(statement.split(None, 2)[1].split("(")[0])
+            continue
+        if keyword in DECLARATIONS or keyword.startswith("`"):
+            continue
+        match = INSTANCE.match(statement)
+        if not match:
+            raise CannotRun(f"{path}: unparsed statement '{statement[:80]}'")
+        masters[match["master"]] = masters.get(match["master"], 0) + 1
+    if not modules:
+        raise CannotRun(f"{path}: no module found")
+    return modules, masters
+
+
+def slvt_share(args):
+    failures = 0
+    for entry in args.netlists:
+        level, _, path = entry.partition("=")
+        if not path:
+            raise CannotRun(f"'{entry}' is not LEVEL=NETLIST")
+        modules, masters = netlist_masters(path)
+        flavours = {"L": 0, "R": 0, "SL": 0, "SRAM": 0}
+        unknown = []
+        for master, count in masters.items():
+            cell = CELL_NAME.match(master)
+            if cell:
+                if not PHYSICAL_ONLY.match(master):
+                    flavours[cell["flavour"]] += count
+            elif not (master.startswith("fakeram") or master.startswith("rdr_lane") or master in modules):
+                unknown.append(master)
+        if unknown:
+            raise CannotRun(f"{path}: instances of unknown masters {', '.join(sorted(unknown)[:5])}")
+        cells = sum(flavours.values())
+        if cells == 0:
+            raise CannotRun(f"{path}: no standard cells counted")
+        share = 100.0 * flavours["SL"] / cells
+        print(f"{level}: {cells} cells, LVT {flavours['L']}, RVT {flavours['R']}, SLVT {flavours['SL']}"
+              f" (fill, decap, taps and macros left out), from {path}")
+        passed = share <= args.limit
+        failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'}  SLVT share of {level}: {share:.1f}% of cells (at most {args.limit:g}%)")
+    return failures
+
+
+# IR DROP SUM
+# Each level's sign-off report holds the worst static drop of every supply
+# net, as a share of the supply, under the items drop/NET of the check ir.
+DROP = re.compile(r"^\s*(?P<value>[-+0-9.eE]+)\s*%")
+
+
+def level_drops(path):
+    try:
+        report = json.loads(read_text(path))
+    except json.JSONDecodeError as error:
+        raise CannotRun(f"{path}: not JSON ({error})")
+    check = report.get("checks", {}).get("ir")
+    if not check:
+        raise CannotRun(f"{path}: the sign-off run holds no ir check (verdict {report.get('verdict')})")
+    drops = {}
+    for item in check.get("items", []):
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        match = DROP.match(item.get("text", ""))
+        if not match:
+            raise CannotRun(f"{path}: unparsed ir item {name}: '{item.get('text', '')}'")
+        drops[name[len("drop/"):]] = float(match["value"])
+    if not drops:
+        raise CannotRun(f"{path}: the ir check gave no drop per supply net (status {check.get('status')})")
+    return report.get("name", "?"), drops
+
+
+def ir_sum(args):
+    lane_name, lane = level_drops(args.lane)
+    top_name, top = level_drops(args.top)
+    failures = 0
+    for rail in sorted(set(lane) | set(top)):
+        if rail not in lane or rail not in top:
+            missing = lane_name if rail not in lane else top_name
+            print(f"FAIL  IR drop of {rail}: no figure from {missing}")
+            failures += 1
+            continue
+        total = lane[rail] + top[rail]
+        for level, value, bar in ((lane_name, lane[rail], args.lane_limit), (top_name, top[rail], args.top_limit)):
+            passed = value <= bar
+            failures += not passed
+            print(f"{'PASS' if passed else 'FAIL'}  IR drop of {rail} in {level}: {value:.3f}% (at most {bar:g}%)")
+        passed = total <= args.limit
+        failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'}  IR drop of {rail}, {lane_name} and {top_name} added:"
+              f" {total:.3f}% (at most {args.limit:g}%)")
+    return failures
+
+
+# PORT SLACK RECORD
+# The flat sessions write one row for each bit of each lane copy's ports. The
+# record keeps the worst bit of each port: setup at the slow corner and hold
+# at the fast one.
+def port_slacks(path, column):
+    rows = list(csv.DictReader(read_text(path).splitlines(), delimiter="\t"))
+    if not rows or column not in rows[0] or "instance" not in rows[0] or "port" not in rows[0]:
+        raise CannotRun(f"{path}: no port rows with a {column} column")
+    slacks = {}
+    for row in rows:
+        value = row[column]
+        if value != "-":
+            try:
+                value = float(value)
+            except ValueError:
+                raise CannotRun(f"{path}: unparsed slack '{value}' for {row['instance']} {row['port']}")
+        port = re.sub(r"\[\d+\]$", "", row["port"])
+        key = (port, row["instance"])
+        old = slacks.get(key, "-")
+        slacks[key] = value if old == "-" else (old if value == "-" else min(old, value))
+    instances = sorted({instance for _, instance in slacks})
+    if len(instances) != 4:
+        raise CannotRun(f"{path}: expected four lane copies, found {', '.join(instances)}")
+    return slacks
+
+
+def text(value):
+    return "-" if value == "-" else f"{value:.1f}"
+
+
+def port_record(args):
+    setup = ("setup, SS", port_slacks(args.ss, "setup_slack_ps"))
+    hold = ("hold, FF", port_slacks(args.ff, "hold_slack_ps"))
+    columns = [setup, hold]
+    if args.before_ss or args.before_ff:
+        if not (args.before_ss and args.before_ff):
+            raise CannotRun("the record before the rebudget needs both corners")
+        columns = [("setup, SS, before", port_slacks(args.before_ss, "setup_slack_ps")), ("setup, SS, after", setup[1]),
+                   ("hold, FF, before", port_slacks(args.before_ff, "hold_slack_ps")), ("hold, FF, after", hold[1])]
+    inputs = [args.ss, args.ff, args.before_ss, args.before_ff]
+    keys = sorted(columns[0][1], key=lambda key: (key[0], key[1]))
+    for title, slacks in columns[1:]:
+        if set(slacks) != set(keys):
+            raise CannotRun(f"the tables for '{title}' and '{columns[0][0]}' list different ports")
+    header = ["port", "instance"] + [f"{title} (ps)" for title, _ in columns]
+    body = [[port, instance] + [text(slacks[(port, instance)]) for _, slacks in columns] for port, instance in keys]
+    widths = [max(len(row[index]) for row in [header] + body) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [f".. Generated by checks/hierarchy.py from the flat timing tables {', '.join(path for path in inputs if path)}.",
+             ".. A dash marks a port that no timed data path crosses.", "", rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in body]
+    lines.append(rule)
+    latest = [index for index, (title, _) in enumerate(columns, 2) if "before" not in title]
+    negative = [row for row in body if any(row[index] != "-" and float(row[index]) < 0 for index in latest)]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"port slack record: {len(body)} rows, {len(negative)} with negative slack, in {args.out}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    slvt = commands.add_parser("slvt")
+    slvt.add_argument("netlists", nargs="+", metavar="LEVEL=NETLIST")
+    slvt.add_argument("--limit", type=float, required=True)
+    ir = commands.add_parser("ir")
+    ir.add_argument("--lane", required=True)
+    ir.add_argument("--top", required=True)
+    ir.add_argument("--lane-limit", type=float, required=True)
+    ir.add_argument("--top-limit", type=float, required=True)
+    ir.add_argument("--limit", type=float, required=True)
+    ports = commands.add_parser("ports")
+    ports.add_argument("--ss", required=True)
+    ports.add_argument("--ff", required=True)
+    ports.add_argument("--before-ss")
+    ports.add_argument("--before-ff")
+    ports.add_argument("--out", required=True)
+    args = parser.parse_args()
+    try:
+        failures = {"slvt": slvt_share, "ir": ir_sum, "ports": port_record}[args.command](args)
+    except CannotRun as error:
+        print(f"FAIL  {args.command}: cannot run: {error}")
+        return 1
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
