@@ -11,7 +11,9 @@ set lane_pin_floor 40.0
 set lane_pin_order {test pix clock reset est cand}
 set lane_chains 2
 set top_chains {8 clk 9 axi_clk}
-set unscanned_prefixes {u_core_reset. u_axi_reset.}
+# The synchronizers are kept as modules, so their flops carry a hierarchy
+# separator.
+set unscanned_prefixes {u_core_reset. u_axi_reset. u_core_reset/ u_axi_reset/}
 set synchronizer_first_stages {u_core_in_reset.stage[0] u_axi_in_reset.stage[0]}
 set lane_top_layer M6
 set top_top_layer M7

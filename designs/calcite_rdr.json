@@ -63,7 +63,9 @@
       "+test=framing",
       "+test=shifts",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=lanes",
+      "+test=saturation"
     ],
     "timescale": "1ns/1ps"
   },

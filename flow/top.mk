@@ -16,8 +16,11 @@ TOP_SCRIPTS = flow/top/load.tcl flow/top/settings.tcl
 # slow timing model of the placed lane, written without driving cells.
 LANE_BUILD = build/rdr_lane
 LANE_VIEWS = $(TOP_BUILD)/lane
-LANE_LEF ?= $(LANE_VIEWS)/rdr_lane.lef
-LANE_LIB ?= $(LANE_VIEWS)/rdr_lane_slow.lib
+# Once the routed lane has handed over its views, the top reads those.
+LANE_HANDOFF = $(LANE_BUILD)/views
+LANE_ROUTED = $(wildcard $(LANE_HANDOFF)/rdr_lane.lef)
+LANE_LEF ?= $(if $(LANE_ROUTED),$(LANE_HANDOFF)/rdr_lane.lef,$(LANE_VIEWS)/rdr_lane.lef)
+LANE_LIB ?= $(if $(LANE_ROUTED),$(LANE_HANDOFF)/rdr_lane_ss.lib,$(LANE_VIEWS)/rdr_lane_slow.lib)
 LANE_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(LIB_DIR)/$(macro).lib)
 LANE_MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -103,7 +106,7 @@ $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_3_repair.def flow/top/detail_place.tcl 
 
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 # From the clock tree on, the stages time the fast corner too.
-LANE_FAST_LIB ?= $(LANE_VIEWS)/rdr_lane_fast.lib
+LANE_FAST_LIB ?= $(if $(LANE_ROUTED),$(LANE_HANDOFF)/rdr_lane_ff.lib,$(LANE_VIEWS)/rdr_lane_fast.lib)
 TOP_LATE_ENV = $(TOP_STAGE_ENV) TOP_FAST_LIB_FILES="$(LIBS_FAST) $(LANE_FAST_LIB)" TOP_SHIFT_SDC=$(TOP_SDC_SHIFT)
 
 define top_late_stage
@@ -118,9 +121,16 @@ top-cts: $(TOP_BUILD)/4_cts.def
 top-route: $(TOP_BUILD)/5_route.def
 top-final: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
 
-$(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/3_place.def flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(LANE_FAST_LIB)
+$(TOP_BUILD)/4_1_cts.def: $(TOP_BUILD)/3_place.def flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(LANE_FAST_LIB)
 	$(call top_late_stage,cts)
 	@cat $(TOP_REPORTS)/4_cts_insertion.rpt $(TOP_REPORTS)/4_cts_slack.rpt
+
+# Shift-mode hold in a session of its own, with only that mode's constraints
+$(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/4_1_cts.def flow/top/shift_hold.tcl $(TOP_SCRIPTS) $(TOP_SDC_SHIFT)
+	@echo "top: shift_hold -> $@"
+	@$(TOP_LATE_ENV) TOP_SDC=$(TOP_SDC_SHIFT) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR) flow/top/shift_hold.tcl \
+	  > $(TOP_LOGS)/4_2_shift_hold.log 2>&1 || (tail -20 $(TOP_LOGS)/4_2_shift_hold.log; exit 1)
+	@cat $(TOP_REPORTS)/4_shift_slack.rpt
 
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/4_cts.def flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 	$(call top_late_stage,route)
@@ -130,14 +140,15 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/5_route.def flow/top/final.tcl $(TOP_SCRI
 	$(call top_late_stage,final)
 
 # The layout's GDS takes the cells' GDS and the lane's, where the routed lane
-# has handed it over.
+# has handed it over. The reader takes LEF paths from the DEF's folder, so
+# they are given whole.
 LANE_GDS ?= $(wildcard $(LANE_BUILD)/6_final.gds)
 TOP_GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(LANE_GDS)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/top/merge_gds.py
 	@echo "top: GDS -> $@"
 	@klayout -zz -r flow/top/merge_gds.py -rd def=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" -rd gds="$(TOP_GDS_FILES)" > $(TOP_LOGS)/6_final_gds.log 2>&1 \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(LANE_LEF))" -rd gds="$(abspath $(TOP_GDS_FILES))" > $(TOP_LOGS)/6_final_gds.log 2>&1 \
 	  || (tail -20 $(TOP_LOGS)/6_final_gds.log; exit 1)
 
 $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.def flow/top/picture.tcl
@@ -147,8 +158,11 @@ $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.def flow/top/picture.tcl
 	  || (tail -20 $(TOP_LOGS)/6_final_png.log; exit 1)
 
 # SIGN-OFF, EARLY
-top-early: $(TOP_BUILD)/3_place.def $(LANE_VIEWS)/rdr_lane_typical.lib $(LANE_VIEWS)/rdr_lane_fast.lib
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def -D lane=$(LANE_VIEWS)
+# The configuration names the routed lane's hand-off views, so the early run
+# waits for them.
+top-early: $(TOP_BUILD)/3_place.def
+	@test -n "$(LANE_ROUTED)" || { echo "top-early: the routed lane's views are missing under $(LANE_HANDOFF)"; exit 1; }
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def
 
 # FLOORPLAN AND SCAN CHECK
 # The placed top and lane, and the flow's settings, against the floorplan and

@@ -42,9 +42,9 @@ output_ns = [0.0, 4.0]
 # HARDENED LANE
 [[macro]]
 name = "rdr_lane"
-lef = "$lane/rdr_lane.lef"
+lef = "$lane/views/rdr_lane.lef"
 gds = "$lane/6_final.gds"
-lib = { slow = "$lane/rdr_lane_slow.lib", typical = "$lane/rdr_lane_typical.lib", fast = "$lane/rdr_lane_fast.lib" }
+lib = { slow = "$lane/views/rdr_lane_ss.lib", typical = "$lane/views/rdr_lane_tt.lib", fast = "$lane/views/rdr_lane_ff.lib" }
 
 # MEMORIES INSIDE THE LANE
 [[macro]]
@@ -106,3 +106,10 @@ VSS = [
   ["M9", 12.5, 325.0], ["M9", 62.5, 325.0], ["M9", 112.5, 325.0], ["M9", 162.5, 325.0], ["M9", 212.5, 325.0], ["M9", 262.5, 325.0], ["M9", 312.5, 325.0],
   ["M9", 12.5, 375.0], ["M9", 62.5, 375.0], ["M9", 112.5, 375.0], ["M9", 162.5, 375.0], ["M9", 212.5, 375.0], ["M9", 262.5, 375.0], ["M9", 312.5, 375.0],
 ]
+
+# COVERAGE
+# No input reaches the estimator's default state arm.
+[[coverage.exclude]]
+module = "rdr_shift_est"
+text = ["default: begin"]
+reason = "the estimator's state register holds only its thirteen named codes from reset on, so no input reaches the default arm"

@@ -12,11 +12,22 @@ set_wire_rc -clock -layer M5
 set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $lane_master"] -filter "name == clk"]
 unset_clock_latency $lane_clock_pins
 
+# FENCES
+# The fences have placed the units' registers and logic. They are dropped
+# before the tree, because the legaliser keeps every cell outside a group out
+# of them, and the tree's cells and the repair's must stand beside their loads.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # CLOCK TREES
 # One tree for clk, over the top's registers and the four lane clock pins,
 # and one for axi_clk over the AXI4-Lite slave.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
 
 # GATED BRANCHES
 # A clock gate with few registers can be left without a buffer of its own,
@@ -48,6 +59,7 @@ puts "clock gates given a buffer: $gate_buffers"
 proc read_mode {sdc} {
   set ::clock_tree_built 1
   read_sdc $sdc
+  free_scan_enable
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
@@ -102,28 +114,23 @@ while {$axi_lag > $axi_balance_tolerance && $delay_stages < 40} {
   set axi_lag [expr {[mean_arrival $core_pins slow] - [mean_arrival $axi_pins slow]}]
 }
 puts [format "axi_clk delay stages %d, left %.1f ps" $delay_stages $axi_lag]
-adopt_free_cells
 detailed_placement
 
 # TIMING REPAIR
-# Setup and hold in the functional mode, then hold in the shift mode, whose
-# reset bypass the functional mode does not time, then setup once more.
+# Setup and hold in the functional mode. The shift mode's hold follows in a
+# session of its own, because constraints read later do not clear those of
+# the other mode.
 set cells_before [llength [$block getInsts]]
 read_mode $::env(TOP_SDC)
-repair_design
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-
-read_mode $::env(TOP_SHIFT_SDC)
-repair_timing -hold -hold_margin $hold_margin
-
-read_mode $::env(TOP_SDC)
 repair_timing -setup -setup_margin $setup_margin
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "cells added by repair: $repair_cells"
 
 # LEGALISATION
-adopt_free_cells
+connect_supplies
 detailed_placement
 optimize_mirroring
 check_placement -verbose

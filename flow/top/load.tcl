@@ -28,7 +28,16 @@ if {[file extension $::env(STAGE_INPUT)] eq ".def"} {
   link_design calcite_rdr
 }
 
+# The scan enable is left free in the flow, so that repair buffers its tree
+# and times the shift paths for hold. Sign-off's modes hold it by case
+# analysis.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
 read_sdc $::env(TOP_SDC)
+free_scan_enable
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # LANE CLOCK LATENCY BEFORE THE TREE
@@ -130,4 +139,13 @@ proc adopt_free_cells {} {
     }
   }
   puts "cells joined to fences: $adopted"
+}
+
+# SUPPLY CONNECTIONS
+# Cells added after the power grid (the tree, repair buffers, fill) get their
+# supply pins tied here.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
 }

@@ -14,7 +14,7 @@ foreach port {scan_en test_mode} {
 # REPAIR
 # Slew, capacitance and fanout first.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_tie_fanout -separation 1 [lindex [get_lib_pins -quiet TIELOx1_ASAP7_75t_*/L] 0]
 repair_tie_fanout -separation 1 [lindex [get_lib_pins -quiet TIEHIx1_ASAP7_75t_*/H] 0]
 

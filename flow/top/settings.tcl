@@ -63,13 +63,16 @@ set clock_layers M4-M7
 # POWER GRID
 # M1 and M2 follow the rows, M5 and M6 form the cell grid of the top's own
 # area, M7 crosses the lanes and lands on their M6 straps, M8 and M9 carry the
-# mesh that the chip's upper grid feeds every 50 um.
+# mesh that the chip's upper grid feeds every 50 um. M9 is thin, so the M8 and
+# M9 straps have the layers' largest width, and M8 runs at twice the pitch of
+# the first grid: with 1.6 um straps every 21.6 um the drop at the south end of
+# the spine, where the ingress registers crowd, came to 2.3 %.
 set rail_width 0.018
 set m5_strap {0.12 5.4 0.3}
 set m6_strap {0.288 5.4 0.513}
 set m7_strap {0.544 10.8 2.0}
-set m8_strap {1.6 21.6 4.0}
-set m9_strap {1.6 25.0 12.5}
+set m8_strap {2.0 10.8 4.0}
+set m9_strap {2.0 25.0 12.5}
 
 # PLACEMENT AND REPAIR
 # Scan flops and clock gates come only from the scan step and the RTL, and
@@ -110,14 +113,24 @@ set scan_chains {
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_gate_buffer BUFx4_ASAP7_75t_R
-set cts_cluster_size 24
+set cts_cluster_size 16
+set cts_cluster_diameter 20
 set cts_max_skew 40
 set axi_delay_buffer BUFx2_ASAP7_75t_R
 set axi_balance_tolerance 15
 
 # TIMING REPAIR AFTER THE TREE
+# Slews are kept a tenth under their limits, because the scan enable's tree
+# came out up to 4 % over them once extracted.
 set setup_margin 10
 set hold_margin 10
+set slew_margin 10
 
 # ROUTING AND FILL
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+set route_adjustment 0.25

@@ -1,0 +1,57 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+set reports $::env(STAGE_REPORT_DIR)
+
+proc report_slack {report label} {
+  set channel [open $report a]
+  foreach corner {slow fast} {
+    foreach {check side} {setup max hold min} {
+      puts $channel [format "%-22s %-6s %-6s WNS %9.1f ps  TNS %11.1f ps" $label $corner $check \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_corner $corner] $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_corner $corner] $side]]]
+    }
+  }
+  close $channel
+}
+file delete $reports/5_route_slack.rpt
+
+# GLOBAL ROUTE
+# Signals run on M2 to M7, and M8 and M9 carry only the power mesh.
+set_global_routing_layer_adjustment M2-M7 $route_adjustment
+global_route -congestion_report_file $reports/5_route_congestion.rpt
+estimate_parasitics -global_routing
+report_slack $reports/5_route_slack.rpt "global route"
+
+# REPAIR ON GLOBAL ROUTES
+# Setup and hold are repaired once more on the routed estimate, and the
+# changed nets are routed again.
+global_route -start_incremental
+repair_design -case_ports -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slack $reports/5_route_slack.rpt "global route, repaired"
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+# FILL
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+write_stage
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_slack $reports/5_route_slack.rpt "detailed route"
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -corner slow > $reports/5_route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -corner fast > $reports/5_route_hold.rpt
