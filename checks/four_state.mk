@@ -6,15 +6,15 @@ FOUR_STATE_BENCH = checks/four_state/four_state_tb.sv
 FOUR_STATE_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   designs/calcite_rdr.json) $(wildcard rtl/macros/*.sv)
 
-# The clock gate is the kit's own model.
+# The clock gate and the reset bypass cells are the kit's own models.
 FOUR_STATE_PLATFORM ?= $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
-FOUR_STATE_CELLS ?= $(lastword $(wildcard $(FOUR_STATE_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v))
+FOUR_STATE_CELLS ?= $(foreach group,SEQ AO INVBUF,$(lastword $(wildcard $(FOUR_STATE_PLATFORM)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v)))
 
 .PHONY: four-state four-state-bad
 
 four-state:
 	@$(if $(value simulate),true,echo "four-state: the tools' make include defines no simulate command"; exit 1)
-	@test -n "$(FOUR_STATE_CELLS)" || { echo "four-state: no sequential cell models under $(FOUR_STATE_PLATFORM)"; exit 1; }
+	@test $(words $(FOUR_STATE_CELLS)) -eq 3 || { echo "four-state: the kit's cell models are missing under $(FOUR_STATE_PLATFORM)"; exit 1; }
 	@mkdir -p $(FOUR_STATE_DIR)
 	@rm -f $(FOUR_STATE_DIR)/four_state.log
 	$(call simulate,four_state_tb,$(FOUR_STATE_RTL) $(FOUR_STATE_CELLS) $(FOUR_STATE_BENCH)) \

@@ -26,7 +26,30 @@ module rdr_reset_sync (
   end
 
   // TEST BYPASS
-  assign async_n = test_mode ? rst_n : async_stage[1];
-  assign sync_n = test_mode ? rst_n : sync_stage[1];
+  // The bypass is built from kit cells, so that it stays a plain AND-OR that
+  // case analysis on test_mode cuts in functional mode. Synthesis otherwise
+  // maps it with a consensus term that leaves rst_n reaching the logic.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_async_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional_mode),
+    .B2 (async_stage[1]),
+    .Y  (async_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_sync_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional_mode),
+    .B2 (sync_stage[1]),
+    .Y  (sync_n)
+  );
 
 endmodule
