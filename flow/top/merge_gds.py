@@ -15,10 +15,15 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         layout.delete_cell(cell.cell_index())
 
-# A cell drawn in two files (the lane's GDS holds the kit's cells too) is
-# taken from the first, so that no shape is doubled.
+# Every cell but the top and the vias is cleared and then drawn from the GDS
+# files, so that each is drawn as the kit or the lane's own flow drew it and
+# none keeps the LEF's abstract shapes. The lane's GDS holds the kit's cells
+# too, drawn alike, so a later file overwrites an earlier one.
+for cell in list(layout.each_cell()):
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
 merge_options = pya.LoadLayoutOptions()
-merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in gds.split():
     layout.read(path, merge_options)
 
