@@ -8,7 +8,9 @@ plan was fixed wherever the case held. The specification carries every fix.
 Rows R1 to R10 are from that review and rows S1 to S5 from a second review of
 the plan.
 
-No test has run yet, so every entry in the last column is planned.
+The last column names the bench runs and checks that were made. The bench runs
+and the project's own checks are described in the verification notes. Where a
+run covers a fix only in part, the entry says so.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,8 @@ No test has run yet, so every entry in the last column is planned.
      - 32 entries. A word is read only with room for four candidates from it
        and from every word in flight (28 at most). Entries hold the pixel fields
        only.
-     - flood run (planned)
+     - flood run (threshold 0, ``out_ready`` throttled, no hang and no lost
+       candidate) and lanes run
    * - R2
      - Refusing a stack read that met the write-back bank locked the lane after
        two input bubbles four cycles apart, with a refusal every third cycle
@@ -35,7 +38,13 @@ No test has run yet, so every entry in the last column is planned.
      - high
      - The read always goes ahead and the write-back waits one cycle in a
        one-word buffer, so the latency is 5 or 6 cycles.
-     - bubbles run, with bank and latency checks, and workload run (planned)
+     - Partly. The bubbles run (bubbles from 1% to 80%, and gaps between
+       tiles) and the workload run (16,001 pixels per kcycle, no ``in_ready``
+       stall) show the rate and the data. The bank and latency checks cannot
+       be made from the ports, and the write buffer acts only in last-die
+       tiles, whose write-backs are never read again. The checks ran in a unit
+       testbench of the stack update during design (no conflict, latency 5 or
+       6), which is not kept.
    * - R3
      - The tile buffer was guarded by a time bound only. A resampler held up by
        a burst of candidates let the intake overwrite rows of tile N with tile
@@ -43,7 +52,8 @@ No test has run yet, so every entry in the last column is planned.
      - high
      - Position rule. Row j of a slot is written only after the resampler has
        passed output row j+R+2 of the old tile.
-     - flood run, over the following tiles (planned)
+     - flood run over the following tiles, and lanes run (one lane's
+       resampler held back by its candidates)
    * - R4
      - Framing by beat count never recovered. A core reset in mid-tile, or a
        tile of 1025 beats, misaligned every later tile, so die 0 of one site
@@ -52,15 +62,17 @@ No test has run yet, so every entry in the last column is planned.
      - Every ``in_first`` starts a tile. Beats are dropped after a reset or an
        over-long tile until ``in_first``. A short tile is padded and discarded.
        Each event sets a sticky status bit.
-     - framing run (planned)
+     - framing run (short, long and cut tiles, core reset in mid-tile) and
+       resets run
    * - R5
      - With the SAD minimum at the edge of the range, the fit needed the sum one
-       step beyond it, which was not computed. A shift of +3.75 pixels came out
-       as +4.0.
+       step beyond it, which was not computed. At R = 4 a shift of +3.75 pixels
+       came out as +4.0.
      - high
      - SADs over -(R+1) .. +(R+1) on a common window, minimum taken within
        -R .. +R.
-     - shifts run (planned)
+     - shifts run (R - 0.25, R and R + 0.4 pixels, which are 1.75, 2.0 and
+       2.4 at R = 2, both axes and signs, and a flat tile)
    * - R6
      - The kit's SRAM models OR a write into the old word and return unknown
        data after a cycle without a read. One site inherited another's
@@ -68,8 +80,8 @@ No test has run yet, so every entry in the last column is planned.
      - medium
      - Overwrite models for the three macros, used by sign-off. Read data are
        used only in the cycle after a read.
-     - four-state reset simulation and workload run with two sites in one lane
-       (planned)
+     - four-state reset check, and shifts and workload runs with two sites in
+       a row in the same lanes
    * - R7
      - With only the core in reset, the AXI4-Lite slave took a threshold write
        that ``rdr_regs`` applied after its reset and answered OKAY.
@@ -77,14 +89,16 @@ No test has run yet, so every entry in the last column is planned.
      - Each domain's in-reset state crosses to the other. The address and data
        readies are low while either domain is in reset, and an access in
        flight at a core reset ends with SLVERR.
-     - resets run and registers run (planned)
+     - resets run (each reset alone in mid-traffic and in each cycle of a
+       register transfer, an access in the first cycle after each reset) and
+       registers run
    * - R8
      - Flops behind a clock gate whose enable ignored reset kept their power-up
        value through a synchronous reset.
      - medium
      - Every clock gate is forced open while its domain is in reset.
-     - four-state reset simulation and resets run on the netlist from random
-       starts (planned)
+     - four-state reset check from an unknown start, and resets run from
+       random traffic
    * - R9
      - The lane outline was sized from synthesis area alone. Hold buffers on
        884 SRAM inputs and routing growth raised utilisation to 55.6%, and the
@@ -92,8 +106,10 @@ No test has run yet, so every entry in the last column is planned.
      - medium
      - Outline from a routed estimate (136 x 185 um), SRAM clocks ahead of
        their input registers by up to 50 ps, R set from placed cells.
-     - utilisation script on the routed lane and the hold buffer count in the
-       run records (planned)
+     - Partly. The floorplan check measured 53.68% on the routed 136 x 185 um
+       lane against 53%, so the outline grows to 136 x 188 um and is being
+       rebuilt. The SRAM clock lead came to at most 40 ps at SS, and the lane
+       needed about 900 hold buffers.
    * - R10
      - The keep-out was placed in a strip north of the lanes, where the spine
        does not jog. The requirements put it on the spine beside the north
@@ -101,8 +117,9 @@ No test has run yet, so every entry in the last column is planned.
      - medium
      - The north pair moves 30 um east and the spine jogs through the channel
        between the pairs. Top logic sits above the keep-out. The die is about
-       314 x 380 um.
-     - floorplan check in CI and the layout picture (planned)
+       314 x 380 um, and 314 x 386 um with the 188 um lane.
+     - floorplan check (keep-out, channels, pin sides) on the placed and
+       routed top, and the layout picture
    * - S1
      - A site whose die 0 was cut short or lost to a reset still had its later
        dies accepted. They accumulated on the previous site's stack, or on
@@ -111,7 +128,7 @@ No test has run yet, so every entry in the last column is planned.
      - Site validity in the framer. A tile with die != 0 is discarded unless
        die 0 of its site completed since the last reset, and a sticky status
        bit records it.
-     - framing run (planned)
+     - framing run (orphan dies) and registers run (``site_open``)
    * - S2
      - During a long egress stall the candidate queue could hold entries of
        more last-die tiles than there were tags, so a candidate left with the
@@ -120,7 +137,8 @@ No test has run yet, so every entry in the last column is planned.
      - Tags go to last-die tiles only, with two records. The first stack read
        of such a tile waits until no queued or in-flight candidate carries its
        tag, which is a permitted stall.
-     - flood run, with ``out_ready`` held low (planned)
+     - flood run with ``out_ready`` held low, and lanes run (tag reuse with
+       last dies 40 to 43)
    * - S3
      - At the edge of the range with a lower outer neighbour, or with a
        degenerate fit, the parabolic fit gave shifts far beyond R + 1/2 pixel,
@@ -130,7 +148,7 @@ No test has run yet, so every entry in the last column is planned.
      - The fraction is set to the outward half pixel at the edge, to 0 for a
        zero divisor and is clamped to half a pixel otherwise. Equal minima go
        to the smallest shift.
-     - shifts run and the reference model's self-test (planned)
+     - shifts run and the reference model's self-test
    * - S4
      - The asynchronous assertion of one domain's reset reached running logic
        through single flops. A metastable sample could let parts of
@@ -141,7 +159,8 @@ No test has run yet, so every entry in the last column is planned.
      - Synchronous resets, clock-gate overrides and cross-domain flags use a
        level synchronized through two flops on both edges. Asynchronous
        assertion only forces port outputs low.
-     - resets run (planned)
+     - Partly. The resets run places each reset in each cycle of a transfer.
+       A metastable sample itself cannot be simulated.
    * - S5
      - Counted from the clock port, up to 600 ps of insertion delay leaves no
        room in the 420 ps and 380 ps port budgets, and the lane's constraints
@@ -150,4 +169,5 @@ No test has run yet, so every entry in the last column is planned.
      - Sign-off counts port budgets from the mean clock arrival at the
        registers, so insertion delay is not taken out of them. The lane's port
        delays are referenced the same way.
-     - constraints and flat timing (planned)
+     - constraint sets, and the flat timing check, which reports each lane
+       port's slack in every context

@@ -2,13 +2,15 @@
 Integration notes
 =================
 
-Calcite-RDR is a hard block of about 314 x 380 um in ASAP7. The 128-bit pixel
+Calcite-RDR is a hard block of about 314 x 386 um in ASAP7. The 128-bit pixel
 stream enters on its south edge, and candidates leave on the north edge, where
 the AXI4-Lite port also sits. Inside are four hardened lanes around a spine that
-carries the top logic. The size is an estimate until RTL freeze.
+carries the top logic.
 
-None of the hand-off views below is built yet. The figures in these notes are
-the plan's and will be replaced by measured ones at sign-off.
+The lane is being rebuilt at 136 x 188 um, which sets the block's height, so
+the positions in these notes follow the specification's plan for that outline.
+Nothing is signed off at the top yet, and the views below come from the build
+at the earlier 136 x 185 um lane.
 
 Clocks
 ======
@@ -41,6 +43,9 @@ Resets
 - A core reset alone clears the threshold table to its reset values, so
   software must write the thresholds again afterwards. Until the next
   ``in_first`` the block accepts and drops ingress beats.
+- ``in_ready`` rises 4 ``clk`` cycles after ``rst_n`` is released. The AXI4-Lite
+  readies rise up to 10 ``clk`` cycles after a release (8 after ``rst_n``
+  alone). An access may be offered at once and waits for its ready.
 
 The interface specification, section Resets, gives the outcome of every
 access that meets a reset.
@@ -66,18 +71,21 @@ Pins and floorplan
 ==================
 
 - Ingress pins (``in_``) are on the south edge at the foot of the spine, between
-  x 136.5 and 147.5 um.
+  x 136.5 and 147.5 um, alternating between M3, M5 and M7.
 - Egress (``out_``) and AXI4-Lite pins are on the north edge above the top's
-  north region, between x 137 and 177 um.
+  north region, between x 137 and 177 um, on M5 and M7.
 - ``axi_clk`` and ``axi_rst_n`` are on the north edge beside the AXI4-Lite pins.
-- ``clk`` and ``rst_n`` are on the west edge and ``scan_en``, ``test_mode`` and
-  the scan ports on the east edge, both between y 186 and 194 um, where the
-  channel between the pairs meets the edge.
-- The pin order will be handed over as a list of pins with edge and position.
+- ``clk`` and ``rst_n`` enter at the west end and ``scan_en``, ``test_mode`` and
+  the scan ports at the east end of the channel between the pairs (y 188 to
+  198 um), on M4 and M6.
+- The top's floorplan script places every port, and the placed layout gives
+  each pin's edge and position. The lane's pin order comes from the lane's
+  floorplan script, which places the pins by interface from south to north.
 
 The block keeps a 30 x 30 um keep-out for the die's process monitor at x 136 to
-166 um and y 195 to 225 um from its lower left corner. It places no cell or pin
-there and routes no signal through it on M1 to M7.
+166 um and y 198 to 228 um from its lower left corner, beside the lowest 30 um
+of the north pair. It places no cell there and routes no signal through it on
+M1 to M7.
 
 Power
 =====
@@ -86,48 +94,57 @@ Power
   lands on the lanes' M6 straps.
 - The chip must feed the mesh on M9 at a pitch of about 50 um.
 - Static IR drop inside the block is at most 2% per rail, 1.5% in the top and
-  0.5% in a lane. The chip's drop above M9 comes on top of that.
-- The macros draw an estimated 106 mW in all (36 fakeram macros).
+  0.5% in a lane. The build at the 185 um lane measured 1.32% in the top and
+  0.474% in a lane. The chip's drop above M9 comes on top of that.
+- The macros draw an estimated 106 mW in all (36 fakeram macros), and the
+  drops rest on that estimate.
 
 Test
 ====
 
 The block has ten scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, two
 for each lane, one for the top's ``clk`` flops and one for its ``axi_clk`` flops.
-Shift runs with ``test_mode`` and ``scan_en`` high at 10 ns. The chains invert at
-every flop, so a chain's polarity follows its length, which is known after
-stitching. ``test_mode`` also hands the resets straight from the pins to the
-logic.
+Shift runs with ``test_mode`` and ``scan_en`` high at 10 ns. The chains are
+stitched by clock leaf after the clock tree and invert at every flop, so a
+chain's polarity follows its length, which the final netlist gives. The
+project's scan shift check traces and shifts every chain of both netlists.
+``test_mode`` also hands the resets from the pins to the synchronized levels
+and the lanes, and the top's units take them one ``clk`` edge later.
 
 Hand-off views
 ==============
+
+``make`` builds the views below from the repository and the installed tools.
+The lane's Liberty files are written one corner a session from the functional
+constraints.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
-     - state
+     - ``rdr_lane``
+     - ``calcite_rdr``
    * - GDS
-     - merged layout of the top with the four lanes
-     - not built
+     - built
+     - built, with the lane's GDS at the four places
    * - LEF
-     - abstract of ``calcite_rdr`` with pins, keep-out and blockages
+     - abstract, built
      - not built
    * - Liberty
-     - timing model of ``calcite_rdr`` at the SS and FF corners
+     - SS, TT and FF, built
      - not built
-   * - netlists
-     - ``calcite_rdr`` and ``rdr_lane``, with scan chains
-     - not built
+   * - netlist
+     - final netlist with scan chains, built
+     - built
    * - SPEF
-     - parasitics of both levels
-     - not built
+     - built
+     - not written by the flow, extracted by the flat timing check
    * - SDC
-     - constraint set by mode, with its rebudget record
-     - not built
+     - functional constraints, built
+     - constraint sets by mode, kept in the repository
    * - pin order
-     - pin, edge and position
-     - not built
+     - from the lane's floorplan script
+     - from the top's floorplan script
 
-The views will be built from the repository's Makefile.
+None of these views is signed off. They will be rebuilt at the 136 x 188 um
+lane.

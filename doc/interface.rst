@@ -198,9 +198,24 @@ Resets
 ======
 
 Each reset port is asserted asynchronously and may be released in any order.
-The ready and valid outputs of a domain go low as soon as its reset port is
-asserted, without waiting for the clock, and stay low until the release has
-passed two flops.
+The ready, valid and response outputs of a domain go low as soon as its reset
+port is asserted, without waiting for the clock. After release they rise as
+follows, in ``clk`` cycles from a release just after a rising edge common to
+both clocks, with every synchronizer flop resolving at the first edge:
+
+=========================  ================  ==========================================
+released                   ``in_ready``      ``awready``, ``wready``, ``arready``
+=========================  ================  ==========================================
+``rst_n`` alone            4                 8
+``axi_rst_n`` alone        not affected      10
+both together              4                 10
+=========================  ================  ==========================================
+
+``in_ready`` waits for the two synchronizer flops, the framer's copy of the core
+reset and the ready register of its port slice. The AXI4-Lite readies wait for
+their domain's release and for the in-reset flag of the other domain to clear
+through two flops. Released one ``clk`` cycle after an ``axi_clk`` edge, they
+rise one cycle earlier. A synchronizer flop that resolves late adds one cycle.
 
 Core reset alone (``rst_n``):
 
@@ -238,6 +253,11 @@ assertion, with the rising edges of ``clk`` counted 1, 2, 3 after it. The first
 synchronizer flop may resolve late, so each synchronizer is counted at three
 edges.
 
+Every unit of the top on ``clk`` (framer, stations, ``rdr_regs`` and the merge)
+resets from its own registered copy of the core ``sync_n``, as the lane does, so
+the top's registers are reset one edge later than a direct connection would
+give. The AXI4-Lite slave uses its domain's ``sync_n`` directly.
+
 .. list-table:: Core reset, latest ``clk`` edge of each step
    :header-rows: 1
 
@@ -245,9 +265,11 @@ edges.
      - edge
    * - core ``sync_n`` low
      - 3
-   * - top core registers reset, clock gates forced open, lane reset register low
+   * - local reset copies of the top's units and the lane's reset register
+       low, the lane's ``pix_ready``, ``est_valid`` and ``cand_valid`` masked,
+       clock gates forced open
      - 4
-   * - lane registers reset
+   * - top core registers, THRESH and lane registers reset
      - 5
    * - core in-reset flag through two ``axi_clk`` flops
      - 7
@@ -256,9 +278,9 @@ edges.
    * - ``rdr_regs`` sees the request low
      - 10
 
-Held for 16 cycles, the core reset keeps ``sync_n`` low up to edge 17 at least,
-so ``rdr_regs`` leaves reset with the request low and no stale access, seven
-edges after the last step.
+Held for 16 cycles, the core reset keeps the local copies low up to edge 18 at
+least, so ``rdr_regs`` leaves reset with the request low and no stale access,
+eight edges after the last step.
 
 .. list-table:: AXI4-Lite reset, latest ``clk`` edge of each step
    :header-rows: 1
@@ -289,16 +311,19 @@ data are read only after they have been written.
 A lane's own ``rst_n`` is synchronous, and the lane registers it once. Its
 registers are reset at every edge from the one after ``rst_n`` is first sampled
 low up to the one at which it is first sampled high. ``pix_ready``,
-``est_valid`` and ``cand_valid`` are low after the first of those edges until
-the lane leaves reset. In the top the stations are reset one edge earlier than
-the lanes, so no beat is offered to a lane in reset.
+``est_valid`` and ``cand_valid`` are masked with the registered reset, so they
+are low from the edge at which ``rst_n`` is first sampled low until the lane
+leaves reset. The top's stations take the core reset through their own
+register at the same edge as the lanes, and since ``pix_ready`` is masked from
+that edge, no beat passes to a lane in reset.
 
 Test ports
 ==========
 
 - ``test_mode`` is 0 in ``func``. When 1, both outputs of each reset synchronizer
   and the lane's reset register follow the reset port, so a tester controls the
-  resets directly.
+  resets directly. The local reset copies of the top's units stay in the path,
+  so those units follow ``rst_n`` one ``clk`` edge later.
 - ``scan_en`` is 0 in ``func``. When 1, every scan flop takes its scan input and
   every clock gate is open.
 - ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` are the two chains of lane k.
@@ -306,5 +331,7 @@ Test ports
   ``shift`` both clocks run at 10 ns.
 - The reset synchronizer flops are on no chain. ASAP7 scan flops give QN only,
   so each chain inverts at every flop and its polarity follows its length.
-- Chains are stitched after placement. Until then ``scan_out`` is tied low and
-  ``scan_in`` is unused.
+- In the RTL ``scan_out`` is tied low and ``scan_in`` is unused. Chains are
+  stitched in the layout, by location after placement and again by clock leaf
+  after the clock tree, so a chain's length and polarity are known from the
+  netlist only.

@@ -18,9 +18,9 @@ partition  rdr_lane      u_lane0 (SW), u_lane1 (SE), u_lane2 (NW), u_lane3   24,
 =========  ============  ==================================================  =============  =======
 
 The four lanes share one ingress handshake, so they run in lockstep on four
-tiles of the same die. Ports,
-formats, registers and the reset behaviour seen at the ports are given in the
-interface specification.
+tiles of the same die. Ports, formats, registers and the reset behaviour seen
+at the ports are given in the interface specification, and the bench runs and
+checks in the verification notes.
 
 Lane data flow
 ==============
@@ -73,8 +73,9 @@ row projections, in the same way. With ``cur`` the projection of the tile and
 
 1. SAD(s) = sum over i = R+1 .. 62-R of \|cur[i+s] - ref[i]\|, for every s in
    -(R+1) .. +(R+1). Every shift sums the same 62-2R terms and i+s stays within
-   0..63. The accumulators are 20 bits wide, since 58 terms of at most 16,320
-   (the case R = 2) stay below 2^20.
+   0..63. At R = 2 the window is i = 3 .. 60 (58 terms) and s runs from -3 to
+   +3. The accumulators are 20 bits wide, since 58 terms of at most 16,320 stay
+   below 2^20.
 2. s* is the s in -R .. +R with the smallest SAD. Ties go to the smallest \|s\|,
    then to the negative s.
 3. A = SAD(s*-1), B = SAD(s*), C = SAD(s*+1).
@@ -89,8 +90,8 @@ row projections, in the same way. With ``cur`` the projection of the tile and
 5. shift = 16 s* + frac, as 8-bit two's complement in 1/16 pixel.
 
 The edge rules and the clamp of the magnitude keep \|shift\| within 16R + 8
-(72 at R = 4) even when the true shift lies outside the search range or the fit
-is degenerate. The tile buffer schedule relies on that bound.
+(40 sixteenths at R = 2) even when the true shift lies outside the search range
+or the fit is degenerate. The tile buffer schedule relies on that bound.
 
 A die-0 tile that is not discarded writes its projections to the reference
 memory and has shift 0. A discarded tile has shift 0 and writes nothing.
@@ -193,7 +194,7 @@ is the last to read row j, and the extra row covers the fetch ahead.
 At full rate the rule never holds the intake. Row j of tile N+2 arrives
 1024 + 16j cycles after tile N ends, and the resampler has passed output row
 j+R+2 by E + 16(j+R+3) cycles, so no stall occurs while E <= 16(61-R), which is
-912 cycles at R = 4. The estimator is designed for about 100 cycles, and we hold
+944 cycles at R = 2. The estimator is designed for about 100 cycles, and we hold
 E under 400.
 
 Stack bank schedule
@@ -211,6 +212,10 @@ Stack bank schedule
   after two bubbles four cycles apart.
 - A word is read once a tile, and the next tile of a lane comes at least 1024
   cycles later, so a read never meets a pending write-back of its own word.
+- In the design as built, only the reads of a detecting tile can be held (queue
+  admission and tag wait), so the write buffer is used only in last-die tiles.
+  Their write-backs are never read again, which keeps faults of the buffer
+  from the ports (see the verification notes, section Known gaps).
 
 The read register sits in the middle of the stack channel. The farthest bank
 pin is then about 95 um away.
@@ -345,8 +350,9 @@ clock        period   source and domain
 - ``rdr_reset_sync`` gives each domain two levels. ``async_n`` is asserted
   asynchronously and released through two flops, and it only forces the ready,
   valid and response outputs at the ports low. ``sync_n`` is the port level
-  through two plain flops, for both edges, and drives every synchronous reset,
-  every clock-gate override and the in-reset flag passed to the other domain.
+  through two plain flops, for both edges. It drives every synchronous reset and
+  every clock-gate override, directly or through the local copies below, and
+  the in-reset flag passed to the other domain.
 - Each in-reset flag crosses to the other domain through ``rdr_sync_bit`` (two
   flops).
 - No other flop has an asynchronous reset, because ASAP7 has no scan flop with
@@ -355,9 +361,20 @@ clock        period   source and domain
 - Every clock gate is a ``rdr_clock_gate`` (the kit's ICG) with its test enable
   driven by ``scan_en`` and its enable forced on while its domain is in reset,
   so a synchronous reset reaches the flops behind a closed gate.
+- Every unit of the top that runs on ``clk`` (framer, stations, ``rdr_regs``
+  and the merge) registers the core ``sync_n`` once more beside its own flops
+  and resets from that copy, so no single net from the synchronizer reaches
+  every register of the top in one cycle. ``rdr_regs`` keeps one copy for every
+  eight threshold entries. The AXI4-Lite slave takes its domain's ``sync_n``
+  directly.
 - The lane's ``rst_n`` is the top's core ``sync_n``, registered once more in the
-  lane. In ``test_mode`` the synchronizers and that register are bypassed and
-  every reset follows its port.
+  lane. The stations and the lanes therefore leave and enter reset at the same
+  edge, and the lane masks ``pix_ready``, ``est_valid`` and ``cand_valid`` with
+  its registered reset, so no beat passes to a lane in reset.
+- In ``test_mode`` the synchronizers and the lane's reset register are
+  bypassed. The top's local copies are not, so in ``test_mode`` the top's units
+  follow ``rst_n`` one ``clk`` edge later. They are scan flops on the top's
+  ``clk`` chain like any other.
 
 ==========  =============  ===========  ===================================
 mode        ``test_mode``  ``scan_en``  clocks
@@ -368,8 +385,11 @@ mode        ``test_mode``  ``scan_en``  clocks
 
 Every flop but those of the reset synchronizers is on a scan chain. A lane has
 two chains, and the top has one on ``clk`` and one on ``axi_clk``, so no chain
-crosses clocks. Chains are stitched after placement. ASAP7 scan flops have a QN
-output only, so the data invert along a chain.
+crosses clocks. Chains are first stitched by location after placement and are
+stitched again by clock leaf after the clock tree, so that neighbours on a chain
+share a clock buffer. In the lane that cut the hold buffers from about 6,000 to
+about 900. ASAP7 scan flops have a QN output only, so the data invert along a
+chain.
 
 Clock tree budgets
 ------------------
@@ -379,9 +399,11 @@ Clock tree budgets
   one clock latency serves every instance.
 - We plan 300 ps inside a lane and the rest in the top's trunk up the spine. The
   lane's constraint set gives it the trunk latency as source latency.
-- SRAM clock pins are planned up to 50 ps ahead of the registers that feed them.
-  That covers most of the macros' input hold without buffers, adds the same
-  margin to the read path and stays within the skew budget.
+- SRAM clock pins were planned up to 50 ps ahead of the registers that feed
+  them. The clock tree builds the lead as skew, and on the routed lane it comes
+  to at most 40 ps at SS. That covers most of the macros' input hold without
+  buffers, adds the same margin to the read path and stays within the skew
+  budget.
 - The project's own script measures insertion delay and skew on flat timing.
 
 Timing budgets
@@ -410,8 +432,10 @@ Timing budgets
 Floorplan
 =========
 
-The figures below are estimates from the planned cell count. They are redone
-at the first synthesis and fixed at RTL freeze.
+The outline was sized from the planned cell count and then measured on the
+routed lane. The lane and the top are being rebuilt at the taller outline given
+below, so their positions are those of the plan and every measured figure in
+this section comes from the 136 x 185 um lane.
 
 Lane outline
 ------------
@@ -430,9 +454,11 @@ total                                                              13,325
 core at 53%                                                        25,140
 =================================================================  ======
 
-We take 136 x 185 um (25,160 um2), a rectangle whose height holds two stack
-banks or four tile-buffer banks (168 um) with 17 um to spare. Macros sit flush
-with a core edge, since short rows beside them get no taps.
+We first took 136 x 185 um (25,160 um2). The routed lane at that outline
+measured 53.68%, about 13,506 um2, so the outline grows to 136 x 188 um
+(25,568 um2), which brings the same area to about 52.8%. The height holds two
+stack banks or four tile-buffer banks (168 um) with 20 um to spare. Macros sit
+flush with a core edge, since short rows beside them get no taps.
 
 For the west instances (R0, spine to the east) the columns run from west to
 east as follows:
@@ -457,7 +483,8 @@ pixel stream and the update results cross the macro columns, on M5 and M6.
 Every lane pin is on the edge that faces the spine, from south to north in this
 order: test, ``pix_``, ``clk``, ``rst_n``, ``est_``, ``cand_``. The pins keep
 clear of the lowest 40 um of that edge, which faces the keep-out on the
-north-west instance.
+north-west instance. The lane's floorplan script places them by interface in
+stretches sized by pin count, and it is the source of the lane's pin order.
 
 Top placement
 -------------
@@ -468,22 +495,24 @@ the spine.
 ===================================  ====================  ==========
 object                               x (um)                y (um)
 ===================================  ====================  ==========
-``u_lane0`` (SW), ``u_lane1`` (SE)   0 to 136, 148 to 284  0 to 185
-south spine                          136 to 148            0 to 185
-channel between the pairs            0 to 314              185 to 195
-``u_lane2`` (NW), ``u_lane3`` (NE)   0 to 136, 178 to 314  195 to 380
-process monitor keep-out             136 to 166            195 to 225
-north region (top logic)             136 to 166            225 to 380
-north spine                          166 to 178            195 to 380
+``u_lane0`` (SW), ``u_lane1`` (SE)   0 to 136, 148 to 284  0 to 188
+south spine                          136 to 148            0 to 188
+channel between the pairs            0 to 314              188 to 198
+``u_lane2`` (NW), ``u_lane3`` (NE)   0 to 136, 178 to 314  198 to 386
+process monitor keep-out             136 to 166            198 to 228
+north region (top logic)             136 to 166            228 to 386
+north spine                          166 to 178            198 to 386
 ===================================  ====================  ==========
 
-- The die is 136 + 30 + 12 + 136 = 314 um wide and 185 + 10 + 185 = 380 um high.
+- The die is 136 + 30 + 12 + 136 = 314 um wide and 188 + 10 + 188 = 386 um high.
+  The north pair starts at about 198 um, on a point common to the M4 and M6
+  track grids, so its pins and supply straps stay on track.
 - The spines are 12 um and the channel between the pairs 10 um wide, within
   the 12 um allowed.
-- The 30 um keep-out sits on the line of the south spine beside the north pair.
-  The spine jogs 30 um east through the channel between the pairs, and the
-  north routes run longer. The strip east of ``u_lane1`` (284 to 314) holds no
-  lane and is the cost of the keep-out.
+- The 30 um keep-out sits on the line of the south spine, beside the lowest
+  30 um of the north pair. The spine jogs 30 um east through the channel
+  between the pairs, and the north routes run longer. The strip east of
+  ``u_lane1`` (284 to 314) holds no lane and is the cost of the keep-out.
 - Ingress pins are on the south edge, egress and AXI4-Lite pins on the north
   edge. The 160 ingress pins must sit at the foot of the south spine, because
   the top cannot route horizontally over a lane. In 11 um of it one layer
@@ -491,13 +520,20 @@ north spine                          166 to 178            195 to 380
   pins alternate between M3, M5 and M7. The 174 north pins (egress, AXI4-Lite,
   ``axi_clk`` and ``axi_rst_n``) have the 42 um above the north region and
   spine.
-- ``clk`` and ``rst_n`` enter on the west edge and the test ports on the east
-  edge, both in the channel between the pairs, which is the top's only route
-  from those edges to the spines.
-- Station 0 sits at the south end of the south spine, station 1 at the south
-  pair's ``pix_`` pins and station 2 at the north pair's. The merge, ``rdr_regs``
-  and ``rdr_axil_slave`` sit in the north region, next to the egress and
-  AXI4-Lite pins.
+- ``clk`` and ``rst_n`` enter at the west end of the channel between the pairs,
+  so that the trunk reaches the clock pins of both pairs over about the same
+  length. The test ports enter at the east end of the same channel, the top's
+  only route from the east edge to the spines.
+- The top's registers are placed in fence regions beside the pins they serve.
+  The framer and station 0 sit at the south end of the south spine, station 1
+  at the south pair's ``pix_`` pins, the merge's slices for lanes 0 and 1 at
+  their ``cand_`` pins, and station 2 at the north pair's ``pix_`` pins.
+  ``rdr_regs``, ``rdr_axil_slave``, the rest of the merge and the AXI reset
+  synchronizer sit in the north region, next to the egress and AXI4-Lite pins.
+- Logic joins the fence of the registers that it alone feeds, and the other
+  cells join the nearest fence before the clock tree. The fences are released
+  at the clock tree, so that port and repair buffers can stay beside their
+  loads.
 - Lanes route signals and supplies on M1 to M6 and block them for the top. M7
   runs vertically, so the top routes horizontally only in its own area (the
   spines, the channel and the north region).
@@ -505,23 +541,38 @@ north spine                          166 to 178            195 to 380
 Power grid and IR drop
 ======================
 
-- A lane's power pins are its M6 straps. The top's mesh on M8 and M9 lands on
-  them through M7 vias.
+Static IR drop is at most 2% per rail in all. Because the drops of the two
+levels add, a lane gets 0.5% and the top 1.5%. Macro power is taken as 4 mW for
+a 256x128, 2.5 mW for a 256x64 and 0.5 mW for a 64x28, so 26.5 mW a lane and
+106 mW for the block, and the drops below rest on those estimates.
+
+- A lane has rails on M1 and M2 and pairs of M5 and M6 straps every 2.7 um. The
+  pitch is set by static drop, because a pitch of 5.4 um left 1.2% in the lane.
+  The lane's power pins are its M6 straps.
+- The top has its own M5 and M6 grid in its own area. M7 crosses the lanes and
+  lands on their M6 straps, and M8 and M9 carry the mesh. The M8 and M9 straps
+  are 2.0 um wide, the widest the layers allow, and M8 runs every 10.8 um. With
+  1.6 um M8 straps every 21.6 um the drop at the south end of the spine, where
+  the ingress registers crowd, came to 2.3%.
 - The top is fed from the chip's upper grid on M9, at an assumed 50 um pitch.
-- Static IR drop is at most 2% per rail in all. Because the drops of the two
-  levels add, a lane gets 0.5% and the top 1.5%.
-- Macro power is taken as 4 mW for a 256x128, 2.5 mW for a 256x64 and 0.5 mW for
-  a 64x28, so 26.5 mW a lane and 106 mW for the block (estimates).
 - SLVT cells are at most 35% of all cells, which the project's own script
   measures.
+
+=====  ===============  =====  ========
+level  grid             share  measured
+=====  ===============  =====  ========
+lane   M5/M6 at 2.7 um  0.5%   0.474%
+top    M8 at 10.8 um    1.5%   1.32%
+sum                     2%     1.79%
+=====  ===============  =====  ========
 
 Sizing parameter
 ================
 
 The search range R sets the size of the estimator, which holds 2R+3 difference
-units per axis (11 at R = 4). R starts at 4 and may be set from 2 to 6 without a
-change in throughput. The shift bound 16R + 8 stays within 8 bits over that
-range. Cells are counted at the first synthesis and again at the first
+units per axis (7 at R = 2). R was planned at 4 and may be set from 2 to 6
+without a change in throughput. The shift bound 16R + 8 stays within 8 bits
+over that range. Cells are counted at the first synthesis and again at the first
 placement, and R is set to the value that brings the placed lane nearest to
 24,000 cells. The position rule and the SAD window follow R.
 
@@ -539,7 +590,22 @@ R     placed cells      flops         utilisation
 
 R is therefore set to 2. The lane searches shifts of up to 2 pixels on each
 axis and reports at most 2.5 pixels (40 sixteenths). The review's shift cases
-scale with R: R - 0.25, R and R + 0.4 pixels, on both axes and both signs.
+scale with R: R - 0.25, R and R + 0.4 pixels, which are 1.75, 2.0 and 2.4
+pixels at R = 2, on both axes and both signs.
+
+Implementation state
+====================
+
+Both levels have been taken through clock tree, routing and GDS at the
+136 x 185 um lane. The figures below are from the sign-off timing and layout
+runs of that build. Neither level is signed off.
+
+=====  ===============  ============  ==============================
+level  setup WNS at SS  hold at FF    layout
+=====  ===============  ============  ==============================
+lane   +37.5 ps         +7.7 ps       no router or DRC violation
+top    +101 ps          +9.3 ps       no router violation
+=====  ===============  ============  ==============================
 
 Estimates
 =========
@@ -552,6 +618,6 @@ the hold-buffer area, and the macro power with the IR drop that follows from it.
 RTL freeze
 ==========
 
-RTL freeze has not been declared yet. At freeze R is fixed, the lane outline and
-the top placement are set from the placed cell count, and the outline joins the
-specification's limits.
+RTL freeze has not been declared yet. R is set to 2. At freeze the lane
+outline and the top placement are fixed from the routed lane, and the outline
+joins the specification's limits.
