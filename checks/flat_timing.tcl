@@ -148,7 +148,31 @@ foreach context $contexts {
   set unconstrained_pins($context) {}
 }
 # Input ports that drive nothing (unused address and data bits) end no path
-# and are left out.
+# and are left out. So are gate inputs whose every arc is disabled by a
+# constant of the mode's case analysis (the lane's reset bypass with
+# test_mode low): they end paths only because the constant blocks them.
+proc blocked_by_constant {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return 0
+  }
+  set edges [$vertex out_edge_iterator]
+  set count 0
+  set blocked 0
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    incr count
+    if {[$edge is_disabled_constant]} {
+      incr blocked
+    }
+  }
+  $edges finish
+  expr {$count > 0 && $blocked == $count}
+}
+
+foreach context $contexts {
+  set blocked_endpoints($context) 0
+}
 foreach pin [sta::endpoints] {
   set name [get_full_name $pin]
   if {[string first / $name] < 0 && [get_property $pin direction] eq "input"} {
@@ -165,6 +189,10 @@ foreach pin [sta::endpoints] {
   foreach {check property} {setup slack_max hold slack_min} {
     set slack [finite_value [get_property $pin $property]]
     if {$check eq "setup" && $slack eq ""} {
+      if {[blocked_by_constant $pin]} {
+        incr blocked_endpoints($context)
+        break
+      }
       incr unconstrained($context)
       lappend unconstrained_pins($context) $name
     }
@@ -177,6 +205,7 @@ foreach pin [sta::endpoints] {
 # An endpoint that no clock or exception constrains would pass unseen.
 foreach context $contexts {
   figure "endpoints $context" $endpoint_count($context)
+  figure "endpoints blocked by constants $context" $blocked_endpoints($context)
   set text "every endpoint in $context is constrained ($unconstrained($context) of $endpoint_count($context) are not"
   if {$unconstrained($context) > 0} {
     append text ", such as [join [lrange $unconstrained_pins($context) 0 2] {, }]"
@@ -234,6 +263,125 @@ foreach lane $lanes {
 close $channel
 figure port_rows $port_rows
 verdict [expr {$port_rows > 0}] "lane port slack table written ($port_rows rows)"
+
+# PORT TIMES FOR THE LANE BUDGETS
+# The lane's constraints count port delays from the mean clock arrival at its
+# own registers, midway between early and late. Here each copy's mean is
+# taken over its registers, SRAMs aside, and each port's times are written
+# against it: the latest and earliest input arrivals, and the setup and hold
+# required times of the outputs. An input's late arrival is read at the
+# lane's own loads and its early one at the top's driver, an output's required
+# times at the lane's driver, so that the wire on either side counts against
+# the lane.
+proc path_time {pin side property {edges {rise fall}}} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return ""
+  }
+  if {$property eq "arrival"} {
+    set values {}
+    foreach edge $edges {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+      if {$path ne "NULL" && $path ne ""} {
+        set value [finite_value [get_property $path arrival]]
+        if {$value ne ""} {
+          lappend values $value
+        }
+      }
+    }
+    if {[llength $values] == 0} {
+      return ""
+    }
+    return [tcl::mathfunc::$side {*}$values]
+  }
+  set path [sta::vertex_worst_slack_path $vertex $side]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [finite_value [get_property $path required]]
+}
+
+proc extreme {side values} {
+  set values [lsearch -all -inline -not -exact $values ""]
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::$side {*}$values]
+}
+
+set mean_arrival_figures {}
+foreach lane $lanes {
+  set midpoints {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match "$lane/*" [get_full_name $pin]]
+        || [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$early in {NULL ""} || $late in {NULL ""}} {
+      continue
+    }
+    set early [finite_value [get_property $early arrival]]
+    set late [finite_value [get_property $late arrival]]
+    if {$early ne "" && $late ne ""} {
+      lappend midpoints [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {[llength $midpoints] == 0} {
+    set mean_arrival($lane) ""
+    verdict 0 "mean clock arrival at the registers of $lane"
+    continue
+  }
+  set mean_arrival($lane) [expr {[tcl::mathop::+ {*}$midpoints] / [llength $midpoints]}]
+  figure "lane_mean_clock_arrival_ps $lane" [format "%.1f (%d registers)" $mean_arrival($lane) [llength $midpoints]]
+}
+
+set times_table $report_dir/flat_${corner}_port_times.tsv
+set channel [open $times_table w]
+puts $channel [join {instance port direction mean_clock_ps arrival_max_ps arrival_min_ps required_max_ps required_min_ps} \t]
+set times_rows 0
+foreach lane $lanes {
+  foreach pin [get_pins $lane/*] {
+    set port [string range [get_full_name $pin] [string length $lane/] end]
+    set direction [get_property $pin direction]
+    set inner {}
+    set outer {}
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set leaf [$connected next]
+      if {[get_property $leaf is_hierarchical]} {
+        continue
+      }
+      if {[string match "$lane/*" [get_full_name $leaf]]} {
+        lappend inner $leaf
+      } else {
+        lappend outer $leaf
+      }
+    }
+    $connected finish
+    set loads [lmap leaf $inner {expr {[get_property $leaf direction] eq "input" ? $leaf : [continue]}}]
+    set drivers [lmap leaf [expr {$direction eq "input" ? $outer : $inner}] \
+      {expr {[get_property $leaf direction] eq "output" ? $leaf : [continue]}}]
+    set values [list [slack_text $mean_arrival($lane)]]
+    if {[llength [get_property $pin clocks]] > 0} {
+      set direction clock
+      lappend values [slack_text [extreme max [lmap leaf $loads {path_time $leaf max arrival rise}]]] \
+        [slack_text [extreme min [lmap leaf $loads {path_time $leaf min arrival rise}]]] - -
+    } elseif {$direction eq "input"} {
+      lappend values [slack_text [extreme max [lmap leaf $loads {path_time $leaf max arrival}]]] \
+        [slack_text [extreme min [lmap leaf $drivers {path_time $leaf min arrival}]]] - -
+    } else {
+      lappend values - - [slack_text [extreme min [lmap leaf $drivers {path_time $leaf max required}]]] \
+        [slack_text [extreme max [lmap leaf $drivers {path_time $leaf min required}]]]
+    }
+    puts $channel [join [concat [list $lane $port $direction] $values] \t]
+    incr times_rows
+  }
+}
+close $channel
+verdict [expr {$times_rows == $port_rows}] "lane port times written ($times_rows rows)"
 
 # CLOCK INSERTION AND SKEW
 # Arrivals are the late rising arrivals of clk at each clock pin, from the clk

@@ -5,7 +5,7 @@
 set lane_master rdr_lane
 set lane_utilisation_max 53.0
 set channel_max 12.0
-set keepout {136 195 166 225}
+set keepout {136 198 166 228}
 set keepout_tolerance 0.1
 set lane_pin_floor 40.0
 set lane_pin_order {test pix clock reset est cand}

@@ -60,13 +60,6 @@ set reset_inputs [get_ports {rst_n axi_rst_n}]
 set_max_delay 943 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# An asserted reset clears the first synchronizer flop at once, and that flop
-# forces the ready, valid and response outputs low. This path ends at a port
-# whose budget is counted against a clock edge, so it is bounded to one
-# axi_clk period including that budget.
-set forced_outputs [get_ports {in_ready out_valid s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_bresp[*] s_axil_rvalid s_axil_rresp[*]}]
-set_max_delay 1886 -ignore_clock_latency -from $reset_inputs -to $forced_outputs
-
 # TEST
 # The scan ports are static in functional mode. They are timed against the
 # clock of their chain with a tenth of its period outside, so that their paths

@@ -1,9 +1,11 @@
 # CLOCK
 create_clock -name clk -period 943 [get_ports clk]
 
-# The top's trunk delivers clk about 300 ps after the chip's clock port, so
-# lane reports show the whole insertion delay against its 600 ps limit.
-set_clock_latency -source 300 [get_clocks clk]
+# The top's trunk delivers clk to the lane's clock pin 232 ps after the chip's
+# clock port at the slow corner (flat timing of the assembled top, run record
+# rebudget), so lane reports show the whole insertion delay against its
+# 600 ps limit.
+set_clock_latency -source 235 [get_clocks clk]
 
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -33,37 +35,46 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the lane's registers.
+# They were rebudgeted once from flat timing of the assembled top with
+# extracted parasitics (run record rebudget): each is the external delay that
+# the top leaves the port group, worst over the four instances, at the slow
+# corner for -max and the fast corner for -min, plus a margin of 10% or 20 ps,
+# whichever is larger, rounded outwards to 5 ps. One set serves every
+# instance, mirrored or not.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # PIX INTERFACE
 set pix_inputs [get_ports {pix_valid pix_data[*] pix_first pix_last pix_header[*] pix_trailer[*]}]
-set_input_delay {*}$outside -max 471.5 $pix_inputs
-set_input_delay {*}$outside -min 0 $pix_inputs
-set_output_delay {*}$outside -max 471.5 [get_ports pix_ready]
-set_output_delay {*}$outside -min 0 [get_ports pix_ready]
+set_input_delay {*}$outside -max 565 $pix_inputs
+set_input_delay {*}$outside -min -20 $pix_inputs
+set_output_delay {*}$outside -max 625 [get_ports pix_ready]
+set_output_delay {*}$outside -min 30 [get_ports pix_ready]
 
 # EST INTERFACE
 set est_outputs [get_ports {est_valid est_shift_x[*] est_shift_y[*]}]
-set_output_delay {*}$outside -max 471.5 $est_outputs
-set_output_delay {*}$outside -min 0 $est_outputs
+set_output_delay {*}$outside -max 570 $est_outputs
+set_output_delay {*}$outside -min -5 $est_outputs
 
 # CAND INTERFACE
-set_input_delay {*}$outside -max 471.5 [get_ports cand_ready]
+set_input_delay {*}$outside -max 345 [get_ports cand_ready]
 set_input_delay {*}$outside -min 0 [get_ports cand_ready]
 set cand_outputs [get_ports {cand_valid cand_data[*]}]
-set_output_delay {*}$outside -max 471.5 $cand_outputs
-set_output_delay {*}$outside -min 0 $cand_outputs
+set_output_delay {*}$outside -max 335 $cand_outputs
+set_output_delay {*}$outside -min -5 $cand_outputs
 
 # RESET
 # rst_n comes from the top's synchronizer on clk and is registered at the
 # lane boundary.
-set_input_delay {*}$outside -max 471.5 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 480 [get_ports rst_n]
+set_input_delay {*}$outside -min 40 [get_ports rst_n]
 
 # SCAN PORTS
+# scan_en and test_mode are held by case analysis in this mode and take the
+# figures of scan_in. scan_out keeps half a period, because the port table
+# of the first run missed it (run record rebudget).
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max 471.5 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -max 550 $scan_inputs
+set_input_delay {*}$outside -min -5 $scan_inputs
 set_output_delay {*}$outside -max 471.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

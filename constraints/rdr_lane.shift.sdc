@@ -1,9 +1,11 @@
 # CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
 
-# The top's trunk delivers clk about 300 ps after the chip's clock port, so
-# lane reports show the whole insertion delay against its 600 ps limit.
-set_clock_latency -source 300 [get_clocks clk]
+# The top's trunk delivers clk to the lane's clock pin 232 ps after the chip's
+# clock port at the slow corner (flat timing of the assembled top, run record
+# rebudget), so lane reports show the whole insertion delay against its
+# 600 ps limit.
+set_clock_latency -source 235 [get_clocks clk]
 
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -7,9 +7,11 @@ VT_LIST = LVT RVT SLVT
 MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x28
 
 # FLOORPLAN
-# Outline of the plan's lane (136 x 185 um, about 53% with the macros).
-DIE_AREA = 0 0 136 185
-CORE_AREA = 0 0 136 185
+# Outline of 136 x 188 um. The plan's 136 x 185 came to 53.7% once routed,
+# because the clock tree, hold buffers and repair add 0.7 points after
+# placement, so the lane is 3 um taller (696 rows of 0.27 um) for about 52.8%.
+DIE_AREA = 0 0 136 188
+CORE_AREA = 0 0 136 188
 TOP_SIGNAL_LAYER = M6
 TOP_SUPPLY_LAYER = M6
 
@@ -33,7 +35,7 @@ SETUP_MARGIN = 10
 HOLD_MARGIN = 10
 HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*
 # SRAM clock pins lead the registers by up to this, in ps at the slow corner.
-MACRO_CLOCK_LEAD = 45
+MACRO_CLOCK_LEAD = 40
 
 # FILL
 # Each flavour's rows take its own fillers.

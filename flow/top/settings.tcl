@@ -1,25 +1,27 @@
 # FLOORPLAN
-set die_area {0 0 314.01 380.16}
+set die_area {0 0 314.01 386.37}
 set site_name asap7sc7p5t
 
 # Lane origins and orientations. The north pair sits on the common grid of
-# the M4 and M6 tracks, so its pins and supply straps stay on track.
+# the M4 and M6 tracks (0.192 um), so its pins and supply straps stay on
+# track, 10.144 um above the south pair. The die's height is the next whole
+# row above the north pair.
 set lane_master rdr_lane
 set lane_places {
   u_lane0 {0   0       R0}
   u_lane1 {148 0       MY}
-  u_lane2 {0   195.072 R0}
-  u_lane3 {178 195.072 MY}
+  u_lane2 {0   198.144 R0}
+  u_lane3 {178 198.144 MY}
 }
 set lane_halo 1.0
 
 # Process monitor of the die, kept clear of cells and of every signal layer
-set keepout_box {136 195 166 225}
+set keepout_box {136 198 166 228}
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # East of the south-east lane no lane stands and no route leaves but through
 # the channel between the pairs, so it holds no cells.
-set unused_box {284 0 314.01 185}
+set unused_box {284 0 314.01 188}
 
 # Fences for the registers of the top's units, each beside the pins that it
 # serves: the framer and station 0 at the ingress pins, station 1 at the south
@@ -30,16 +32,16 @@ set unused_box {284 0 314.01 185}
 set fences {
   ingress    {136 0   148 60}     {u_framer. u_station0.}
   south_pair {136 60  148 125}    {u_station1.}
-  south_cand {136 125 148 185}    {u_merge.g_lane[0]. u_merge.g_lane[1].}
-  north_pair {136 225 178 300}    {u_station2.}
-  north      {136 300 178 380.16} {u_regs. u_axil. u_merge. u_axi_reset.}
+  south_cand {136 125 148 188}    {u_merge.g_lane[0]. u_merge.g_lane[1].}
+  north_pair {136 228 178 303}    {u_station2.}
+  north      {136 303 178 386.37} {u_regs. u_axil. u_merge. u_axi_reset.}
 }
 
 # Rows outside every fence, where cells that join no fence stay: the channel
 # between the pairs and the north spine beside the keep-out
 set free_boxes {
-  {0   185 314.01 195}
-  {166 195 178    225}
+  {0   188 314.01 198}
+  {166 198 178    228}
 }
 
 set tap_master TAPCELL_ASAP7_75t_L
@@ -52,8 +54,8 @@ set ingress_span {136.5 147.5}
 set ingress_layers {M3 M5 M7}
 set north_span {137 177}
 set north_layers {M5 M7}
-set clock_span {186 194}
-set test_span {186 194}
+set clock_span {189 197}
+set test_span {189 197}
 set side_layers {M4 M6}
 
 # ROUTING
