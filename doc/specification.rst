@@ -618,6 +618,25 @@ the hold-buffer area, and the macro power with the IR drop that follows from it.
 RTL freeze
 ==========
 
-RTL freeze has not been declared yet. R is set to 2. At freeze the lane
-outline and the top placement are fixed from the routed lane, and the outline
-joins the specification's limits.
+We declare RTL freeze at commit c799eae, the last RTL change, which a
+sign-off crossing failure called for (run record *Top: first whole sign-off
+run*). Coverage then stood at 99.8% of lines and 99.1% of branches, above
+the 90% bars, and coverage runs in CI from here on. A later RTL change needs
+a reason from a report, a review finding or a failing test, named in its
+commit.
+
+The figures at freeze, from the flow's reports on commit b093513:
+
+==========  ================  ==============  ==============  ================
+level       synthesized       placed          routed          outline
+==========  ================  ==============  ==============  ================
+lane        22,940 cells      24,476 cells    27,050 cells    136 x 188 um
+            (3,816 um2)       (4,812 um2)     (5,077 um2)     core and die
+top         12,846 cells      14,248 cells    17,713 cells    314.01 x 386.37
+                              (2,286 um2)     (2,583 um2)     um die
+==========  ================  ==============  ==============  ================
+
+Lane areas include the taps and leave out the 8,515 um2 of macros. The
+lane measures 52.2% after placement and 53.19% routed, in the sign-off's
+utilisation. The outline was grown from 136 x 185 um, where the routed lane
+measured 53.68%, and the 53% target is still missed by 0.19 points.

@@ -24,7 +24,7 @@ LANE_LIB ?= $(if $(LANE_ROUTED),$(LANE_HANDOFF)/rdr_lane_ss.lib,$(LANE_VIEWS)/rd
 LANE_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(LIB_DIR)/$(macro).lib)
 LANE_MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: top-synth top-floorplan top-place top-early top-check top-check-bad top-signoff-ci ci
+.PHONY: signoff top-synth top-floorplan top-place top-early top-check top-check-bad top-signoff-ci ci
 
 $(LANE_VIEWS)/rdr_lane.views.sdc: constraints/rdr_lane.func.sdc | $(LANE_VIEWS)
 	grep -v set_driving_cell $< > $@
@@ -188,10 +188,27 @@ top-check-bad: $(LANE_BUILD)/3_place.def $(LANE_LEF) | $(TOP_REPORTS)
 	  done; echo "the bad floorplan fails as expected"
 
 # CONTINUOUS INTEGRATION
+# The bench, its coverage and its mutants run on the RTL in a folder of their
+# own, so that a whole run's report is not emptied.
 top-signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(TOP)
 
-ci: top-signoff-ci ci-flow top-early top-check top-check-bad
+ci: top-signoff-ci ci-flow top-early top-check top-check-bad four-state four-state-bad scan-shift scan-shift-bad
 
 $(TOP_LOGS) $(TOP_REPORTS) $(LANE_VIEWS):
 	mkdir -p $@
+
+# SIGN-OFF
+# Every level from a clean build to GDS, the sign-off command on each, lane
+# first because the top's levels check reads its report, then the project's
+# own checks on the result. Each part runs even when an earlier one fails, and
+# the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) all && $(MAKE) top-final || status=1; \
+	signoff run signoff/rdr_lane.toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	for check in top-check flat-timing hierarchy-checks scan-shift four-state; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
