@@ -1,0 +1,15 @@
+name,figure,value
+rdr_lane,bench_cycles,11967
+rdr_lane,bench_pixels_per_kcycle,16001
+rdr_lane,cell_area_um2,4976.4
+rdr_lane,core_area_um2,25551.9
+rdr_lane,die_area_um2,25568
+rdr_lane,excepted_endpoints,0
+rdr_lane,exceptions,4
+rdr_lane,hold_slack_ns,0.005853
+rdr_lane,period_ns,0.943
+rdr_lane,power_mw,62.9333
+rdr_lane,setup_slack_ns,0.027627
+rdr_lane,synth_cells,22931
+rdr_lane,timed_endpoints,34022
+rdr_lane,wire_length_um,246907
