@@ -12,15 +12,19 @@ holding nine SRAM macros.
 
 <img src="doc/images/calcite_rdr.png" width="320" alt="Routed top: four lanes around the spine, the process-monitor keep-out beside the north pair">
 
-**Status: not signed off.** Figures are from commit b093513 unless a row
-says otherwise. The lane's whole sign-off run and the top's are recorded in
-`runs/signoff.csv` and summarized in `signoff/reports/`; what is still open
-stands in `signoff/pending`.
+**Status.** The lane `rdr_lane` is signed off: its whole sign-off run gives
+SIGNOFF PASS. The top `calcite_rdr` is not signed off yet: its whole run
+passed 28 checks and failed only `levels`, because it started while the
+lane's own run was still going; run alone afterwards, `levels` passes on the
+same GDS and RTL. A whole rerun of the top is the next step. Figures are from
+commit b093513, whose layouts both runs judged, and are recorded in
+`runs/signoff.csv`; excerpts of the two reports are in `signoff/reports/`,
+and what is still open stands in `signoff/pending`.
 
 | target | specification | lane | top | source |
 |---|---|---|---|---|
-| clock, SS, 5% OCV, 28 ps | 943 ps | setup +27.6 ps | setup +90.5 ps | sign-off timing |
-| hold at FF, 8 ps | no negative slack | +5.9 ps | +9.0 ps | sign-off timing |
+| clock, SS, 5% OCV, 28 ps | 943 ps | setup +27.6 ps | setup +90.5 ps | sign-off slack |
+| hold at FF, 8 ps | no negative slack | +5.9 ps | +9.0 ps | sign-off slack |
 | flat timing, both corners, every instance | no negative slack | +22.5 ps setup, +7.9 ps hold | +81.3 ps, +8.8 ps | `make flat-timing` |
 | core-clock insertion through the hierarchy | at most 600 ps | | 585.1 ps | `make flat-timing` |
 | skew through the hierarchy | at most 100 ps | | 48.8 ps | `make flat-timing` |
@@ -32,14 +36,14 @@ stands in `signoff/pending`.
 | routing layers | lane M6, top M7, power M8/M9 | M6 | M7, M9 | `make top-check` |
 | router and DRC violations | none | 0 | 0 | sign-off routing, drc |
 
-Closed: function (nine bench runs, coverage 99.8% of lines and 99.1% of
-branches, 28 of 30 mutants and 18 of 20 in control logic), equivalence,
+Closed: function (nine bench runs, coverage 100% of lines and 99.8% of
+branches at the top, 28 of 30 mutants and 18 of 20 in control logic), equivalence,
 timing at both levels and flat, clock insertion and skew, throughput, IR
 drop, channels, keep-out, pin sides, scan chains and routing layers. RTL
 freeze is declared at commit c799eae.
 
-Open: the lane's routed utilisation of 53.19% against 53%, the sign-off
-record of both levels until their rows are committed, and the items in
+Open: a whole sign-off run of the top that passes in one run, the lane's
+routed utilisation of 53.19% against 53%, and the other items in
 `signoff/pending`. The specification's cell limits are twice the
 requirements' estimates; both are noted there.
 
