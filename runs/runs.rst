@@ -19,6 +19,8 @@ record links to it.
 8   top      ee7b93a + lane f9d390e    sign-off   +101      0        +9.3     0         fail   2,559      Top: first whole sign-off run
 9   lane     b093513, 136 x 188 um     routed     +27.6     0        +5.9     0         -      5,077      Lane port rebudget from flat timing
 10  top      b093513                   routed     +90.5     0        +9.0     0         -      2,583      Lane port rebudget from flat timing
+11  lane     b093513                   sign-off   +27.6     0        +5.9     0         0      4,976      Whole sign-off runs of b093513
+12  top      b093513                   sign-off   +90.5     0        +9.0     0         0      2,583      Whole sign-off runs of b093513
 ==  =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
