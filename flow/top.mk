@@ -158,10 +158,10 @@ $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.def flow/top/picture.tcl
 	  || (tail -20 $(TOP_LOGS)/6_final_png.log; exit 1)
 
 # SIGN-OFF, EARLY
-# The configuration names the routed lane's hand-off views, so the early run
-# waits for them.
+# The configuration names the routed lane's hand-off views, so the lane is
+# built through its views first where a clean build has none.
 top-early: $(TOP_BUILD)/3_place.def
-	@test -n "$(LANE_ROUTED)" || { echo "top-early: the routed lane's views are missing under $(LANE_HANDOFF)"; exit 1; }
+	$(MAKE) DESIGN=rdr_lane views
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def
 
 # FLOORPLAN AND SCAN CHECK
