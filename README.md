@@ -53,8 +53,9 @@ requirements' estimates; both are noted there.
 
 This runs the sign-off command's lock, design, bench, coverage and mutants
 checks on the RTL, the lane's flow through global placement with its early
-sign-off and an equivalence proof of the placed netlist, the top's flow
-through placement with its early sign-off and the floorplan check, and the
+sign-off and an equivalence proof of the placed netlist, the lane's routed
+views, the top's flow through placement with its early sign-off and the
+floorplan check, and the
 four-state and scan shift checks, each also on its bad input. `.ci/run`
 installs what it needs and calls it.
 
