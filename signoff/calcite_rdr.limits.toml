@@ -49,3 +49,9 @@ output_ns = [0.0, 0.940]
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 15940
+
+# Four lane outlines at their 53% area with 136 um width, 12 um channels and
+# the 30 um keep-out jog: 314 x 389 um.
+[[goal]]
+figure = "die_area_um2"
+max = 122200

@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at 53% utilisation: 13,592 um2 of cells, taps and macros in the
+# routed lane at RTL freeze, over 0.53.
+[[goal]]
+figure = "die_area_um2"
+max = 25650
