@@ -20,13 +20,18 @@ PLACE_DENSITY = 0.62
 SCAN_CHAINS = 2
 
 # CLOCK TREE
-# Buffers of the first flavour, built against the M5 wire values. Skew is
-# bounded so that the port registers stay close to the mean arrival.
-CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_VT)
-CTS_BUFFERS = BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx8_ASAP7_75t_$(PRIMARY_VT) BUFx12_ASAP7_75t_$(PRIMARY_VT)
-CTS_GATE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT)
+# The tree takes SLVT buffers of x8 and up, built against the M5 wire values,
+# with clusters of 48 sinks. The first tree (LVT buffers from x4, clusters of
+# 24) had seven or eight buffer levels and reached the last flop 342 ps after
+# the lane's clock pin, and the spread between its leaves took about 1,200 hold
+# buffers on register-to-register paths. This one has five or six levels with
+# stronger drivers on the long upper wires (run record clock_tree).
+CTS_VT = SL
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_$(CTS_VT)
+CTS_BUFFERS = BUFx8_ASAP7_75t_$(CTS_VT) BUFx12_ASAP7_75t_$(CTS_VT) BUFx16f_ASAP7_75t_$(CTS_VT)
+CTS_GATE_BUFFER = BUFx4_ASAP7_75t_$(CTS_VT)
 CTS_MAX_SKEW = 25
-CTS_CLUSTER_SIZE = 24
+CTS_CLUSTER_SIZE = 48
 
 # TIMING REPAIR
 # Margins in ps, for the difference between the flow's estimates and the

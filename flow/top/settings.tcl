@@ -109,12 +109,14 @@ set scan_chains {
 }
 
 # CLOCK TREE
-# The tree's cells come from the flavour of the flops. The axi_clk tree is
-# delayed at its root by buffers of the smallest usable size until it is
+# The trunk and the top's own tree take SLVT buffers of x8 and up, as the
+# lane's tree does, because the clock crosses some 200 um of the die from its
+# pin to the lane pins and the RVT tree spent 240 ps on it. The axi_clk tree
+# is delayed at its root by buffers of the smallest usable size until it is
 # within the tolerance of the core tree at the top's registers.
-set cts_root_buffer BUFx12_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_gate_buffer BUFx4_ASAP7_75t_R
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_gate_buffer BUFx4_ASAP7_75t_SL
 set cts_cluster_size 16
 set cts_cluster_diameter 20
 set cts_max_skew 40
