@@ -1,11 +1,11 @@
 # CLOCK
 create_clock -name clk -period 943 [get_ports clk]
 
-# The top's trunk delivers clk to the lane's clock pin 232 ps after the chip's
+# The top's trunk delivers clk to the lane's clock pin 169 ps after the chip's
 # clock port at the slow corner (flat timing of the assembled top, run record
-# rebudget), so lane reports show the whole insertion delay against its
+# clock_tree), so lane reports show the whole insertion delay against its
 # 600 ps limit.
-set_clock_latency -source 235 [get_clocks clk]
+set_clock_latency -source 170 [get_clocks clk]
 
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -71,10 +71,12 @@ set_input_delay {*}$outside -min 40 [get_ports rst_n]
 
 # SCAN PORTS
 # scan_en and test_mode are held by case analysis in this mode and take the
-# figures of scan_in. scan_out keeps half a period, because the port table
-# of the first run missed it (run record rebudget).
+# figures of scan_in. scan_out takes the rebudget rule's 640 and 35 ps from
+# the 577.3 ps that flat timing measured outside it, once its port table
+# included the outputs that the lane drives through an assign (run record
+# rebudget).
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 550 $scan_inputs
 set_input_delay {*}$outside -min -5 $scan_inputs
-set_output_delay {*}$outside -max 471.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 640 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 35 [get_ports {scan_out[*]}]

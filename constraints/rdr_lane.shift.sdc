@@ -1,11 +1,11 @@
 # CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
 
-# The top's trunk delivers clk to the lane's clock pin 232 ps after the chip's
+# The top's trunk delivers clk to the lane's clock pin 169 ps after the chip's
 # clock port at the slow corner (flat timing of the assembled top, run record
-# rebudget), so lane reports show the whole insertion delay against its
+# clock_tree), so lane reports show the whole insertion delay against its
 # 600 ps limit.
-set_clock_latency -source 235 [get_clocks clk]
+set_clock_latency -source 170 [get_clocks clk]
 
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

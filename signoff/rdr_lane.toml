@@ -48,12 +48,11 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.040, 0.480]
 
-# scan_out keeps half a period (run record rebudget).
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [-0.005, 0.550]
-output_ns = [0.0, 0.4715]
+output_ns = [0.035, 0.640]
 
 [[timing.port]]
 name = "test_mode"
