@@ -3,7 +3,10 @@
 # typed here on purpose, apart from the flow's settings, so that the placed
 # layouts and the settings are both held to them.
 set lane_master rdr_lane
-set lane_utilisation_max 53.0
+# The 53% utilisation target is stated to the whole percent, so the routed lane
+# must lie within half a point of it.
+set lane_utilisation_min 52.5
+set lane_utilisation_max 53.5
 set channel_max 12.0
 set keepout {136 198 166 228}
 set keepout_tolerance 0.1
@@ -103,8 +106,8 @@ foreach inst [$lane_block getInsts] {
 set core [$lane_block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilisation [expr {100.0 * $used / $core_area}]
-result lane_utilisation [expr {$utilisation <= $lane_utilisation_max}] \
-  [format "%.1f %% of %.0f um2 (at most %.1f %%)" $utilisation $core_area $lane_utilisation_max]
+result lane_utilisation [expr {$utilisation >= $lane_utilisation_min && $utilisation <= $lane_utilisation_max}] \
+  [format "%.2f %% of %.0f um2 (%.1f to %.1f %%)" $utilisation $core_area $lane_utilisation_min $lane_utilisation_max]
 
 # LANE PLACEMENT
 set lanes {}

@@ -165,22 +165,24 @@ top-early: $(TOP_BUILD)/3_place.def
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def
 
 # FLOORPLAN AND SCAN CHECK
-# The placed top and lane, and the flow's settings, against the floorplan and
-# scan targets. The deliberately bad floorplan in tests/cases must fail it on
-# the items named below, and a crash there counts as a failure of the test.
+# The placed top, the routed lane and the flow's settings against the
+# floorplan and scan targets. The deliberately bad floorplan in tests/cases,
+# checked with the placed lane, whose utilisation is a point below the routed
+# one, must fail it on the items named below, and a crash there counts as a
+# failure of the test.
 TOP_CHECK_ENV = CHECK_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS) $(LANE_LEF)" \
-  CHECK_LANE_DEF=$(LANE_BUILD)/3_place.def CHECK_TOP_SETTINGS=flow/top/settings.tcl \
+  CHECK_LANE_DEF=$(LANE_BUILD)/6_final.def CHECK_TOP_SETTINGS=flow/top/settings.tcl \
   CHECK_LANE_CONFIG=flow/lane/config.mk CHECK_PENDING=signoff/pending
 TOP_CHECK = $(OPENROAD_CHECK) -no_init -no_splash -exit checks/floorplan.tcl
 OPENROAD_CHECK ?= openroad
-BAD_CASE_FAILS = lane_orientation channels keepout top_pin_sides top_scan_chains routing_layers
+BAD_CASE_FAILS = lane_utilisation lane_orientation channels keepout top_pin_sides top_scan_chains routing_layers
 
-top-check: $(TOP_BUILD)/3_place.def $(LANE_BUILD)/3_place.def $(LANE_LEF)
+top-check: $(TOP_BUILD)/3_place.def $(LANE_BUILD)/6_final.def $(LANE_LEF)
 	@$(TOP_CHECK_ENV) CHECK_TOP_DEF=$(TOP_BUILD)/3_place.def $(TOP_CHECK) > $(TOP_REPORTS)/floorplan_check.rpt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN) |open on the pending|floorplan check:|Error' $(TOP_REPORTS)/floorplan_check.rpt; exit $$status
 
 top-check-bad: $(LANE_BUILD)/3_place.def $(LANE_LEF) | $(TOP_REPORTS)
-	@$(TOP_CHECK_ENV) CHECK_TOP_DEF=tests/cases/floorplan_bad.def $(TOP_CHECK) > $(TOP_REPORTS)/floorplan_check_bad.rpt 2>&1; \
+	@$(TOP_CHECK_ENV) CHECK_LANE_DEF=$(LANE_BUILD)/3_place.def CHECK_TOP_DEF=tests/cases/floorplan_bad.def $(TOP_CHECK) > $(TOP_REPORTS)/floorplan_check_bad.rpt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN) |floorplan check:' $(TOP_REPORTS)/floorplan_check_bad.rpt; \
 	  test $$status -ne 0 || { echo "the bad floorplan passed the check"; exit 1; }; \
 	  for item in $(BAD_CASE_FAILS); do \
