@@ -59,7 +59,14 @@ TOP_DONT_USE = $(filter-out DFFASRHQN*,$(DONT_USE))
 
 top-synth: $(TOP_BUILD)/1_synth.v
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC_FUNC) $(LANE_LIB) $(LANE_LEF) tools/synth.tcl | $(TOP_LOGS) $(TOP_REPORTS)
+# CONTENT STAMPS
+# As at the lane, each stage's stamp holds the checksums of its inputs, so a
+# stage reruns when their content changes, not their dates.
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC_FUNC) $(LANE_LIB) $(LANE_LEF) tools/synth.tcl
+$(TOP_BUILD)/1_synth.stamp: $(TOP_SYNTH_INPUTS) FORCE | $(TOP_LOGS) $(TOP_REPORTS)
+	$(call stamp,$(TOP_SYNTH_INPUTS),TOP_DONT_USE SYNTHESIZE LIBS_SLOW)
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 	@echo "top: synthesis -> $@"
 	@rm -rf $(TOP_BUILD)/1_synth_stages
 	@DESIGN_TOP=$(TOP) BUILD_DIR=$(TOP_BUILD) RTL_FILES="$(TOP_RTL)" SDC_FUNC=$(TOP_SDC_FUNC) \
@@ -73,71 +80,52 @@ TOP_STAGE_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   TOP_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" TOP_LIB_FILES="$(LIBS_SLOW) $(LANE_LIB)" \
   TOP_SDC=$(TOP_SDC_FUNC) STAGE_REPORT_DIR=$(TOP_REPORTS)
 
-define top_stage
-	@echo "top: $(1) -> $@"
-	@$(TOP_STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR) flow/top/$(1).tcl > $(TOP_LOGS)/$(basename $(notdir $@)).log 2>&1 \
-	  || (tail -20 $(TOP_LOGS)/$(basename $(notdir $@)).log; exit 1)
-endef
-
-top-floorplan: $(TOP_BUILD)/2_3_scan.def
-top-place: $(TOP_BUILD)/3_place.def
-
-$(TOP_BUILD)/2_1_floorplan.def: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_SCRIPTS) $(LANE_LEF)
-	$(call top_stage,floorplan)
-
-$(TOP_BUILD)/2_2_pdn.def: $(TOP_BUILD)/2_1_floorplan.def flow/top/pdn.tcl $(TOP_SCRIPTS)
-	$(call top_stage,pdn)
-
-$(TOP_BUILD)/2_3_scan.def: $(TOP_BUILD)/2_2_pdn.def flow/top/scan_swap.tcl $(TOP_SCRIPTS)
-	$(call top_stage,scan_swap)
-
-$(TOP_BUILD)/3_1_global_place.def: $(TOP_BUILD)/2_3_scan.def flow/top/global_place.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC)
-	$(call top_stage,global_place)
-
-$(TOP_BUILD)/3_2_scan_stitch.def: $(TOP_BUILD)/3_1_global_place.def flow/top/scan_stitch.tcl $(TOP_SCRIPTS)
-	$(call top_stage,scan_stitch)
-
-$(TOP_BUILD)/3_3_repair.def: $(TOP_BUILD)/3_2_scan_stitch.def flow/top/repair.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC)
-	$(call top_stage,repair)
-
-$(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_3_repair.def flow/top/detail_place.tcl $(TOP_SCRIPTS)
-	$(call top_stage,detail_place)
-	@cat $(TOP_REPORTS)/3_place_summary.rpt
-
-# CLOCK TREE, ROUTING AND FINAL VIEWS
 # From the clock tree on, the stages time the fast corner too.
 LANE_FAST_LIB ?= $(if $(LANE_ROUTED),$(LANE_HANDOFF)/rdr_lane_ff.lib,$(LANE_VIEWS)/rdr_lane_fast.lib)
 TOP_LATE_ENV = $(TOP_STAGE_ENV) TOP_FAST_LIB_FILES="$(LIBS_FAST) $(LANE_FAST_LIB)" TOP_SHIFT_SDC=$(TOP_SDC_SHIFT)
 
-define top_late_stage
-	@echo "top: $(1) -> $@"
-	@$(TOP_LATE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR) flow/top/$(1).tcl > $(TOP_LOGS)/$(basename $(notdir $@)).log 2>&1 \
-	  || (tail -20 $(TOP_LOGS)/$(basename $(notdir $@)).log; exit 1)
+# A stage's stamp and database: output, script, input database, other inputs,
+# environment, and a report to print
+define top_stage_rules
+$(TOP_BUILD)/$(1).stamp: $(3) flow/top/$(2).tcl $(TOP_SCRIPTS) $(4) FORCE
+	$$(call stamp,$(3) flow/top/$(2).tcl $(TOP_SCRIPTS) $(4),PLATFORM_DIR)
+
+$(TOP_BUILD)/$(1).def: $(TOP_BUILD)/$(1).stamp
+	@echo "top: $(2) -> $$@"
+	@$$($(5)) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ $$(PNR) flow/top/$(2).tcl > $(TOP_LOGS)/$(1).log 2>&1 \
+	  || (tail -20 $(TOP_LOGS)/$(1).log; exit 1)
+	$(if $(6),@cat $(6))
 endef
 
 .PHONY: top-cts top-route top-final
 
+top-floorplan: $(TOP_BUILD)/2_3_scan.def
+top-place: $(TOP_BUILD)/3_place.def
 top-cts: $(TOP_BUILD)/4_cts.def
 top-route: $(TOP_BUILD)/5_route.def
 top-final: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
 
-$(TOP_BUILD)/4_1_cts.def: $(TOP_BUILD)/3_place.def flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(LANE_FAST_LIB)
-	$(call top_late_stage,cts)
-	@cat $(TOP_REPORTS)/4_cts_insertion.rpt $(TOP_REPORTS)/4_cts_slack.rpt
+$(eval $(call top_stage_rules,2_1_floorplan,floorplan,$(TOP_BUILD)/1_synth.v,$(LANE_LEF),TOP_STAGE_ENV))
+$(eval $(call top_stage_rules,2_2_pdn,pdn,$(TOP_BUILD)/2_1_floorplan.def,,TOP_STAGE_ENV))
+$(eval $(call top_stage_rules,2_3_scan,scan_swap,$(TOP_BUILD)/2_2_pdn.def,,TOP_STAGE_ENV))
+$(eval $(call top_stage_rules,3_1_global_place,global_place,$(TOP_BUILD)/2_3_scan.def,$(TOP_SDC_FUNC),TOP_STAGE_ENV))
+$(eval $(call top_stage_rules,3_2_scan_stitch,scan_stitch,$(TOP_BUILD)/3_1_global_place.def,,TOP_STAGE_ENV))
+$(eval $(call top_stage_rules,3_3_repair,repair,$(TOP_BUILD)/3_2_scan_stitch.def,$(TOP_SDC_FUNC),TOP_STAGE_ENV))
+$(eval $(call top_stage_rules,3_place,detail_place,$(TOP_BUILD)/3_3_repair.def,,TOP_STAGE_ENV,$(TOP_REPORTS)/3_place_summary.rpt))
+$(eval $(call top_stage_rules,4_1_cts,cts,$(TOP_BUILD)/3_place.def,$(TOP_SDC_FUNC) $(LANE_FAST_LIB),TOP_LATE_ENV,$(TOP_REPORTS)/4_cts_insertion.rpt $(TOP_REPORTS)/4_cts_slack.rpt))
+$(eval $(call top_stage_rules,5_route,route,$(TOP_BUILD)/4_cts.def,$(TOP_SDC_FUNC) $(TOP_SDC_SHIFT),TOP_LATE_ENV,$(TOP_REPORTS)/5_route_slack.rpt))
+$(eval $(call top_stage_rules,6_final,final,$(TOP_BUILD)/5_route.def,,TOP_LATE_ENV))
 
 # Shift-mode hold in a session of its own, with only that mode's constraints
-$(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/4_1_cts.def flow/top/shift_hold.tcl $(TOP_SCRIPTS) $(TOP_SDC_SHIFT)
+TOP_SHIFT_HOLD_INPUTS = $(TOP_BUILD)/4_1_cts.def flow/top/shift_hold.tcl $(TOP_SCRIPTS) $(TOP_SDC_SHIFT)
+$(TOP_BUILD)/4_cts.stamp: $(TOP_SHIFT_HOLD_INPUTS) FORCE
+	$(call stamp,$(TOP_SHIFT_HOLD_INPUTS),PLATFORM_DIR)
+
+$(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/4_cts.stamp
 	@echo "top: shift_hold -> $@"
-	@$(TOP_LATE_ENV) TOP_SDC=$(TOP_SDC_SHIFT) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR) flow/top/shift_hold.tcl \
+	@$(TOP_LATE_ENV) TOP_SDC=$(TOP_SDC_SHIFT) STAGE_INPUT=$(TOP_BUILD)/4_1_cts.def STAGE_OUTPUT=$@ $(PNR) flow/top/shift_hold.tcl \
 	  > $(TOP_LOGS)/4_2_shift_hold.log 2>&1 || (tail -20 $(TOP_LOGS)/4_2_shift_hold.log; exit 1)
 	@cat $(TOP_REPORTS)/4_shift_slack.rpt
-
-$(TOP_BUILD)/5_route.def: $(TOP_BUILD)/4_cts.def flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
-	$(call top_late_stage,route)
-	@cat $(TOP_REPORTS)/5_route_slack.rpt
-
-$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/5_route.def flow/top/final.tcl $(TOP_SCRIPTS)
-	$(call top_late_stage,final)
 
 # The layout's GDS takes the cells' GDS and the lane's, where the routed lane
 # has handed it over. The reader takes LEF paths from the DEF's folder, so
@@ -145,15 +133,23 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/5_route.def flow/top/final.tcl $(TOP_SCRI
 LANE_GDS ?= $(wildcard $(LANE_BUILD)/6_final.gds)
 TOP_GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(LANE_GDS)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/top/merge_gds.py
+TOP_GDS_INPUTS = $(TOP_BUILD)/6_final.def flow/top/merge_gds.py $(TOP_GDS_FILES) $(LANE_LEF)
+$(TOP_BUILD)/6_final.gds.stamp: $(TOP_GDS_INPUTS) FORCE
+	$(call stamp,$(TOP_GDS_INPUTS),PLATFORM_DIR)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.stamp
 	@echo "top: GDS -> $@"
-	@klayout -zz -r flow/top/merge_gds.py -rd def=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@klayout -zz -r flow/top/merge_gds.py -rd def=$(TOP_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(LANE_LEF))" -rd gds="$(abspath $(TOP_GDS_FILES))" > $(TOP_LOGS)/6_final_gds.log 2>&1 \
 	  || (tail -20 $(TOP_LOGS)/6_final_gds.log; exit 1)
 
-$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.def flow/top/picture.tcl
+TOP_PICTURE_INPUTS = $(TOP_BUILD)/6_final.def flow/top/picture.tcl
+$(TOP_BUILD)/6_final.png.stamp: $(TOP_PICTURE_INPUTS) FORCE
+	$(call stamp,$(TOP_PICTURE_INPUTS),PLATFORM_DIR)
+
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.png.stamp
 	@echo "top: picture -> $@"
-	@QT_QPA_PLATFORM=offscreen TOP_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	@QT_QPA_PLATFORM=offscreen TOP_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" STAGE_INPUT=$(TOP_BUILD)/6_final.def STAGE_OUTPUT=$@ \
 	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/6_final_png.log 2>&1 \
 	  || (tail -20 $(TOP_LOGS)/6_final_png.log; exit 1)
 
