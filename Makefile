@@ -23,10 +23,17 @@ export SITE TAP_CELL TRACKS_TCL RC_TCL RCX_RULES DONT_USE
 export DIE_AREA CORE_AREA TOP_SIGNAL_LAYER TOP_SUPPLY_LAYER PLACE_DENSITY SCAN_CHAINS
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN HOLD_CELLS FILL_CELLS
 
-.PHONY: all synth floorplan place cts route final picture views early equiv ci-flow clean FORCE
+.PHONY: all lane top synth floorplan place cts route final picture views early equiv ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
-all: final views picture
+# Both levels to GDS and hand-off views. The top is made by a make of its own
+# once the lane is done, so that it reads the routed lane's views.
+all: lane top handoff
+
+lane: final views picture
+
+top: lane
+	@$(MAKE) --no-print-directory top-final top-views
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs or its settings changes, not
@@ -183,6 +190,7 @@ ci-flow: place early equiv
 
 # The top level's stages, built against the lane's views
 -include flow/top.mk
+include flow/handoff.mk
 
 # The project's own checks: flat timing, hierarchy figures, four-state and scan shift simulation
 include checks/checks.mk

@@ -1,0 +1,105 @@
+# HAND-OFF
+# Both levels' views from their routed databases, gathered in one folder with
+# a manifest. The top's views are written against the routed lane's views,
+# which its sub-make finds only once the lane has handed them over.
+HANDOFF_DIR = build/handoff
+TOP_VIEW_DIR = $(TOP_BUILD)/views
+TOP_SPEF = $(TOP_BUILD)/6_final.spef
+LANE_VIEW_LEF = $(LANE_HANDOFF)/rdr_lane.lef
+
+.PHONY: top-views handoff handoff-files handoff-gds-check handoff-gds-check-bad
+
+handoff: top
+	@$(MAKE) --no-print-directory handoff-files
+
+# TOP VIEWS
+top-views: $(TOP_SPEF) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_VIEW_DIR)/$(TOP)_ss.lib $(TOP_VIEW_DIR)/$(TOP)_tt.lib \
+  $(TOP_VIEW_DIR)/$(TOP)_ff.lib $(TOP_VIEW_DIR)/$(TOP).v $(TOP_VIEW_DIR)/$(TOP)_pg.v $(LANE_HANDOFF)/rdr_lane_pg.v
+
+$(TOP_VIEW_DIR)/$(TOP).views.sdc: $(TOP_SDC_FUNC) | $(TOP_VIEW_DIR)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_VIEW_DIR)/$(TOP).v: $(TOP_BUILD)/6_final.def | $(TOP_VIEW_DIR)
+	cp $(TOP_BUILD)/6_final.v $@
+
+TOP_VIEW_ENV = THREADS=$(THREADS) VIEW_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_VIEW_LEF)" \
+  VIEW_DEF=$(TOP_BUILD)/6_final.def VIEW_SPEF=$(TOP_SPEF) VIEW_SDC=$(TOP_VIEW_DIR)/$(TOP).views.sdc
+top_view_libs_ss = $(LIBS_SLOW) $(LANE_HANDOFF)/rdr_lane_ss.lib
+top_view_libs_tt = $(LIBS_TYPICAL) $(LANE_HANDOFF)/rdr_lane_tt.lib
+top_view_libs_ff = $(LIBS_FAST) $(LANE_HANDOFF)/rdr_lane_ff.lib
+
+# The slow corner's session extracts the parasitics and writes the abstract.
+$(TOP_SPEF) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_VIEW_DIR)/$(TOP)_ss.lib &: $(TOP_BUILD)/6_final.def \
+    $(TOP_VIEW_DIR)/$(TOP).views.sdc flow/top/views.tcl $(LANE_VIEW_LEF) $(LANE_HANDOFF)/rdr_lane_ss.lib | $(TOP_LOGS)
+	@echo "top: parasitics, abstract and slow timing view"
+	@$(TOP_VIEW_ENV) VIEW_EXTRACT=1 VIEW_RULES=$(RCX_RULES) VIEW_CORNER=ss VIEW_LIBS="$(top_view_libs_ss)" \
+	  VIEW_LIB=$(TOP_VIEW_DIR)/$(TOP)_ss.lib VIEW_ABSTRACT=$(TOP_VIEW_DIR)/$(TOP).lef \
+	  $(PNR) flow/top/views.tcl > $(TOP_LOGS)/views_ss.log 2>&1 || (tail -20 $(TOP_LOGS)/views_ss.log; exit 1)
+
+$(TOP_VIEW_DIR)/$(TOP)_tt.lib $(TOP_VIEW_DIR)/$(TOP)_ff.lib: $(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_SPEF) \
+    $(TOP_VIEW_DIR)/$(TOP).views.sdc flow/top/views.tcl $(LANE_VIEW_LEF) $(LANE_HANDOFF)/rdr_lane_%.lib | $(TOP_LOGS)
+	@echo "top: timing view at $*"
+	@$(TOP_VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(top_view_libs_$*)" VIEW_LIB=$@ \
+	  $(PNR) flow/top/views.tcl > $(TOP_LOGS)/views_$*.log 2>&1 || (tail -20 $(TOP_LOGS)/views_$*.log; exit 1)
+
+# NETLISTS WITH SUPPLIES
+$(TOP_VIEW_DIR)/$(TOP)_pg.v: $(TOP_BUILD)/6_final.def flow/power_netlist.tcl $(LANE_VIEW_LEF) | $(TOP_VIEW_DIR)
+	@echo "top: netlist with supplies"
+	@THREADS=$(THREADS) NETLIST_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_VIEW_LEF)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+	  $(PNR) flow/power_netlist.tcl > $(TOP_LOGS)/pg_netlist.log 2>&1 || (tail -20 $(TOP_LOGS)/pg_netlist.log; exit 1)
+
+$(LANE_HANDOFF)/rdr_lane_pg.v: $(LANE_BUILD)/6_final.def flow/power_netlist.tcl
+	@echo "lane: netlist with supplies"
+	@mkdir -p $(LANE_HANDOFF)
+	@THREADS=$(THREADS) NETLIST_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+	  $(PNR) flow/power_netlist.tcl > $(LANE_BUILD)/logs/pg_netlist.log 2>&1 || (tail -20 $(LANE_BUILD)/logs/pg_netlist.log; exit 1)
+
+$(TOP_VIEW_DIR):
+	mkdir -p $@
+
+# GDS OF THE TOP
+# The top's GDS must hold the lane's own GDS at the four places. The bad
+# input is the top streamed without the lane's GDS, which leaves the lanes
+# drawn as empty cells.
+GDS_CHECK = python3 flow/handoff.py gds --lane-gds $(LANE_BUILD)/6_final.gds --top-def $(TOP_BUILD)/6_final.def
+
+handoff-gds-check: $(TOP_BUILD)/6_final.gds $(LANE_BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	@$(GDS_CHECK) --top-gds $(TOP_BUILD)/6_final.gds > $(HANDOFF_DIR)/gds_check.rpt 2>&1; \
+	  status=$$?; cat $(HANDOFF_DIR)/gds_check.rpt; exit $$status
+
+HANDOFF_BAD_DIR = build/checks/handoff_bad
+handoff-gds-check-bad: $(TOP_BUILD)/6_final.def
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@klayout -zz -r flow/top/merge_gds.py -rd def=$< -rd out=$(HANDOFF_BAD_DIR)/no_lane.gds \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(LANE_LEF))" \
+	  -rd gds="$(abspath $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))" > $(HANDOFF_BAD_DIR)/no_lane_gds.log 2>&1 \
+	  || { tail -5 $(HANDOFF_BAD_DIR)/no_lane_gds.log; exit 1; }
+	@$(GDS_CHECK) --top-gds $(HANDOFF_BAD_DIR)/no_lane.gds > $(HANDOFF_BAD_DIR)/gds_check.rpt 2>&1; \
+	  status=$$?; cat $(HANDOFF_BAD_DIR)/gds_check.rpt; \
+	  test $$status -ne 0 || { echo "the top without the lane's GDS passed"; exit 1; }; \
+	  grep -q "^FAIL  lane drawn" $(HANDOFF_BAD_DIR)/gds_check.rpt || { echo "the top without the lane's GDS did not fail the lane's drawing"; exit 1; }; \
+	  echo "the top without the lane's GDS fails as expected"
+
+# HAND-OFF FOLDER
+# Each row: file in the folder, level, kind, corners, source, and the stage
+# that made the source. Spaces within a field travel as '~'.
+handoff_row = $(subst $(space),~,$(1)|$(2)|$(3)|$(4)|$(5)|$(6))
+HANDOFF_ROWS = \
+  $(call handoff_row,rdr_lane/rdr_lane.gds,rdr_lane,GDS,-,$(LANE_BUILD)/6_final.gds,final (flow/gds_merge.py)) \
+  $(call handoff_row,rdr_lane/rdr_lane.lef,rdr_lane,LEF abstract,-,$(LANE_HANDOFF)/rdr_lane.lef,views (flow/views.tcl)) \
+  $(foreach corner,ss tt ff,$(call handoff_row,rdr_lane/rdr_lane_$(corner).lib,rdr_lane,Liberty,$(corner),$(LANE_HANDOFF)/rdr_lane_$(corner).lib,views (flow/views.tcl))) \
+  $(call handoff_row,rdr_lane/rdr_lane.v,rdr_lane,netlist,-,$(LANE_HANDOFF)/rdr_lane.v,final (flow/final.tcl)) \
+  $(call handoff_row,rdr_lane/rdr_lane_pg.v,rdr_lane,netlist with supplies,-,$(LANE_HANDOFF)/rdr_lane_pg.v,handoff (flow/power_netlist.tcl)) \
+  $(call handoff_row,rdr_lane/rdr_lane.spef,rdr_lane,SPEF,ss ff tt,$(LANE_BUILD)/6_final.spef,final (flow/final.tcl)) \
+  $(foreach mode,func shift,$(call handoff_row,rdr_lane/rdr_lane.$(mode).sdc,rdr_lane,SDC,-,constraints/rdr_lane.$(mode).sdc,constraint set ($(mode) mode))) \
+  $(call handoff_row,$(TOP)/$(TOP).gds,$(TOP),GDS,-,$(TOP_BUILD)/6_final.gds,top-final (flow/top/merge_gds.py)) \
+  $(call handoff_row,$(TOP)/$(TOP).lef,$(TOP),LEF abstract,-,$(TOP_VIEW_DIR)/$(TOP).lef,top-views (flow/top/views.tcl)) \
+  $(foreach corner,ss tt ff,$(call handoff_row,$(TOP)/$(TOP)_$(corner).lib,$(TOP),Liberty,$(corner),$(TOP_VIEW_DIR)/$(TOP)_$(corner).lib,top-views (flow/top/views.tcl))) \
+  $(call handoff_row,$(TOP)/$(TOP).v,$(TOP),netlist,-,$(TOP_VIEW_DIR)/$(TOP).v,top-final (flow/top/final.tcl)) \
+  $(call handoff_row,$(TOP)/$(TOP)_pg.v,$(TOP),netlist with supplies,-,$(TOP_VIEW_DIR)/$(TOP)_pg.v,top-views (flow/power_netlist.tcl)) \
+  $(call handoff_row,$(TOP)/$(TOP).spef,$(TOP),SPEF,ss ff tt,$(TOP_SPEF),top-views (flow/top/views.tcl)) \
+  $(foreach mode,func shift,$(call handoff_row,$(TOP)/$(TOP).$(mode).sdc,$(TOP),SDC,-,constraints/$(TOP).$(mode).sdc,constraint set ($(mode) mode)))
+
+handoff-files: top-views handoff-gds-check $(LANE_HANDOFF)/rdr_lane_pg.v
+	@python3 flow/handoff.py manifest --out $(HANDOFF_DIR) $(foreach row,$(HANDOFF_ROWS),'$(row)')
