@@ -103,3 +103,6 @@ HANDOFF_ROWS = \
 
 handoff-files: top-views handoff-gds-check $(LANE_HANDOFF)/rdr_lane_pg.v
 	@python3 flow/handoff.py manifest --out $(HANDOFF_DIR) $(foreach row,$(HANDOFF_ROWS),'$(row)')
+
+# The check of the top's Liberty views against flat timing
+include checks/liberty_check.mk
