@@ -270,6 +270,125 @@ foreach pin [lsort -integer -index 0 $pins] {
 result lane_pin_order [expr {$sequence eq $lane_pin_order && ![llength $off_edge]}] \
   "[llength $pins] pins, south to north: $sequence; off the east edge or below $lane_pin_floor um: [llength $off_edge]"
 
+# PIN TABLES
+# The committed pin order tables must list every signal pin of each placed
+# level with its direction, edge, layer and position, in edge order.
+set pin_tolerance 0.001
+set edge_order {south east north west}
+
+proc read_pin_table {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set start [lsearch -exact $lines {.. csv-table::}]
+  if {$start < 0} {
+    error "no csv-table in $path"
+  }
+  set rows {}
+  foreach line [lrange $lines [expr {$start + 1}] end] {
+    if {[regexp {^   :} $line] || [string trim $line] eq ""} {
+      if {[llength $rows]} {
+        break
+      }
+      continue
+    }
+    if {![regexp {^   ([^,\s]+), (input|output|inout), (south|east|north|west), (M\d), (-?[0-9.]+), (-?[0-9.]+)$} \
+        $line -> name direction edge layer x y]} {
+      error "unparsed row in $path: $line"
+    }
+    lappend rows [list $name $direction $edge $layer $x $y]
+  }
+  return $rows
+}
+
+proc placed_pins {block} {
+  set die [$block getDieArea]
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set bpins [$bterm getBPins]
+    set boxes [expr {[llength $bpins] == 1 ? [[lindex $bpins 0] getBoxes] : {}}]
+    if {[llength $boxes] != 1} {
+      lappend rows [list [clean_name $bterm] - - - 0 0]
+      continue
+    }
+    set box [lindex $boxes 0]
+    set edges {}
+    if {[$box yMin] == [$die yMin]} { lappend edges south }
+    if {[$box yMax] == [$die yMax]} { lappend edges north }
+    if {[$box xMin] == [$die xMin]} { lappend edges west }
+    if {[$box xMax] == [$die xMax]} { lappend edges east }
+    set edge [expr {[llength $edges] == 1 ? $edges : "-"}]
+    lappend rows [list [clean_name $bterm] [string tolower [$bterm getIoType]] $edge [[$box getTechLayer] getName] \
+      [expr {[um [expr {[$box xMin] + [$box xMax]}]] / 2.0}] [expr {[um [expr {[$box yMin] + [$box yMax]}]] / 2.0}]]
+  }
+  return $rows
+}
+
+# Edge order: south, east, north, west, and along each edge from west to
+# east or from south to north
+proc edge_order {rows} {
+  set keyed [lmap row $rows {
+    lassign $row name direction edge layer x y
+    list [lsearch $::edge_order $edge] [expr {$edge in {south north} ? $x : $y}] $name
+  }]
+  set keyed [lsort -ascii -index 2 $keyed]
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  lmap key $keyed {lindex $key 2}
+}
+
+proc compare_pin_table {key block path} {
+  if {![file readable $path]} {
+    result $key 0 "cannot read $path"
+    return
+  }
+  if {[catch {read_pin_table $path} table]} {
+    result $key 0 $table
+    return
+  }
+  set placed [dict create]
+  foreach row [placed_pins $block] {
+    dict set placed [lindex $row 0] $row
+  }
+  set differing {}
+  set listed {}
+  foreach row $table {
+    set name [lindex $row 0]
+    lappend listed $name
+    if {![dict exists $placed $name]} {
+      lappend differing "$name not placed"
+      continue
+    }
+    lassign [dict get $placed $name] - direction edge layer x y
+    lassign $row - table_direction table_edge table_layer table_x table_y
+    if {$direction ne $table_direction || $edge ne $table_edge || $layer ne $table_layer ||
+        abs($x - $table_x) > $::pin_tolerance || abs($y - $table_y) > $::pin_tolerance} {
+      lappend differing [format "%s placed %s %s %s %.3f %.3f, listed %s %s %s %s %s" $name \
+        $direction $edge $layer $x $y $table_direction $table_edge $table_layer $table_x $table_y]
+    }
+  }
+  foreach name [dict keys $placed] {
+    if {$name ni $listed} {
+      lappend differing "$name not listed"
+    }
+  }
+  set sorted [edge_order $table]
+  set in_order [expr {$sorted eq $listed}]
+  result $key [expr {[llength $table] && ![llength $differing] && $in_order}] \
+    "[llength $table] pins listed in $path, [dict size $placed] placed; differing: [llength $differing][expr {[llength $differing] ? " ([join [lrange $differing 0 2] {; }])" : ""}]; in edge order: [expr {$in_order ? "yes" : "no"}]"
+}
+
+foreach variable {CHECK_LANE_PIN_TABLE CHECK_TOP_PIN_TABLE} {
+  if {![info exists ::env($variable)]} {
+    error "$variable is not set"
+  }
+}
+compare_pin_table lane_pin_table $lane_block $::env(CHECK_LANE_PIN_TABLE)
+compare_pin_table top_pin_table $block $::env(CHECK_TOP_PIN_TABLE)
+
 # SCAN CHAINS
 # A chain runs from scan_in[k] through SI and QN of each flop to scan_out[k].
 proc is_buffer {inst} {

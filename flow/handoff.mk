@@ -7,7 +7,7 @@ TOP_VIEW_DIR = $(TOP_BUILD)/views
 TOP_SPEF = $(TOP_BUILD)/6_final.spef
 LANE_VIEW_LEF = $(LANE_HANDOFF)/rdr_lane.lef
 
-.PHONY: top-views handoff handoff-files handoff-gds-check handoff-gds-check-bad
+.PHONY: top-views handoff handoff-files handoff-gds-check handoff-gds-check-bad pin-order pin-order-bad
 
 handoff: top
 	@$(MAKE) --no-print-directory handoff-files
@@ -103,6 +103,34 @@ HANDOFF_ROWS = \
 
 handoff-files: top-views handoff-gds-check $(LANE_HANDOFF)/rdr_lane_pg.v
 	@python3 flow/handoff.py manifest --out $(HANDOFF_DIR) $(foreach row,$(HANDOFF_ROWS),'$(row)')
+
+# PIN ORDER
+# The tables in doc/ are written from the routed layouts and committed. The
+# floorplan check holds the placed pins to them.
+pin-order: $(LANE_BUILD)/6_final.def $(TOP_BUILD)/6_final.def
+	python3 flow/pin_order.py $(LANE_BUILD)/6_final.def --out doc/pin_order_rdr_lane.rst --command "make pin-order"
+	python3 flow/pin_order.py $(TOP_BUILD)/6_final.def --out doc/pin_order_$(TOP).rst --command "make pin-order"
+
+# The floorplan check must fail on a lane table with one pin moved by a track
+# and on a top table with two neighbouring pins swapped.
+PIN_ORDER_BAD_DIR = build/checks/pin_order_bad
+
+pin-order-bad: $(TOP_BUILD)/3_place.def $(LANE_BUILD)/3_place.def $(LANE_LEF)
+	@mkdir -p $(PIN_ORDER_BAD_DIR)
+	@awk -F', ' -v OFS=', ' '$$1 == "   pix_valid" { $$6 = sprintf("%.3f", $$6 + 0.192) } { print }' \
+	  doc/pin_order_rdr_lane.rst > $(PIN_ORDER_BAD_DIR)/pin_order_rdr_lane.rst
+	@sed -e 's/^   in_data\[0\],/   in_data[@],/' -e 's/^   in_data\[1\],/   in_data[0],/' -e 's/^   in_data\[@\],/   in_data[1],/' \
+	  doc/pin_order_$(TOP).rst > $(PIN_ORDER_BAD_DIR)/pin_order_$(TOP).rst
+	@! cmp -s doc/pin_order_rdr_lane.rst $(PIN_ORDER_BAD_DIR)/pin_order_rdr_lane.rst \
+	  && ! cmp -s doc/pin_order_$(TOP).rst $(PIN_ORDER_BAD_DIR)/pin_order_$(TOP).rst \
+	  || { echo "pin-order-bad: the tables could not be altered"; exit 1; }
+	@$(TOP_CHECK_ENV) CHECK_TOP_DEF=$(TOP_BUILD)/3_place.def CHECK_LANE_PIN_TABLE=$(PIN_ORDER_BAD_DIR)/pin_order_rdr_lane.rst \
+	  CHECK_TOP_PIN_TABLE=$(PIN_ORDER_BAD_DIR)/pin_order_$(TOP).rst $(TOP_CHECK) > $(PIN_ORDER_BAD_DIR)/floorplan_check.rpt 2>&1; \
+	  status=$$?; grep -E '_pin_table|floorplan check:' $(PIN_ORDER_BAD_DIR)/floorplan_check.rpt; \
+	  test $$status -ne 0 || { echo "the altered pin tables passed"; exit 1; }; \
+	  for item in lane_pin_table top_pin_table; do \
+	    grep -q "^FAIL  $$item " $(PIN_ORDER_BAD_DIR)/floorplan_check.rpt || { echo "the altered tables did not fail $$item"; exit 1; }; \
+	  done; echo "the altered pin tables fail as expected"
 
 # The check of the top's Liberty views against flat timing
 include checks/liberty_check.mk

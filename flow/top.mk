@@ -170,10 +170,11 @@ top-early: $(TOP_BUILD)/3_place.def
 # the items named below, and a crash there counts as a failure of the test.
 TOP_CHECK_ENV = CHECK_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS) $(LANE_LEF)" \
   CHECK_LANE_DEF=$(LANE_BUILD)/3_place.def CHECK_TOP_SETTINGS=flow/top/settings.tcl \
-  CHECK_LANE_CONFIG=flow/lane/config.mk CHECK_PENDING=signoff/pending
+  CHECK_LANE_CONFIG=flow/lane/config.mk CHECK_PENDING=signoff/pending \
+  CHECK_LANE_PIN_TABLE=doc/pin_order_rdr_lane.rst CHECK_TOP_PIN_TABLE=doc/pin_order_$(TOP).rst
 TOP_CHECK = $(OPENROAD_CHECK) -no_init -no_splash -exit checks/floorplan.tcl
 OPENROAD_CHECK ?= openroad
-BAD_CASE_FAILS = lane_orientation channels keepout top_pin_sides top_scan_chains routing_layers
+BAD_CASE_FAILS = lane_orientation channels keepout top_pin_sides top_scan_chains routing_layers top_pin_table
 
 top-check: $(TOP_BUILD)/3_place.def $(LANE_BUILD)/3_place.def $(LANE_LEF)
 	@$(TOP_CHECK_ENV) CHECK_TOP_DEF=$(TOP_BUILD)/3_place.def $(TOP_CHECK) > $(TOP_REPORTS)/floorplan_check.rpt 2>&1; \
