@@ -22,7 +22,7 @@ sdc = ["constraints/rdr_lane.shift.sdc"]
 name = "*"
 modes = ["func"]
 input_ns = [0.040, 0.345]
-output_ns = [0.030, 0.335]
+output_ns = [0.035, 0.335]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
