@@ -397,8 +397,13 @@ Clock tree budgets
 - Insertion delay is at most 600 ps from the ``clk`` port to every register of
   the top and of the four lanes, and skew at most 100 ps across all of them, so
   one clock latency serves every instance.
-- We plan 300 ps inside a lane and the rest in the top's trunk up the spine. The
-  lane's constraint set gives it the trunk latency as source latency.
+- We planned 300 ps inside a lane and the rest in the top's trunk up the spine.
+  Both trees are built from SLVT buffers of x8 and up, because the RVT and LVT
+  trees of the first builds spent 240 ps in the trunk and 342 ps in the lane
+  (run record *Clock trees of SLVT buffers*). The trunk now reaches the lane
+  clock pins 150 to 169 ps after the clock port, and a lane's latest flop
+  261 ps after its pin, both at SS. The lane's constraint set gives it the
+  trunk latency, rounded up to 170 ps, as source latency.
 - SRAM clock pins were planned up to 50 ps ahead of the registers that feed
   them. The clock tree builds the lead as skew, and on the routed lane it comes
   to at most 40 ps at SS. That covers most of the macros' input hold without
@@ -433,15 +438,15 @@ Floorplan
 =========
 
 The outline was sized from the planned cell count and then measured on the
-routed lane. The lane and the top are being rebuilt at the taller outline given
-below, so their positions are those of the plan and every measured figure in
-this section comes from the 136 x 185 um lane.
+routed lane. The positions below are those of the 136 x 188 um lane.
 
 Lane outline
 ------------
 
 Utilisation is the area of standard cells, taps and macros over the core, fill
-and decap aside, measured on the routed lane. The target is 53%.
+and decap aside, measured on the routed lane. The target is 53%, stated to the
+whole percent, so the routed lane must lie between 52.5% and 53.5%. The
+floorplan check holds it there.
 
 =================================================================  ======
 item                                                               um2
@@ -456,7 +461,8 @@ core at 53%                                                        25,140
 
 We first took 136 x 185 um (25,160 um2). The routed lane at that outline
 measured 53.68%, about 13,506 um2, so the outline grows to 136 x 188 um
-(25,568 um2), which brings the same area to about 52.8%. The height holds two
+(25,568 um2, within the specification's goal of 25,650 um2), which brings the
+same area to about 52.8%. The height holds two
 stack banks or four tile-buffer banks (168 um) with 20 um to spare. Macros sit
 flush with a core edge, since short rows beside them get no taps.
 
@@ -588,7 +594,12 @@ R     placed cells      flops         utilisation
 4     26,343            8,153         54.0%
 ====  ================  ============  ===========
 
-R is therefore set to 2. The lane searches shifts of up to 2 pixels on each
+R is therefore set to 2. The requirements estimate 24,000 cells a lane and
+12,000 at the top. The placed lane comes to 24,407 cells at R = 2 in the count
+above and the top to 12,840 cells after synthesis (commit f7ffbc7). The
+specification's limit files set the cell ceilings at twice each estimate,
+48,000 and 24,000, because synthesis settings alone can move a count by up
+to half. The lane searches shifts of up to 2 pixels on each
 axis and reports at most 2.5 pixels (40 sixteenths). The review's shift cases
 scale with R: R - 0.25, R and R + 0.4 pixels, which are 1.75, 2.0 and 2.4
 pixels at R = 2, on both axes and both signs.
