@@ -401,9 +401,10 @@ Clock tree budgets
   Both trees are built from SLVT buffers of x8 and up, because the RVT and LVT
   trees of the first builds spent 240 ps in the trunk and 342 ps in the lane
   (run record *Clock trees of SLVT buffers*). The trunk now reaches the lane
-  clock pins 150 to 169 ps after the clock port, and a lane's latest flop
-  261 ps after its pin, both at SS. The lane's constraint set gives it the
-  trunk latency, rounded up to 170 ps, as source latency.
+  clock pins 136 to 150 ps after the clock port, and a lane's latest flop
+  261 ps after its pin, both at SS. The lane's constraint set gives it
+  170 ps as source latency, the trunk latency of the first build with these
+  trees, rounded up.
 - SRAM clock pins were planned up to 50 ps ahead of the registers that feed
   them. The clock tree builds the lead as skew, and on the routed lane it comes
   to at most 40 ps at SS. That covers most of the macros' input hold without

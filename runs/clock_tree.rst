@@ -64,7 +64,7 @@ figure                                 b093513         after
 =====================================  ==============  ==============
 flat insertion, SS / FF (limit 600)    585.1 ps / -    399.7 / 279.1
 flat skew, SS / FF (limit 100)         48.8 / 41.1 ps  41.7 / 45.0 ps
-trunk to the lane clock pins, SS       238.8 ps        149.9-168.8 ps
+trunk to the lane clock pins, SS       238.8 ps        136-150 ps
 lane tree, pin to latest flop, SS      342 ps          261 ps
 flat setup, lanes / top, SS            +22.5 / +81.3   +23.7 / +33.8
 flat hold, lanes / top, FF             +7.9 / +8.8     +9.1 / +8.7
@@ -74,8 +74,9 @@ lane SLVT share                        4.1%            8.0%
 =====================================  ==============  ==============
 
 The insertion delay now has 200 ps of margin at SS. The lane's source latency
-in its constraint set follows the trunk: 170 ps, the latest arrival at a lane
-clock pin rounded up. The top's flat setup slack fell from +81.3 to
+in its constraint set follows the trunk: 170 ps, from the 168.8 ps that the
+first rebuild with the new trees measured. The final build reaches the lane
+pins by 150 ps, so the lane's own reports overstate its insertion by 20 ps. The top's flat setup slack fell from +81.3 to
 +33.8 ps. Its worst endpoint is now ``u_regs.access_address[3]``, which we
 have not traced further.
 
