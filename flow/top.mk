@@ -198,16 +198,21 @@ $(TOP_LOGS) $(TOP_REPORTS) $(LANE_VIEWS):
 	mkdir -p $@
 
 # SIGN-OFF
-# Every level from a clean build to GDS, the sign-off command on each, lane
-# first because the top's levels check reads its report, then the project's
-# own checks on the result. Each part runs even when an earlier one fails, and
-# the target fails if any did.
+# Every level from a clean build to GDS and hand-off views, the sign-off
+# command on each, lane first because the top's levels check reads its
+# report, then the project's own checks on the result. Each part runs even
+# when an earlier one fails, and the target fails if any did. A release run
+# passes --release with the flags.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_CORES ?= 6
+SIGNOFF_CHECKS = top-check flat-timing hierarchy-checks liberty-check handoff-gds-check scan-shift four-state
+
 signoff:
 	@status=0; \
-	$(MAKE) all && $(MAKE) top-final || status=1; \
-	signoff run signoff/rdr_lane.toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
-	for check in top-check flat-timing hierarchy-checks scan-shift four-state; do \
+	$(MAKE) all || status=1; \
+	signoff run signoff/rdr_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
