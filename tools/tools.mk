@@ -13,7 +13,7 @@ EQUIV = eqcheck --config
 SIMULATE = poppy sim
 
 # Four-state simulation of a testbench: $(call simulate,TOP,SOURCES AND PLUSARGS)
-simulate = $(SIMULATE) --top $(1) -nospecify --seed 1 --threads $(THREADS) $(2)
+simulate = $(SIMULATE) --top $(1) -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(2)
 
 # EQUIVALENCE JOB
 # The checker refuses paths through links and inputs in its own folder, so it
