@@ -49,6 +49,7 @@
   "bench": {
     "top": "calcite_rdr_tb",
     "files": [
+      "tb/rdr_stack_bank_check.sv",
       "tb/calcite_rdr_tb.sv"
     ],
     "inc": [],
