@@ -189,6 +189,9 @@ include checks/checks.mk
 include checks/four_state.mk
 include checks/scan_shift/scan_shift.mk
 
+# Unit testbenches, and the top bench in the simulator
+include tb/tb.mk
+
 $(LOG_DIR) $(REPORT_DIR) $(VIEW_DIR):
 	mkdir -p $@
 
