@@ -66,7 +66,8 @@
       "+test=resets",
       "+test=registers",
       "+test=lanes",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=testmode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -51,7 +51,8 @@
       "+test=resets",
       "+test=registers",
       "+test=lanes",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=testmode"
     ],
     "data": [
       "tests/cases"

@@ -21,6 +21,7 @@ OPCODE_WRITE_READ = 0x0C
 OPCODE_AXI_MODE = 0x0D
 OPCODE_CANDIDATE_BASE = 0x0E
 OPCODE_END = 0x0F
+OPCODE_TEST_MODE = 0x10
 
 RESET_CORE = 1
 RESET_AXI = 2
@@ -155,6 +156,9 @@ class Case:
 
     def axi_mode(self, random_order, random_ready):
         self.emit(OPCODE_AXI_MODE, int(random_order) | (int(random_ready) << 1))
+
+    def test_mode(self, enable):
+        self.emit(OPCODE_TEST_MODE, int(enable))
 
     def set_threshold(self, index, exceed, count):
         self.write(model.ADDRESS_THRESH + 4 * index, (count << 16) | exceed)
@@ -734,6 +738,54 @@ def case_saturation():
     return case
 
 
+def case_testmode():
+    case = Case("testmode", 20)
+
+    # In test mode the reset synchronizers and the lane's reset register
+    # follow the reset ports, so every reset below reaches the logic without
+    # their flops. The run repeats the resets run's cases there.
+    case.test_mode(True)
+    case.reset(RESET_BOTH, no_wait=True)
+    case.read(model.ADDRESS_ID)
+    case.check_counters()
+    case.set_threshold(2, 40, 1)
+    case.set_threshold(3, 40, 1)
+    case.background(True)
+    case.run_site(0xC00, 3, drain=False)
+
+    # core reset in mid-tile, recovery at the next in_first
+    case.new_site(0xC01)
+    die0 = case.site_tiles(0xC01, 0, [(0, 0)] * 4)
+    case.tile(die0, 0xC01, 0, False, count=300)
+    case.reset(RESET_CORE, no_wait=True)
+    case.set_threshold(2, 40, 1)
+    case.check_counters()
+    case.tile(die0, 0xC01, 0, False, count=724, start=300, first=False)
+    case.run_site(0xC02, 2, drain=False)
+
+    # AXI reset alone while the lanes work
+    case.new_site(0xC03)
+    case.tile(case.site_tiles(0xC03, 0, [(0, 0)] * 4), 0xC03, 0, False)
+    case.tile(case.site_tiles(0xC03, 1, case.random_shifts(1.0)), 0xC03, 1, True)
+    case.idle(800)
+    case.reset(RESET_AXI, no_wait=True)
+    case.read(model.ADDRESS_THRESH + 8)
+    case.drain(200)
+    case.check_counters()
+    case.background(False)
+
+    # each reset in each cycle of a register transfer, then both together
+    case.sweep()
+    case.set_threshold(2, 40, 1)
+    case.run_site(0xC04, 2, quiet=200)
+    case.reset(RESET_BOTH, no_wait=True)
+    case.set_threshold(2, 40, 1)
+    case.run_site(0xC05, 2, quiet=200)
+    case.check_counters()
+    case.check_shifts()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "bubbles": case_bubbles,
@@ -744,6 +796,7 @@ CASES = {
     "registers": case_registers,
     "lanes": case_lanes,
     "saturation": case_saturation,
+    "testmode": case_testmode,
 }
 
 

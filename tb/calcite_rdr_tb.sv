@@ -12,6 +12,8 @@ module calcite_rdr_tb;
   localparam int CORE_RESET_CYCLES = 16;   // minimum rst_n length in clk cycles
   localparam int AXI_RESET_CYCLES = 8;     // minimum axi_rst_n length in axi_clk cycles
   localparam int READY_SETTLE_CYCLES = 9;  // clk cycles for the core reset to reach the AXI readies
+  localparam int IN_READY_RELEASE = 4;     // clk cycles from an rst_n release to in_ready
+  localparam int IN_READY_RELEASE_TEST = 2; // the same in test mode, without the synchronizer flops
   localparam int THROUGHPUT_LIMIT = 15940; // the specification's pixels per kcycle
 
   localparam logic [7:0] OPCODE_TILE = 8'h01;
@@ -29,6 +31,7 @@ module calcite_rdr_tb;
   localparam logic [7:0] OPCODE_AXI_MODE = 8'h0D;
   localparam logic [7:0] OPCODE_CANDIDATE_BASE = 8'h0E;
   localparam logic [7:0] OPCODE_END = 8'h0F;
+  localparam logic [7:0] OPCODE_TEST_MODE = 8'h10;
 
   localparam logic [31:0] ID_VALUE = 32'h52445231;
   localparam logic [31:0] THRESH_DEFAULT = 32'h003F_0028;
@@ -331,6 +334,28 @@ module calcite_rdr_tb;
     lane_pointer[lane]++;
     received++;
   endtask
+
+  // READY AFTER A CORE RESET
+  // Every release of rst_n comes a quarter period after a rising edge of clk,
+  // and in_ready must rise at the fourth edge after it, or at the second in
+  // test mode, where the synchronizer is bypassed.
+  initial begin
+    int unsigned edges;
+    int unsigned expected;
+    forever begin
+      @(posedge rst_n);
+      expected = test_mode ? IN_READY_RELEASE_TEST : IN_READY_RELEASE;
+      edges = 0;
+      do begin
+        @(posedge clk);
+        edges++;
+        @(negedge clk);
+      end while (rst_n && !in_ready && edges <= expected);
+      if (rst_n && edges != expected) begin
+        fail($sformatf("in_ready rose %0d cycles after an rst_n release, expected %0d", edges, expected));
+      end
+    end
+  end
 
   // PORT CHECKS
   // Checked at every falling edge of clk, where every output has settled.
@@ -995,6 +1020,9 @@ module calcite_rdr_tb;
               @(negedge clk);
             end
           end
+        end
+        OPCODE_TEST_MODE: begin
+          test_mode = command[0];
         end
         OPCODE_AXI_MODE: begin
           random_order = command[0];
