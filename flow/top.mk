@@ -193,7 +193,7 @@ top-check-bad: $(LANE_BUILD)/3_place.def $(LANE_LEF) | $(TOP_REPORTS)
 top-signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(TOP)
 
-ci: top-signoff-ci ci-flow top-early top-check top-check-bad four-state four-state-bad scan-shift scan-shift-bad
+ci: top-signoff-ci ci-flow top-early top-check top-check-bad four-state four-state-bad scan-shift scan-shift-bad units units-bad
 
 $(TOP_LOGS) $(TOP_REPORTS) $(LANE_VIEWS):
 	mkdir -p $@
