@@ -1,4 +1,4 @@
-// Unit testbench of the core registers: threshold lookup round trip and the long counters.
+// Unit testbench of the core registers' threshold lookup and long counters.
 module rdr_regs_tb;
 
   timeunit 1ns;

@@ -1,4 +1,4 @@
-// Bank schedule check bound into every stack macro: one access a cycle, write-back 5 or 6 cycles after its read.
+// Stack bank schedule check, bound into every stack macro of the bench.
 module rdr_stack_bank_check (
   input logic         clk,
   input logic         enable,

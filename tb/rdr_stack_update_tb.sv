@@ -1,4 +1,4 @@
-// Unit testbench of the stack update: bank schedule, write-back latency and read-modify-write.
+// Unit testbench of the stack update's bank schedule and read-modify-write.
 module rdr_stack_update_tb;
 
   timeunit 1ns;
