@@ -38,13 +38,14 @@ run covers a fix only in part, the entry says so.
      - high
      - The read always goes ahead and the write-back waits one cycle in a
        one-word buffer, so the latency is 5 or 6 cycles.
-     - Partly. The bubbles run (bubbles from 1% to 80%, and gaps between
-       tiles) and the workload run (16,001 pixels per kcycle, no ``in_ready``
-       stall) show the rate and the data. The bank and latency checks cannot
-       be made from the ports, and the write buffer acts only in last-die
-       tiles, whose write-backs are never read again. The checks ran in a unit
-       testbench of the stack update during design (no conflict, latency 5 or
-       6), which is not kept.
+     - The stack update's unit testbench (bubbles from 1% to 80%, reads held
+       for queue room and for their tag) asserts that every bank carries
+       exactly the read and the write-back that the schedule needs, the
+       write-back 5 or 6 cycles after its read, with the read-modify-write's
+       value. The stack bank check bound into every stack macro asserts the
+       pairing, the latency and the update rules in every lane of every bench
+       and mutant run. The bubbles and workload runs (16,001 pixels per
+       kcycle, no ``in_ready`` stall) show the rate and the data.
    * - R3
      - The tile buffer was guarded by a time bound only. A resampler held up by
        a burst of candidates let the intake overwrite rows of tile N with tile

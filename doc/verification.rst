@@ -10,17 +10,39 @@ order. The self-checking testbench was written from the specification apart
 from the RTL. It adds ingress bubbles, egress throttling, AXI4-Lite traffic in
 random channel order and resets at the ports, and it checks every candidate,
 every register read and response, the counters and SHIFT registers, and the
-valid and ready rules of ``out_``. A watchdog fails a run that stops making
-progress. The testbench runs in the simulator, and the sign-off command runs it
+valid and ready rules of ``out_``, and that ``in_ready`` rises exactly at the
+edge that the interface's reset table gives after every ``rst_n`` release. A
+watchdog fails a run that stops making progress. The testbench runs in the
+simulator (``make bench-sim``), and the sign-off command runs it in Verilator
 on the RTL with coverage and mutants.
 
 The model has a self-test of hand-computed cases of the shift estimate, at
 R = 4 and at R = 2, including the edge rules and the clamp of the fit.
 
+A stack bank check (``tb/rdr_stack_bank_check.sv``) is bound into every
+``fakeram_256x128``, so each of the 16 stack banks of the top carries one in
+every bench and mutant run. It binds to the macro model because that is the
+one module that stays whole when the sign-off command flattens the design for
+its mutants. The netlists keep it too, but no gate-level run has been made
+with the check yet. From the bank's pins alone it asserts that:
+
+- every read of an address is followed by exactly one write of that address 5
+  or 6 cycles later, so a read and a write-back that met on the bank in one
+  cycle show as a missing or a stray access;
+- each such write-back is an update of the word read: per pixel, the sum grows
+  by a residual of at most 1020 (or saturates), the median moves as that
+  residual allows, the count rises by one at most, and within a word a larger
+  residual never leaves a count where a smaller one raised it;
+- a write that no read accounts for holds a die-0 word (median on a target,
+  sum and count 0).
+
+Write-backs lost to a core reset are not counted, and nothing is checked
+before the first reset release.
+
 Bench runs
 ==========
 
-All nine runs pass in the sign-off bench.
+All ten runs pass in the sign-off bench.
 
 .. list-table::
    :header-rows: 1
@@ -77,22 +99,146 @@ All nine runs pass in the sign-off bench.
    * - saturation
      - Die 1 of one site is sent 76 times before the last die, so sums reach
        65535 and counts 63.
+   * - testmode
+     - ``test_mode`` high and ``scan_en`` low, so the reset synchronizers and
+       the lane's reset register follow the ports. Both resets together, a
+       core reset in mid-tile with recovery at the next ``in_first``, an
+       AXI4-Lite reset alone while the lanes work, the reset sweep over a
+       register transfer, and sites checked against the model. ``in_ready``
+       must rise two cycles after each ``rst_n`` release instead of four.
+
+Unit testbenches
+================
+
+Two units hold behaviour that the ports cannot show, and each has a unit
+testbench written from the specification. ``make units`` runs four seeds of
+each in the simulator, in seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - bench
+     - what it drives and asserts
+   * - ``rdr_stack_update_tb``
+     - Fourteen tiles a seed from random stack contents, a quarter of them
+       near saturation: random input bubbles from 1% to 80% of cycles, gaps of
+       0 to 24 cycles between tiles, die-0, discarded and detecting tiles, and
+       pixels that are random, near the median or extreme. The bench stands in
+       for the detection unit, with a 32-entry queue that drains at random
+       rates or is held. A detecting tile leaves 20 candidates in a held
+       queue, the next one detects nothing, and the third, which has the
+       first one's tag, must wait for it. It asserts that every bank carries
+       exactly the accesses that the schedule needs (the read of a word in the
+       cycle it is taken, its write-back 5 or 6 cycles later, and nothing
+       else), that every written word and every update output equals the
+       read-modify-write of the median, sum and count rules, that a detecting
+       word is taken only with ``queue_free`` >= 4 (1 + words in flight) and
+       its tag free, that no other word waits, that a held word is taken at
+       most one cycle after its conditions allow it, and that the stack equals
+       the model at the end. A seed fails if no read waited for its tag or no
+       write-back waited in the buffer.
+   * - ``rdr_regs_tb``
+     - Threshold lookups at rates from every cycle to none while random table
+       entries are written. Every lookup must get exactly one result, all
+       after the same number of cycles (3), below the specification's 16, with
+       the entry's value, or either value while that entry is being written.
+       Then one event a cycle on each counter input, with TILES, DISCARDS and
+       CANDIDATES read after about 300, 65,760 and 2^24 + 3 events and three
+       later.
+
+Per seed the stack bench makes about 10,000 reads and 13,000 write-backs, of
+which 950 to 1,660 waited a cycle in the write buffer, and its detecting tiles
+waited for their tag in about 2,100 to 2,600 cycles.
 
 Results
 =======
 
-==========================================  ===========  ======
-figure                                      result       bar
-==========================================  ===========  ======
-workload throughput (pixels per kcycle)     16,001       15,940
-line coverage, top                          99.8%
-branch coverage, top                        99.1%
-mutants caught                              28 of 30     26
-mutants caught in control logic             18 of 20     14
-==========================================  ===========  ======
+The figures come from ``signoff run signoff/NAME.toml --only
+bench,coverage,mutants`` on each level, before the bank check and the testmode
+run were added (out folders ``build/signoff/verif_*_before``) and after
+(``build/signoff/verif_top`` and ``build/signoff/verif_lane``).
+
+==========================================  ===========  ===========  ======
+figure                                      before       after        bar
+==========================================  ===========  ===========  ======
+workload throughput (pixels per kcycle)     16,001       16,001       15,940
+bench time, all runs, top (s)               29.6         32.1         40
+bench time, all runs, lane (s)              35.5         35.4         40
+line coverage, top and lane                 100%         100%         90%
+branch coverage, top                        99.8%        100%         90%
+branch coverage, lane                       99.6%        100%         90%
+mutants caught, top                         28 of 30     29 of 30     26
+mutants caught in control logic, top        18 of 20     18 of 20     14
+mutants caught, lane                        28 of 30     28 of 30     26
+mutants caught in control logic, lane       15 of 20     15 of 20     14
+==========================================  ===========  ===========  ======
 
 Coverage has one exclusion, the estimator's default state arm, which no state
 value reaches.
+
+Mutants
+=======
+
+The testmode run and the ``in_ready`` release check catch the top's survivor
+13, the test-mode input inverted at the core reset synchronizer's bypass. In
+``func`` it let the core leave reset two cycles early, and in test mode it
+held the core in reset. The mutant sits in the core synchronizer, although
+the flattened netlist names the net after the AXI4-Lite copy. The survivors
+left are these, numbered as in each level's draw. The reasons for the lane's
+come from reading the RTL. The sign-off command's proof did not decide them,
+and we have not proved them either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - mutant
+     - change
+     - why the bench does not catch it
+   * - top 23
+     - DISCARDS segment 0's full flag stuck at 1 in the carry into an upper
+       segment
+     - It shows only after 65,280 discards, far more than a bench run makes.
+       ``unit-regs`` catches the same fault after 65,536 events.
+   * - top 107
+     - the lookup's result-valid flag inverted at ``rdr_regs``
+     - The framer then loads the result one cycle late, and before the first
+       lookup after a reset it holds a stale one. The trailer is read only with
+       a tile's last beat, at least 1,023 cycles after its lookup, so no lane
+       sees a difference. ``unit-regs`` catches it.
+   * - top 94
+     - the same flag inverted where the framer loads the result
+     - As above, and no unit bench shows it either, because the specification
+       leaves the trailer undefined on every beat but the last.
+   * - lane 4, lane 98
+     - the intake's row stage loaded on every cycle, or with one bit stuck
+       on its hold path
+     - The stage is read only in the cycle after a buffer write, and that
+       write always loads it, so the held value is never used.
+   * - lane 90
+     - the stack update's stage-1 clock gate always open
+     - Stage 1 is read only behind its valid bit, so loading it every cycle
+       changes power alone.
+   * - lane 94
+     - queue entry 4's clock gate not forced open in reset
+     - The entry's payload has no reset and is read only after a write, behind
+       ``entry_valid``, which is reset.
+   * - lane 107
+     - the x axis denominator loaded in every state
+     - It is the sum of the two rises, which change only in the difference
+       state ahead of it, so it holds the same value through the divide.
+   * - lane 24
+     - the y axis sign of the fit's numerator inverted on its hold path
+     - Not shown. The flag then toggles every cycle between its load and its
+       use. The estimator takes the same steps for every tile, and since no
+       run catches the change, it reads the flag after an even number of
+       cycles.
+   * - lane 102
+     - the resampler's issue no longer waits for the next row's first word
+     - Not shown. That word is fetched ahead, and under the tile buffer's
+       schedule it is always there before the issue needs it, so no run
+       meets the wait.
 
 Own checks
 ==========
@@ -132,23 +278,29 @@ seen to fail on a bad input.
        keep-out, channels, pin sides, lane pin order, macro orientation,
        chains and routing layers.
      - a placed design that breaks these rules
+   * - stack update unit
+     - ``make unit-stack``, as in section Unit testbenches.
+     - ``make unit-stack-bad``: a copy whose write buffer writes the data of
+       the word behind it
+   * - core register unit
+     - ``make unit-regs``, as in section Unit testbenches.
+     - ``make unit-regs-bad``: a copy with the lookup's result-valid flag
+       inverted, and one whose DISCARDS upper segments step without segment 0
+       full
+   * - stack bank check
+     - Bound into the top bench, as described above.
+     - ``make bench-bank-bad``: the bubbles run on the faulty write buffer copy
 
 Known gaps
 ==========
 
-- The design review's stack bank check (no bank sees two accesses in a cycle,
-  write-back latency at most 6) cannot be made from the ports. The write buffer
-  is used only in last-die tiles, the only tiles whose reads can be held, and
-  their write-backs are never read again, so a fault in the buffer does not
-  reach the ports. A mutant of the buffer survived for this reason. The bank
-  and latency assertions were run in a unit testbench of the stack update
-  during design, with random bubbles from 1% to 80%, and saw no bank conflict
-  and a latency of 5 or 6. That testbench is not part of the repository.
-- The AXI4-Lite reset synchronizer's test-mode bypass stuck at 1 cannot be seen
-  in ``func``.
-- The DISCARDS counter's carry into its upper segments needs 65,280 discards.
-  TILES and DISCARDS never pass 255 in the bench.
-- The threshold lookup's result-valid flag inverted is not seen, because the
-  result is held until the next lookup, at least 1,023 cycles later.
-- Scan and test mode are not exercised by the bench. The scan shift check does
-  that on netlists.
+- The stack's write buffer acts after any gap in the stack update's input, as
+  the unit testbench shows in every kind of tile. In the lane the resampler
+  sends a tile without gaps, so the buffer acts only where a detecting tile's
+  read is held, or where a gap between two resampler jobs meets the last
+  write-backs of a tile (the aim of the bubbles run's gaps between tiles). The
+  write-backs of a detecting tile are never read again, so a buffer fault
+  there reaches no port, and only the bank check sees it.
+- Scan shift is not exercised by the bench. The scan shift check does that on
+  netlists. The testmode run holds ``scan_en`` low.
+- The mutants listed in section Mutants as not caught by the bench.
