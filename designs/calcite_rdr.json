@@ -49,6 +49,7 @@
   "bench": {
     "top": "calcite_rdr_tb",
     "files": [
+      "tb/rdr_stack_bank_check.sv",
       "tb/calcite_rdr_tb.sv"
     ],
     "inc": [],
@@ -65,7 +66,8 @@
       "+test=resets",
       "+test=registers",
       "+test=lanes",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=testmode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -37,6 +37,7 @@
       "rtl/rdr_axil_slave.sv",
       "rtl/rdr_cand_merge.sv",
       "rtl/calcite_rdr.sv",
+      "tb/rdr_stack_bank_check.sv",
       "tb/calcite_rdr_tb.sv"
     ],
     "inc": [],
@@ -50,7 +51,8 @@
       "+test=resets",
       "+test=registers",
       "+test=lanes",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=testmode"
     ],
     "data": [
       "tests/cases"
