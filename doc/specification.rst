@@ -212,10 +212,12 @@ Stack bank schedule
   after two bubbles four cycles apart.
 - A word is read once a tile, and the next tile of a lane comes at least 1024
   cycles later, so a read never meets a pending write-back of its own word.
-- In the design as built, only the reads of a detecting tile can be held (queue
-  admission and tag wait), so the write buffer is used only in last-die tiles.
-  Their write-backs are never read again, which keeps faults of the buffer
-  from the ports (see the verification notes, section Known gaps).
+- The write buffer acts after any gap in the update's input. In the lane the
+  resampler sends a tile without gaps, so it acts where a detecting tile's
+  read is held (queue admission and tag wait) or where a gap between two
+  resampler jobs meets the last write-backs of a tile. A detecting tile's
+  write-backs are never read again, so a fault of the buffer there reaches no
+  port (see the verification notes, section Known gaps).
 
 The read register sits in the middle of the stack channel. The farthest bank
 pin is then about 95 um away.
