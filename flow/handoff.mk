@@ -115,7 +115,7 @@ pin-order: $(LANE_BUILD)/6_final.def $(TOP_BUILD)/6_final.def
 # and on a top table with two neighbouring pins swapped.
 PIN_ORDER_BAD_DIR = build/checks/pin_order_bad
 
-pin-order-bad: $(TOP_BUILD)/3_place.def $(LANE_BUILD)/3_place.def $(LANE_LEF)
+pin-order-bad: $(TOP_BUILD)/3_place.def $(LANE_BUILD)/6_final.def $(LANE_LEF)
 	@mkdir -p $(PIN_ORDER_BAD_DIR)
 	@awk -F', ' -v OFS=', ' '$$1 == "   pix_valid" { $$6 = sprintf("%.3f", $$6 + 0.192) } { print }' \
 	  doc/pin_order_rdr_lane.rst > $(PIN_ORDER_BAD_DIR)/pin_order_rdr_lane.rst

@@ -192,7 +192,16 @@ top-check-bad: $(LANE_BUILD)/3_place.def $(LANE_LEF) | $(TOP_REPORTS)
 top-signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(TOP)
 
-ci: top-signoff-ci ci-flow top-early top-check top-check-bad four-state four-state-bad scan-shift scan-shift-bad units units-bad
+# The parts run in this order, each timed, and the first failure stops the run.
+CI_PARTS = top-signoff-ci ci-flow top-early top-check top-check-bad pin-order-bad four-state four-state-bad \
+  scan-shift scan-shift-bad units units-bad
+
+ci:
+	@for part in $(CI_PARTS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$part || { echo "ci: $$part failed"; exit 1; }; \
+	  echo "ci: $$part took $$(( $$(date +%s) - start )) s"; \
+	done
 
 $(TOP_LOGS) $(TOP_REPORTS) $(LANE_VIEWS):
 	mkdir -p $@
