@@ -49,7 +49,6 @@
   "bench": {
     "top": "calcite_rdr_tb",
     "files": [
-      "tb/rdr_stack_bank_check.sv",
       "tb/calcite_rdr_tb.sv"
     ],
     "inc": [],

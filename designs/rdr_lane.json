@@ -37,7 +37,6 @@
       "rtl/rdr_axil_slave.sv",
       "rtl/rdr_cand_merge.sv",
       "rtl/calcite_rdr.sv",
-      "tb/rdr_stack_bank_check.sv",
       "tb/calcite_rdr_tb.sv"
     ],
     "inc": [],

@@ -43,8 +43,10 @@ run covers a fix only in part, the entry says so.
        exactly the read and the write-back that the schedule needs, the
        write-back 5 or 6 cycles after its read, with the read-modify-write's
        value. The stack bank check bound into every stack macro asserts the
-       pairing, the latency and the update rules in every lane of every bench
-       and mutant run. The bubbles and workload runs (16,001 pixels per
+       pairing, the latency and the update rules in every lane in the
+       project's ten simulator runs of the top bench. The sign-off's own
+       bench and mutant runs leave it out, because its design check refuses a
+       bench that reaches inside the design. The bubbles and workload runs (16,001 pixels per
        kcycle, no ``in_ready`` stall) show the rate and the data.
    * - R3
      - The tile buffer was guarded by a time bound only. A resampler held up by
@@ -107,10 +109,11 @@ run covers a fix only in part, the entry says so.
      - medium
      - Outline from a routed estimate (136 x 185 um), SRAM clocks ahead of
        their input registers by up to 50 ps, R set from placed cells.
-     - Partly. The floorplan check measured 53.68% on the routed 136 x 185 um
-       lane against 53%, so the outline grows to 136 x 188 um and is being
-       rebuilt. The SRAM clock lead came to at most 40 ps at SS, and the lane
-       needed about 900 hold buffers.
+     - The floorplan check measured 53.68% on the routed 136 x 185 um lane,
+       so the outline grew to 136 x 188 um. With the SLVT clock tree the
+       routed lane measures 52.88%, inside the 52.5% to 53.5% that the check
+       holds, with 1,018 hold buffers (run record *Clock trees of SLVT
+       buffers*).
    * - R10
      - The keep-out was placed in a strip north of the lanes, where the spine
        does not jog. The requirements put it on the spine beside the north

@@ -20,11 +20,13 @@ The model has a self-test of hand-computed cases of the shift estimate, at
 R = 4 and at R = 2, including the edge rules and the clamp of the fit.
 
 A stack bank check (``tb/rdr_stack_bank_check.sv``) is bound into every
-``fakeram_256x128``, so each of the 16 stack banks of the top carries one in
-every bench and mutant run. It binds to the macro model because that is the
-one module that stays whole when the sign-off command flattens the design for
-its mutants. The netlists keep it too, but no gate-level run has been made
-with the check yet. From the bank's pins alone it asserts that:
+``fakeram_256x128`` in the project's own runs of the top bench in the
+simulator (``make bench-sim``, all ten runs, in CI), so each of the 16 stack
+banks carries one there. The sign-off command's design check refuses a bench
+that reaches inside the design, so the check is not in the sign-off's bench,
+gate-level and mutant runs, and a mutant that only it would catch survives
+there. It binds to the macro model, whose pins are the same in every view.
+From the bank's pins alone it asserts that:
 
 - every read of an address is followed by exactly one write of that address 5
   or 6 cycles later, so a read and a write-back that met on the bank in one

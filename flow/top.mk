@@ -194,7 +194,7 @@ top-signoff-ci:
 
 # The parts run in this order, each timed, and the first failure stops the run.
 CI_PARTS = top-signoff-ci ci-flow top-early top-check top-check-bad pin-order-bad four-state four-state-bad \
-  scan-shift scan-shift-bad units units-bad
+  scan-shift scan-shift-bad units units-bad bench-sim
 
 ci:
 	@for part in $(CI_PARTS); do \

@@ -86,10 +86,14 @@ unit-regs-bad:
 	$(call regs_fault,discards,& segment_full[counter][below];,& (segment_full[counter][below] | (counter == 1 && below == 0 && segment > 1));,UNIT FAIL: DISCARDS reads)
 
 # TOP BENCH IN THE SIMULATOR
-# The same files and runs as the sign-off bench, from the design's description.
+# The same files and runs as the sign-off bench, from the design's description,
+# and the stack bank check bound into the stack macros. The sign-off's design
+# check refuses a bench that reaches inside the design, so the check is bound
+# only here.
 BENCH_DIR ?= build/bench
 BENCH_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/calcite_rdr.json)
-BENCH_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/calcite_rdr.json)
+BENCH_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/calcite_rdr.json) \
+  tb/rdr_stack_bank_check.sv
 BENCH_RUNS ?= $(shell python3 -c 'import json,sys; print(" ".join(a.split("=")[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/calcite_rdr.json)
 
 bench-sim:
