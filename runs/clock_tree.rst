@@ -55,30 +55,59 @@ buffers from 994 to 1,344 and was not kept.
 Result
 ------
 
-The lane and the top were rebuilt with the new trees, the ``scan_out`` budget
-and the new source latency (commits 33047ac and f753199). Figures are from the
-flow's final reports and ``make flat-timing`` on that build:
+The lane was rebuilt with the new tree, the ``scan_out`` budget and a source
+latency of 170 ps (commits 33047ac and f753199). The top took SLVT buffers
+first, as the lane does, and then LVT buffers (below). Figures are from the
+flow's final reports and ``make flat-timing`` on the final build:
 
 =====================================  ==============  ==============
-figure                                 b093513         after
+figure                                 b093513         final
 =====================================  ==============  ==============
-flat insertion, SS / FF (limit 600)    585.1 ps / -    399.7 / 279.1
-flat skew, SS / FF (limit 100)         48.8 / 41.1 ps  41.7 / 45.0 ps
-trunk to the lane clock pins, SS       238.8 ps        136-150 ps
+flat insertion, SS / FF (limit 600)    585.1 ps / -    466.1 / 311.5
+flat skew, SS / FF (limit 100)         48.8 / 41.1 ps  38.9 / 39.1 ps
+trunk to the lane clock pins, SS       238.8 ps        217.6 ps
 lane tree, pin to latest flop, SS      342 ps          261 ps
-flat setup, lanes / top, SS            +22.5 / +81.3   +23.7 / +33.8
-flat hold, lanes / top, FF             +7.9 / +8.8     +9.1 / +8.7
+flat setup, lanes / top, SS            +22.5 / +81.3   +23.7 / +66.3
+flat hold, lanes / top, FF             +7.9 / +8.8     +9.1 / +9.7
 lane hold buffers                      1,699           1,018
 lane utilisation, routed               53.19%          52.88%
 lane SLVT share                        4.1%            8.0%
 =====================================  ==============  ==============
 
-The insertion delay now has 200 ps of margin at SS. The lane's source latency
-in its constraint set follows the trunk: 170 ps, from the 168.8 ps that the
-first rebuild with the new trees measured. The final build reaches the lane
-pins by 150 ps, so the lane's own reports overstate its insertion by 20 ps. The top's flat setup slack fell from +81.3 to
-+33.8 ps. Its worst endpoint is now ``u_regs.access_address[3]``, which we
-have not traced further.
+The insertion delay now has 134 ps of margin at SS.
+
+The top's tree and its IR drop
+------------------------------
+
+With SLVT buffers in the top's tree too, the trunk reached the lane pins in
+136 to 150 ps and flat insertion came to 399.7 ps, but the top's sign-off
+run (``--only ir`` on that build) failed the static drop::
+
+    fail drop/VDD: 1.7797 % (at most 1.5), 12.5 mV at input29 (146.745, 0.27)
+    fail drop/VSS: 2.0439 % (at most 1.5), 14.3 mV at _17487_ (137.268, 10.8)
+
+Both points lie at the south end of the spine, where the ingress pins, the
+framer and station 0 crowd, 50 um from the nearest VSS feed of the assumed
+upper grid. The instance power of the sign-off run gives 1.6 mW below
+y = 60 um in the spine: 0.48 mW in clock leaf buffers (SLVT x8 and x16f),
+0.44 mW in logic, 0.43 mW in about 900 hold buffers on the ingress paths and
+0.11 mW in input buffers. The same region drew 0.81 mW at b093513, with RVT
+x4 leaves. We rebuilt the top with LVT and with RVT trees (same placement,
+tree stage on):
+
+======================  ===========  ====================  ===============
+top tree                trunk, SS    flat insertion, SS    IR drop, worst
+======================  ===========  ====================  ===============
+SLVT x8 to x16f         150 ps       399.7 ps              2.04% (fail)
+LVT x8 to x16f          218 ps       466.1 ps              1.37%
+RVT x4 to x12           254 ps       not run               1.44%
+======================  ===========  ====================  ===============
+
+The LVT tree keeps 134 ps of insertion margin and has the lowest drop, so the
+top uses it. The trunk figures of the SLVT and RVT rows are the flow's own
+estimate at the tree stage, and flat timing was not run on the RVT build. The hold buffers on the ingress paths (about 900 below
+y = 30 um, against 570 at b093513) did not change with the tree's flavour;
+their cause is left open below.
 
 Hold buffers
 ------------
@@ -114,5 +143,16 @@ SRAM inputs                            6        13
   several ps worse than the lane alone, and the window's RTL structure is
   frozen.
 
-Not run here: a whole sign-off of this build. It follows in the release
+Open items
+----------
+
+- The ingress paths carry four to six hold buffers a bit. Flat timing shows
+  +64 ps of hold slack at FF on ``in_data[5]``, so the flow pads them far
+  beyond need, most likely in the repair after global routing. We have not
+  traced it.
+- The lane's constraint set keeps a source latency of 170 ps against the
+  217.6 ps that the final trunk delivers (run record *Lane port rebudget from
+  flat timing*).
+
+Not run here: a whole sign-off of the final build. It follows in the release
 record.

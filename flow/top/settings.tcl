@@ -109,14 +109,17 @@ set scan_chains {
 }
 
 # CLOCK TREE
-# The trunk and the top's own tree take SLVT buffers of x8 and up, as the
-# lane's tree does, because the clock crosses some 200 um of the die from its
-# pin to the lane pins and the RVT tree spent 240 ps on it. The axi_clk tree
-# is delayed at its root by buffers of the smallest usable size until it is
-# within the tolerance of the core tree at the top's registers.
-set cts_root_buffer BUFx16f_ASAP7_75t_SL
-set cts_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set cts_gate_buffer BUFx4_ASAP7_75t_SL
+# The trunk and the top's own tree take LVT buffers of x8 and up. The clock
+# crosses some 200 um of the die from its pin to the lane pins, and the RVT
+# tree of the first build spent 240 ps on it. SLVT buffers cut that to 150 ps,
+# but their leaves drew enough at the south end of the spine, where the
+# ingress registers crowd, to take the static drop there to 2.04%, so the
+# tree is LVT (run record clock_tree). The axi_clk tree is delayed at its root
+# by buffers of the smallest usable size until it is within the tolerance of
+# the core tree at the top's registers.
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_gate_buffer BUFx4_ASAP7_75t_L
 set cts_cluster_size 16
 set cts_cluster_diameter 20
 set cts_max_skew 40
