@@ -190,7 +190,7 @@ top-check-bad: $(LANE_BUILD)/3_place.def $(LANE_LEF) | $(TOP_REPORTS)
 # The bench, its coverage and its mutants run on the RTL in a folder of their
 # own, so that a whole run's report is not emptied.
 top-signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(TOP)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(TOP)
 
 # The parts run in this order, each timed, and the first failure stops the run.
 CI_PARTS = top-signoff-ci ci-flow top-early top-check top-check-bad pin-order-bad four-state four-state-bad \

@@ -104,8 +104,8 @@ RVT x4 to x12           254 ps       not run               1.44%
 ======================  ===========  ====================  ===============
 
 The LVT tree keeps 134 ps of insertion margin and has the lowest drop, so the
-top uses it. The trunk figures of the SLVT and RVT rows are the flow's own
-estimate at the tree stage, and flat timing was not run on the RVT build. The hold buffers on the ingress paths (about 900 below
+top uses it. The RVT row's trunk is the flow's own estimate at the tree stage, and flat
+timing was not run on that build. The hold buffers on the ingress paths (about 900 below
 y = 30 um, against 570 at b093513) did not change with the tree's flavour;
 their cause is left open below.
 
