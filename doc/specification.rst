@@ -650,7 +650,7 @@ top         12,846 cells      14,248 cells    17,713 cells    314.01 x 386.37
                               (2,286 um2)     (2,583 um2)     um die
 ==========  ================  ==============  ==============  ================
 
-Lane areas include the taps and leave out the 8,515 um2 of macros. The
-lane measures 52.2% after placement and 53.19% routed, in the sign-off's
-utilisation. The outline was grown from 136 x 185 um, where the routed lane
-measured 53.68%, and the 53% target is still missed by 0.19 points.
+Lane areas include the taps and leave out the 8,515 um2 of macros. At freeze
+the lane measured 52.2% after placement and 53.19% routed, in the sign-off's
+utilisation. The SLVT clock tree that followed brought the routed lane to
+52.88% (run record *Clock trees of SLVT buffers*).

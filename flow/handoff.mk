@@ -134,3 +134,11 @@ pin-order-bad: $(TOP_BUILD)/3_place.def $(LANE_BUILD)/6_final.def $(LANE_LEF)
 
 # The check of the top's Liberty views against flat timing
 include checks/liberty_check.mk
+
+# PICTURES FOR THE DOCUMENTS
+# The README and the specification show small copies of both layout pictures,
+# made from the routed layouts' pictures.
+.PHONY: doc-images
+doc-images: $(TOP_BUILD)/6_final.png $(LANE_BUILD)/reports/rdr_lane.png
+	magick $(TOP_BUILD)/6_final.png -resize 420x doc/images/calcite_rdr.png
+	magick $(LANE_BUILD)/reports/rdr_lane.png -resize 320x doc/images/rdr_lane.png

@@ -1,0 +1,36 @@
+CI run from a clean clone
+=========================
+
+We ran ``.ci/run`` once, without interruption, on a fresh clone of commit
+1b1b320 with ``HOME`` unset and ``THREADS=4``. The machine was not idle: the
+release build of the same commit ran beside it with 6 threads, and its
+sign-off run with 6 cores from the ninth minute on. The run passed::
+
+    ci: top-signoff-ci took 802 s
+    ci: ci-flow took 168 s
+    ci: top-early took 256 s
+    ...
+    ci: bench-sim took 30 s
+    CI exit 0 after 1365 s
+
+==============================================  =======  ======
+part                                            seconds  share
+==============================================  =======  ======
+sign-off lock, design, bench, coverage, mutants 802      59%
+lane flow to placement, early run, equivalence  168      12%
+top flow to placement, lane's routed views,     256      19%
+top early run
+floorplan check and its two bad inputs          55       4%
+four-state and scan shift checks, bad inputs    26       2%
+unit testbenches and their bad inputs           25       2%
+top bench in the simulator with the bank check  30       2%
+total                                           1,365    100%
+==============================================  =======  ======
+
+The run took 22.8 minutes against the 20 minutes that CI aims at. The
+sign-off's mutant runs take most of it: the part ends at 798 s, and the bench
+(96 s) and coverage (186 s) run inside that time. The lane's routed views,
+which the top's early run needs in a clean build, take about 2 minutes of
+``top-early``. Every check that the requirements place in CI stays in. The
+lock check reported N/A, because a clone outside the project's folder has no
+specification lock beside it to compare.
