@@ -55,9 +55,15 @@ foreach inst [$block getInsts] {
 puts "clock gates given a buffer: $gate_buffers"
 
 # CONSTRAINTS WITH THE TREE
-# Port delays now count from the registers' mean clock arrival.
+# Port delays now count from the register whose clock arrives nearest the
+# mean, which the constraints pick when they are read. The parasitics are
+# estimated first, because a register picked on clock arrivals without wires
+# arrived 30 ps ahead of the mean once they were there, and every ingress
+# path took hold buffers that it did not need.
 proc read_mode {sdc} {
   set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   read_sdc $sdc
   free_scan_enable
   set_propagated_clock [all_clocks]

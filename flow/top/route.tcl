@@ -24,15 +24,27 @@ file delete $reports/5_route_slack.rpt
 set_global_routing_layer_adjustment M2-M7 $route_adjustment
 global_route -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
+
+# The constraints are read again on the routed estimate, so that the port
+# delays count from the register nearest the mean clock arrival there, not
+# from one picked on arrivals without wires.
+read_sdc $::env(TOP_SDC)
+free_scan_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_slack $reports/5_route_slack.rpt "global route"
 
 # REPAIR ON GLOBAL ROUTES
-# Setup and hold are repaired once more on the routed estimate, and the
-# changed nets are routed again.
+# Slews and setup are repaired once more on the routed estimate, and the
+# changed nets are routed again. Hold is not: the estimate reads the long
+# clock wires slower than the extraction does, so hold at FF read up to 18 ps
+# short there, and its repair put 1,335 buffers, a third of them on the
+# ingress paths at the south end of the spine, where they took the static drop
+# over its limit. Without them hold at FF is +5 ps after extraction. Hold stays
+# repaired at the clock tree with its margin.
 global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
