@@ -57,18 +57,19 @@ Result
 
 The lane was rebuilt with the new tree, the ``scan_out`` budget and a source
 latency of 170 ps (commits 33047ac and f753199). The top took SLVT buffers
-first, as the lane does, and then LVT buffers (below). Figures are from the
-flow's final reports and ``make flat-timing`` on the final build:
+first, as the lane does, then LVT buffers, and then lost its hold repair on
+the global-route estimate (both below). Figures are from the flow's final
+reports and ``make flat-timing`` on the final build (e1bfd0d):
 
 =====================================  ==============  ==============
 figure                                 b093513         final
 =====================================  ==============  ==============
-flat insertion, SS / FF (limit 600)    585.1 ps / -    466.1 / 311.5
-flat skew, SS / FF (limit 100)         48.8 / 41.1 ps  38.9 / 39.1 ps
-trunk to the lane clock pins, SS       238.8 ps        217.6 ps
+flat insertion, SS / FF (limit 600)    585.1 ps / -    466.2 / 310.9
+flat skew, SS / FF (limit 100)         48.8 / 41.1 ps  37.9 / 37.4 ps
+trunk to the lane clock pins, SS       238.8 ps        216.8 ps
 lane tree, pin to latest flop, SS      342 ps          261 ps
-flat setup, lanes / top, SS            +22.5 / +81.3   +23.7 / +66.3
-flat hold, lanes / top, FF             +7.9 / +8.8     +9.1 / +9.7
+flat setup, lanes / top, SS            +22.5 / +81.3   +23.7 / +137.4
+flat hold, lanes / top, FF             +7.9 / +8.8     +9.1 / +1.4
 lane hold buffers                      1,699           1,018
 lane utilisation, routed               53.19%          52.88%
 lane SLVT share                        4.1%            8.0%
@@ -103,11 +104,11 @@ LVT x8 to x16f          218 ps       466.1 ps              1.37%
 RVT x4 to x12           254 ps       not run               1.44%
 ======================  ===========  ====================  ===============
 
-The LVT tree keeps 134 ps of insertion margin and has the lowest drop, so the
-top uses it. The RVT row's trunk is the flow's own estimate at the tree stage, and flat
+The LVT tree keeps 134 ps of insertion margin and had the lowest drop in
+these runs, so the top uses it. The RVT row's trunk is the flow's own estimate at the tree stage, and flat
 timing was not run on that build. The hold buffers on the ingress paths (about 900 below
 y = 30 um, against 570 at b093513) did not change with the tree's flavour;
-their cause is left open below.
+their cause follows.
 
 Hold buffers
 ------------
@@ -143,13 +144,49 @@ SRAM inputs                            6        13
   several ps worse than the lane alone, and the window's RTL structure is
   frozen.
 
+The top's hold repair on the global-route estimate
+--------------------------------------------------
+
+The whole sign-off run of the LVT build (commit 1b1b320) still failed the
+drop, where the ``--only ir`` runs above had passed it::
+
+    fail drop/VDD: 1.717 % (at most 1.5), 12 mV at _19416_ (146.799, 0.27)
+    fail drop/VSS: 1.987 % (at most 1.5), 13.9 mV at input36 (137.295, 3.24)
+
+The ``--only`` runs had found no lane run of their own for the lane's GDS, so
+they counted the four lanes at 0 mW instead of 62.7 mW each, and their drop
+figures in the table above are too low. The whole run counts the lanes.
+
+The south end of the spine drew 1.56 mW below y = 60 um in that run, 0.45 mW
+of it in hold buffers, against 0.17 mW at b093513. We counted the hold
+buffers by stage: the clock tree stage put 425 of them in the spine below
+y = 30 um, and the repair on the global-route estimate added 464 more there
+(1,483 in all). At that stage hold at FF read -18.1 ps, for example on
+``in_data[10]`` into the framer's port slice, whose clock the estimate
+brought 67 ps after the reference register's, with 62.4 and 69.5 ps on two
+long trunk wires. In flat timing of the SLVT build such a path
+(``in_data[5]``) had 64 ps of hold to spare. We rebuilt the top with the SDC
+read again on estimated wires and the repair with no margin, and then with
+no hold repair on the estimate (commit e1bfd0d):
+
+=========================================  ============  =================  ================
+route stage                                hold buffers  hold at FF, flow   hold at FF, flat
+=========================================  ============  =================  ================
+hold repair, 10 ps margin (1b1b320)        2,578         +10.3 ps           +9.7 ps
+hold repair, no margin, SDC read again    2,382         +9.8 ps            not run
+no hold repair, SDC read again            1,131         +5.1 ps            +1.4 ps
+=========================================  ============  =================  ================
+
+The top now repairs hold at the clock tree stage only. Its worst hold path in
+flat timing is ``u_merge.candidate_sent`` at +1.4 ps, which leaves little for
+an ECO. The whole sign-off run of this build is in the release record.
+
 Open items
 ----------
 
-- The ingress paths carry four to six hold buffers a bit. Flat timing shows
-  +64 ps of hold slack at FF on ``in_data[5]``, so the flow pads them far
-  beyond need, most likely in the repair after global routing. We have not
-  traced it.
+- Hold at FF in flat timing is +1.4 ps at the top. A hold repair on the
+  extracted parasitics after detailed routing, as an ECO stage, would give it
+  margin without the estimate's excess.
 - The lane's constraint set keeps a source latency of 170 ps against the
   217.6 ps that the final trunk delivers (run record *Lane port rebudget from
   flat timing*).
