@@ -181,6 +181,32 @@ The top now repairs hold at the clock tree stage only. Its worst hold path in
 flat timing is ``u_merge.candidate_sent`` at +1.4 ps, which leaves little for
 an ECO. The whole sign-off run of this build is in the release record.
 
+The top's static drop
+---------------------
+
+The ``--only`` runs found no lane run of their own only where the lane's
+report sat beside another copy of its GDS, and so did the top's whole run of
+b093513, which overlapped the lane's: its ``ir`` script lists the four lanes
+at 0.0 W, so its 1.23% (VDD) and 0.99% (VSS) left the lanes out. Every top
+figure with the lanes counted at 62.7 mW each, measured in the release
+clone next to the lane's own runs:
+
+==========================================  ==========  ==========  ===================
+top build                                   VDD         VSS         run
+==========================================  ==========  ==========  ===================
+LVT tree, hold repair on the estimate       1.717%      1.987%      whole, 1b1b320
+no hold repair on the estimate              1.606%      1.913%      whole, e1bfd0d
+and a second set of M9 straps               1.478%      1.697%      levels, power, ir
+==========================================  ==========  ==========  ===================
+
+The worst point stays at the south end of the spine on VSS. The assumed upper
+grid feeds VSS at y = 50 um and above, and the mesh between there and the
+south edge carries the south lanes' current as well as the ingress cells'.
+M9 straps are at their largest width (2 um) already, a third and fourth set
+of them were not placed by the grid generator, and M7 straps at half their
+pitch overflowed the top's global routing, because M7 is its only vertical
+layer over the lanes. The drop stays in the pending list at 1.70%.
+
 Open items
 ----------
 
