@@ -7,10 +7,9 @@ stream enters on its south edge, and candidates leave on the north edge, where
 the AXI4-Lite port also sits. Inside are four hardened lanes around a spine that
 carries the top logic.
 
-The lane is being rebuilt at 136 x 188 um, which sets the block's height, so
-the positions in these notes follow the specification's plan for that outline.
-Nothing is signed off at the top yet, and the views below come from the build
-at the earlier 136 x 185 um lane.
+The block is 314.01 x 386.37 um, with lanes of 136 x 188 um. Figures in these
+notes come from the build of the release commit named in the README, through
+``make all`` and ``make flat-timing``, unless a run record is named.
 
 Clocks
 ======
@@ -22,10 +21,13 @@ Clocks
   synchronizers, so the relation must hold at the block's pins.
 - The ``s_axil_`` ports are timed on ``axi_clk`` at the boundary.
 - Inside the block, insertion delay from the ``clk`` pin to any register is at
-  most 600 ps and skew at most 100 ps. The ``axi_clk`` tree is balanced to the
-  ``clk`` arrival at the top's registers. The measured mean arrival at the port
-  registers will be handed over with the views, so that the chip can balance the
-  adjacent blocks to it.
+  most 600 ps and skew at most 100 ps. Flat timing measures up to 466.5 ps
+  at SS and 311.1 ps at FF, with 37.8 ps and 37.4 ps of skew. The ``axi_clk``
+  tree is balanced to the ``clk`` arrival at the top's registers.
+- For balancing the adjacent blocks, the top's Liberty views carry the clock
+  tree paths to its port registers: ``clk`` 358 to 434 ps and ``axi_clk`` 414
+  to 438 ps at SS, and ``clk`` 235 to 292 ps and ``axi_clk`` 216 to 230 ps at
+  FF, without OCV derates.
 - In ``shift`` mode both clock pins run at 10 ns.
 
 Resets
@@ -65,7 +67,15 @@ ports         clock        each way  minimum delay
 ``s_axil_``   ``axi_clk``  940 ps    0 ps
 ============  ===========  ========  =============
 
-Resets are asynchronous. ``scan_en`` and ``test_mode`` are static in ``func``.
+Resets are asynchronous. ``scan_en`` and ``test_mode`` are static in ``func``,
+and the scan ports keep 94 ps outside there. In ``shift`` every port has 4 ns
+of its 10 ns period outside. The top's views were checked against flat timing
+at SS and FF (``make liberty-check``): the setup and hold arcs of all 332
+``in_``, ``out_`` and ``s_axil_`` ports agree within 1.0 ps.
+
+The lanes' ports are internal. Their constraint set, rebudgeted once from
+flat timing, is part of the hand-off (``constraints/rdr_lane.*.sdc``, run
+record *Lane port rebudget from flat timing*).
 
 Pins and floorplan
 ==================
@@ -78,9 +88,10 @@ Pins and floorplan
 - ``clk`` and ``rst_n`` enter at the west end and ``scan_en``, ``test_mode`` and
   the scan ports at the east end of the channel between the pairs (y 188 to
   198 um), on M4 and M6.
-- The top's floorplan script places every port, and the placed layout gives
-  each pin's edge and position. The lane's pin order comes from the lane's
-  floorplan script, which places the pins by interface from south to north.
+- Every pin's edge, layer and position stands in the pin order tables
+  (``doc/pin_order_calcite_rdr.rst`` and ``doc/pin_order_rdr_lane.rst``),
+  generated from the routed layouts by ``make pin-order``. The floorplan check
+  holds the layouts to them.
 
 The block keeps a 30 x 30 um keep-out for the die's process monitor at x 136 to
 166 um and y 198 to 228 um from its lower left corner, beside the lowest 30 um
@@ -91,11 +102,17 @@ Power
 =====
 
 - The block routes signals up to M7. M8 and M9 carry its power mesh, which
-  lands on the lanes' M6 straps.
+  lands on the lanes' M6 straps. M9 has two sets of 2 um straps, each rail
+  every 25 um in each set; the chip's grid lands on the first set (VSS at
+  x = 12.5 + 25k um, VDD at x = 25k um).
 - The chip must feed the mesh on M9 at a pitch of about 50 um.
 - Static IR drop inside the block is at most 2% per rail, 1.5% in the top and
-  0.5% in a lane. The build at the 185 um lane measured 1.32% in the top and
-  0.474% in a lane. The chip's drop above M9 comes on top of that.
+  0.5% in a lane. The sign-off measures 1.70% on VSS and 1.48% on VDD in the top, fed
+  where assumed upper-grid straps every 50 um cross the first set of M9
+  straps, and 0.474% in a lane. The top's VSS figure is over its share, at
+  the south end of the spine, 50 um from the nearest VSS feed; a chip grid
+  that feeds VSS nearer the block's south edge would lower it.
+  The chip's drop above M9 comes on top of that.
 - The macros draw an estimated 106 mW in all (36 fakeram macros), and the
   drops rest on that estimate.
 
@@ -104,6 +121,16 @@ Test
 
 The block has ten scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, two
 for each lane, one for the top's ``clk`` flops and one for its ``axi_clk`` flops.
+
+=========================  ===========  ==========  ==============
+chains                     clock        flops each  polarity
+=========================  ===========  ==========  ==============
+0, 2, 4, 6 (lane chain 0)  ``clk``      3,981       inverting
+1, 3, 5, 7 (lane chain 1)  ``clk``      3,980       non-inverting
+8                          ``clk``      3,522       non-inverting
+9                          ``axi_clk``  118         non-inverting
+=========================  ===========  ==========  ==============
+
 Shift runs with ``test_mode`` and ``scan_en`` high at 10 ns. The chains are
 stitched by clock leaf after the clock tree and invert at every flop, so a
 chain's polarity follows its length, which the final netlist gives. The
@@ -114,37 +141,39 @@ and the lanes, and the top's units take them one ``clk`` edge later.
 Hand-off views
 ==============
 
-``make`` builds the views below from the repository and the installed tools.
-The lane's Liberty files are written one corner a session from the functional
-constraints.
+``make all`` builds both levels and ``make handoff`` gathers their views in
+``build/handoff/`` with a manifest that names each file, its level, the
+commit and the stage that made it.
 
-.. list-table::
-   :header-rows: 1
+=======================  =====================================  ===========================================
+view                     ``rdr_lane``                           ``calcite_rdr``
+=======================  =====================================  ===========================================
+GDS                      routed lane                            top with the lane's GDS at the four places
+LEF abstract             pins and supply pins on M6, M1 to M6   pins, supply pins on M9, M1 to M9 blocked
+                         blocked over the outline               over the outline, keep-out included
+Liberty                  SS, TT, FF                             SS, TT, FF, against the lanes' views
+netlist                  final, with scan chains, and one       final, with scan chains, and one with
+                         with supply connections                supply connections
+SPEF                     one, from the final stage              one, from the views stage
+SDC                      ``func`` and ``shift`` sets            ``func`` and ``shift`` sets
+pin order                ``doc/pin_order_rdr_lane.rst``         ``doc/pin_order_calcite_rdr.rst``
+=======================  =====================================  ===========================================
 
-   * - view
-     - ``rdr_lane``
-     - ``calcite_rdr``
-   * - GDS
-     - built
-     - built, with the lane's GDS at the four places
-   * - LEF
-     - abstract, built
-     - not built
-   * - Liberty
-     - SS, TT and FF, built
-     - not built
-   * - netlist
-     - final netlist with scan chains, built
-     - built
-   * - SPEF
-     - built
-     - not written by the flow, extracted by the flat timing check
-   * - SDC
-     - functional constraints, built
-     - constraint sets by mode, kept in the repository
-   * - pin order
-     - from the lane's floorplan script
-     - from the top's floorplan script
+- Each Liberty view is written in a session of its own for its corner, from
+  the functional constraints without driving cells. The setup and hold arcs
+  carry the 5% OCV derates, and the clock-to-output arcs do not, so a user
+  applies the chip's own derates to those.
+- The kit's extraction rules have one corner, so one SPEF per level serves
+  SS, TT and FF, as in sign-off.
+- The functional SDCs take their port delays from the mean register arrival
+  through the sign-off command's helper script, which a user must have.
+- The top's abstract blocks every layer it uses over the whole outline, M8
+  and M9 with the power mesh included. If the chip places the process monitor
+  inside the keep-out, the abstract needs a cut-out there.
 
-None of these views is signed off. They will be rebuilt at the 136 x 188 um
-lane.
+Estimates
+=========
+
+The SRAM views are typical-only abstracts, derated by 10% in timing. The
+access and hold figures of the macros, the macro power (4, 2.5 and 0.5 mW a
+macro, 106 mW in all) and the IR drops built on it are estimates.

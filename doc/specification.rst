@@ -610,16 +610,26 @@ pixels at R = 2, on both axes and both signs.
 Implementation state
 ====================
 
-Both levels have been taken through clock tree, routing and GDS at the
-136 x 185 um lane. The figures below are from the sign-off timing and layout
-runs of that build. Neither level is signed off.
+Both levels are built from RTL to GDS and hand-off views by ``make all``, with
+the lane at 136 x 188 um and the top at 314.01 x 386.37 um. The figures below
+are from the release build (commit 2a76977): the flow's reports, the
+project's own checks and the sign-off runs of the release record.
 
-=====  ===============  ============  ==============================
-level  setup WNS at SS  hold at FF    layout
-=====  ===============  ============  ==============================
-lane   +37.5 ps         +7.7 ps       no router or DRC violation
-top    +101 ps          +9.3 ps       no router violation
-=====  ===============  ============  ==============================
+=====================================  ===============  ===============
+figure                                 ``rdr_lane``     ``calcite_rdr``
+=====================================  ===============  ===============
+cells after synthesis                  22,995           12,840
+cells placed                           24,587           14,209
+cells routed                           26,054           17,133
+routed utilisation                     52.88%           -
+setup at SS, sign-off                  +16.0 ps         +137.9 ps
+hold at FF, sign-off                   +6.0 ps          +5.4 ps
+static IR drop, worst rail             0.474%           1.70% (open)
+flat setup / hold, worst instance      +23.7 / +9.1 ps  +137.1 / +2.1 ps
+=====================================  ===============  ===============
+
+Flat timing gives 466.5 ps of insertion delay at SS and 37.8 ps of skew
+through the hierarchy.
 
 Estimates
 =========

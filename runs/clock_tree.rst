@@ -59,17 +59,17 @@ The lane was rebuilt with the new tree, the ``scan_out`` budget and a source
 latency of 170 ps (commits 33047ac and f753199). The top took SLVT buffers
 first, as the lane does, then LVT buffers, and then lost its hold repair on
 the global-route estimate (both below). Figures are from the flow's final
-reports and ``make flat-timing`` on the final build (e1bfd0d):
+reports and ``make flat-timing`` on the released build (2a76977):
 
 =====================================  ==============  ==============
 figure                                 b093513         final
 =====================================  ==============  ==============
-flat insertion, SS / FF (limit 600)    585.1 ps / -    466.2 / 310.9
-flat skew, SS / FF (limit 100)         48.8 / 41.1 ps  37.9 / 37.4 ps
-trunk to the lane clock pins, SS       238.8 ps        216.8 ps
+flat insertion, SS / FF (limit 600)    585.1 ps / -    466.5 / 311.1
+flat skew, SS / FF (limit 100)         48.8 / 41.1 ps  37.8 / 37.4 ps
+trunk to the lane clock pins, SS       238.8 ps        217.1 ps
 lane tree, pin to latest flop, SS      342 ps          261 ps
-flat setup, lanes / top, SS            +22.5 / +81.3   +23.7 / +137.4
-flat hold, lanes / top, FF             +7.9 / +8.8     +9.1 / +1.4
+flat setup, lanes / top, SS            +22.5 / +81.3   +23.7 / +137.1
+flat hold, lanes / top, FF             +7.9 / +8.8     +9.1 / +2.1
 lane hold buffers                      1,699           1,018
 lane utilisation, routed               53.19%          52.88%
 lane SLVT share                        4.1%            8.0%
@@ -178,8 +178,9 @@ no hold repair, SDC read again            1,131         +5.1 ps            +1.4 
 =========================================  ============  =================  ================
 
 The top now repairs hold at the clock tree stage only. Its worst hold path in
-flat timing is ``u_merge.candidate_sent`` at +1.4 ps, which leaves little for
-an ECO. The whole sign-off run of this build is in the release record.
+flat timing is ``u_merge.candidate_sent``, at +1.4 ps on this build and
++2.1 ps on the released one, with the second M9 set, which leaves little
+for an ECO. The whole sign-off run of this build is in the release record.
 
 The top's static drop
 ---------------------
@@ -194,12 +195,13 @@ clone next to the lane's own runs:
 ==========================================  ==========  ==========  ===================
 top build                                   VDD         VSS         run
 ==========================================  ==========  ==========  ===================
-LVT tree, hold repair on the estimate       1.717%      1.987%      whole, 1b1b320
-no hold repair on the estimate              1.606%      1.913%      whole, e1bfd0d
-and a second set of M9 straps               1.478%      1.697%      levels, power, ir
+LVT tree, hold repair on the estimate       1.717%      1.987%      whole, 1b1b320 *
+no hold repair on the estimate              1.606%      1.913%      whole, e1bfd0d *
+and a second set of M9 straps               1.478%      1.697%      whole, 2a76977
 ==========================================  ==========  ==========  ===================
 
-The worst point stays at the south end of the spine on VSS. The assumed upper
+Runs marked * were stopped after their ir check. The worst point stays at
+the south end of the spine on VSS. The assumed upper
 grid feeds VSS at y = 50 um and above, and the mesh between there and the
 south edge carries the south lanes' current as well as the ingress cells'.
 M9 straps are at their largest width (2 um) already, a third and fourth set
@@ -210,7 +212,7 @@ layer over the lanes. The drop stays in the pending list at 1.70%.
 Open items
 ----------
 
-- Hold at FF in flat timing is +1.4 ps at the top. A hold repair on the
+- Hold at FF in flat timing is +2.1 ps at the top. A hold repair on the
   extracted parasitics after detailed routing, as an ECO stage, would give it
   margin without the estimate's excess.
 - The lane's constraint set keeps a source latency of 170 ps against the

@@ -21,9 +21,21 @@ record links to it.
 10  top      b093513                   routed     +90.5     0        +9.0     0         -      2,583      Lane port rebudget from flat timing
 11  lane     b093513                   sign-off   +27.6     0        +5.9     0         0      4,976      Whole sign-off runs of b093513
 12  top      b093513                   sign-off   +90.5     0        +9.0     0         0      2,583      Whole sign-off runs of b093513
+13  lane     f7ffbc7                   sign-off   +16.0     0        +6.0     -         0      4,896      Clock trees of SLVT buffers
+14  top      dd93698, SLVT tree        sign-off   -         -        -        -         -      -          Clock trees of SLVT buffers
+15  lane     1b1b320                   sign-off   +16.0     0        +6.0     -         0      4,896      Release 1.0
+16  lane     1b1b320                   release    +16.0     0        +6.0     -         0      4,896      Release 1.0
+17  top      1b1b320, LVT tree         sign-off   -         -        -        -         -      -          Clock trees of SLVT buffers
+18  top      e1bfd0d                   sign-off   -         -        -        -         -      -          Clock trees of SLVT buffers
+19  top      2a76977                   sign-off   +137.9    0        +5.4     -         0      2,560      Release 1.0
 ==  =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
 adjusted capacity with free tracks in runs 5, 7 and 9, and none over the
 real tracks. Run 9's area includes the taps. The DRC column of run 8 failed
-on cells drawn from their abstracts, not on counted markers.
+on cells drawn from their abstracts, not on counted markers. Run 13 failed
+only the sdc check, on the configuration's catch-all port entry. Runs 14, 17
+and 18 were stopped once their ir check had failed (2.04%, 1.99% and 1.91%
+on VSS), before their slack figures were written; their other checks had
+passed so far. Run 12's IR figure left the lanes out (run record *Clock
+trees of SLVT buffers*).

@@ -1,19 +1,19 @@
 name,figure,value
 calcite_rdr,bench_cycles,11967
 calcite_rdr,bench_pixels_per_kcycle,16001
-calcite_rdr,cell_area_um2,2583.21
+calcite_rdr,cell_area_um2,2560.38
 calcite_rdr,core_area_um2,121324
 calcite_rdr,die_area_um2,121324
 calcite_rdr,excepted_endpoints,20
 calcite_rdr,exceptions,6
-calcite_rdr,hold_slack_ns,0.008996
+calcite_rdr,hold_slack_ns,0.00535
 calcite_rdr,max_delays_ns,0.943
 calcite_rdr,period_ns,0.943
-calcite_rdr,power_mw,8.35561
-calcite_rdr,setup_slack_ns,0.090494
-calcite_rdr,synth_cells,12842
+calcite_rdr,power_mw,259.772
+calcite_rdr,setup_slack_ns,0.137877
+calcite_rdr,synth_cells,12836
 calcite_rdr,timed_endpoints,15626
-calcite_rdr,wire_length_um,197609
+calcite_rdr,wire_length_um,197886
 rdr_lane,bench_cycles,11967
 rdr_lane,bench_pixels_per_kcycle,16001
 rdr_lane,cell_area_um2,4976.4

@@ -12,40 +12,54 @@ holding nine SRAM macros.
 
 <img src="doc/images/calcite_rdr.png" width="320" alt="Routed top: four lanes around the spine, the process-monitor keep-out beside the north pair">
 
-**Status.** The lane `rdr_lane` is signed off: its whole sign-off run gives
-SIGNOFF PASS. The top `calcite_rdr` is not signed off yet: its whole run
-passed 28 checks and failed only `levels`, because it started while the
-lane's own run was still going; run alone afterwards, `levels` passes on the
-same GDS and RTL. A whole rerun of the top is the next step. Figures are from
-commit b093513, whose layouts both runs judged, and are recorded in
-`runs/signoff.csv`; excerpts of the two reports are in `signoff/reports/`,
-and what is still open stands in `signoff/pending`.
+**Release 1.0 (tag `v1.0`). The design is not signed off.** The lane
+`rdr_lane` gives SIGNOFF PASS in its whole sign-off run and in its release
+run. The top `calcite_rdr` passes every check of its whole run but the
+static IR drop: 1.70% on VSS at the south end of the spine against the
+specification's 1.5% (VDD 1.48%), so the drop added through the hierarchy is
+2.17% against 2%. Both stand in `signoff/pending` with what limits them.
+Flat timing passes at both corners on every instance.
 
 | target | specification | lane | top | source |
 |---|---|---|---|---|
-| clock, SS, 5% OCV, 28 ps | 943 ps | setup +27.6 ps | setup +90.5 ps | sign-off slack |
-| hold at FF, 8 ps | no negative slack | +5.9 ps | +9.0 ps | sign-off slack |
-| flat timing, both corners, every instance | no negative slack | +22.5 ps setup, +7.9 ps hold | +81.3 ps, +8.8 ps | `make flat-timing` |
-| core-clock insertion through the hierarchy | at most 600 ps | | 585.1 ps | `make flat-timing` |
-| skew through the hierarchy | at most 100 ps | | 48.8 ps | `make flat-timing` |
+| clock, SS, 5% OCV, 28 ps uncertainty | 943 ps | setup +16.0 ps | setup +137.9 ps | sign-off slack |
+| hold at FF, 8 ps uncertainty | no negative slack | +6.0 ps | +5.4 ps | sign-off slack |
+| flat timing, both corners, every instance | no negative slack | +23.7 ps setup, +9.1 ps hold | +137.1 ps, +2.1 ps | `make flat-timing` |
+| core-clock insertion through the hierarchy | at most 600 ps | | 466.5 ps | `make flat-timing` |
+| skew through the hierarchy | at most 100 ps | | 37.8 ps | `make flat-timing` |
 | throughput | at least 15,940 pixels per kcycle | | 16,001 | bench workload run |
-| partition utilisation | 53% | 53.19% (missed) | | sign-off placement |
+| partition utilisation | 53% (52.5% to 53.5%) | 52.88% | | `make top-check` |
+| die area | lane at most 25,650 um2, top 122,200 um2 | 25,568 um2 | 121,324 um2 | sign-off goals |
 | channels between partitions | at most 12 um | | 12.00 um | `make top-check` |
-| SLVT share | at most 35% | 4.1% | 2.8% | `make hierarchy-checks` |
-| static IR drop, per rail | 2% (0.5% lane, 1.5% top) | 0.474% | 1.23% | sign-off ir |
+| SLVT share | at most 35% | 8.0% | 1.0% | `make hierarchy-checks` |
+| static IR drop, per rail | 2% (0.5% lane, 1.5% top) | 0.474% | 1.70% VSS, 1.48% VDD (missed) | sign-off ir |
 | routing layers | lane M6, top M7, power M8/M9 | M6 | M7, M9 | `make top-check` |
 | router and DRC violations | none | 0 | 0 | sign-off routing, drc |
 
-Closed: function (nine bench runs, coverage 100% of lines and 99.8% of
-branches at the top, 28 of 30 mutants and 18 of 20 in control logic), equivalence,
-timing at both levels and flat, clock insertion and skew, throughput, IR
-drop, channels, keep-out, pin sides, scan chains and routing layers. RTL
-freeze is declared at commit c799eae.
+Lane figures are from the sign-off runs of commit 1b1b320, whose lane is the
+same as the release's (no lane input has changed since). Top figures are
+from the whole sign-off run of commit 2a76977 and the project's own checks
+on that build. The runs, with report excerpts, are in `runs/release_1.0.rst`,
+`runs/signoff.csv` and `signoff/reports/`.
 
-Open: a whole sign-off run of the top that passes in one run, the lane's
-routed utilisation of 53.19% against 53%, and the other items in
-`signoff/pending`. The specification's cell limits are twice the
-requirements' estimates; both are noted there.
+Closed: function (ten bench runs, 100% of lines and branches, mutants 29 of
+30 at the top and 28 of 30 in the lane), equivalence, timing at both levels
+and flat, clock insertion with 134 ps of margin and skew, throughput, lane
+utilisation within half a point of 53%, die areas, channels, keep-out, pin
+sides and pin order, scan chains, routing layers, DRC and LVS, and the
+hand-off views (`make handoff`).
+
+Open:
+
+- the top's static IR drop and the sum through the hierarchy (above);
+- the top's hold at FF in flat timing is +2.1 ps, after the hold repair on
+  the global-route estimate was dropped (`runs/clock_tree.rst`);
+- the lane constraint set's source latency is 170 ps against the 217 ps that
+  the trunk delivers, and the `cand_` outputs' hold needs 2 ps more outside
+  than the set gives (`runs/rebudget.rst`);
+- the top's release run (`signoff run --release`) was not made, since the
+  open drop fails it; CI takes 23 minutes against the 20 it aims at;
+- the mutant survivors listed in `doc/verification.rst`.
 
 ## Test
 
@@ -54,21 +68,22 @@ requirements' estimates; both are noted there.
 This runs the sign-off command's lock, design, bench, coverage and mutants
 checks on the RTL, the lane's flow through global placement with its early
 sign-off and an equivalence proof of the placed netlist, the lane's routed
-views, the top's flow through placement with its early sign-off and the
-floorplan check, and the
-four-state and scan shift checks, each also on its bad input. `.ci/run`
-installs what it needs and calls it.
+views, the top's flow through placement with its early sign-off, the
+floorplan and pin order checks, the four-state and scan shift checks, the
+unit testbenches and the top bench in the simulator, each check also on its
+bad input. `.ci/run` installs what it needs and calls it. One clean run took
+23 minutes (`runs/ci.rst`).
 
-    make all                  # lane: synthesis to GDS, views and picture
-    make top-final            # top: synthesis to GDS on the lane's views
+    make all                  # both levels to GDS and hand-off views (make lane, make top)
+    make handoff              # the views of both levels in build/handoff/, with a manifest
     make flat-timing          # flat timing of the assembly at SS and FF
-    make signoff              # every level from a clean checkout, then the sign-off and own checks
+    make signoff              # every level to GDS, the sign-off of each, then the own checks
 
 ## Tools
 
 The sign-off command `signoff` is required; it judges every level. The flow
-needs OpenROAD, KLayout, Verilator and the ASAP7 platform of
-OpenROAD-flow-scripts, and the team's synthesis, place-and-route, simulation
+needs OpenROAD, KLayout, Verilator, ImageMagick (for the document pictures)
+and the ASAP7 platform of OpenROAD-flow-scripts, and the team's synthesis, place-and-route, simulation
 and equivalence tools, whose versions and use are given in `tools/README.rst`.
 
 ## Layout
