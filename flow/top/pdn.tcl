@@ -16,13 +16,6 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap 
   add_pdn_stripe -grid top -layer $layer -width $width -pitch $pitch -offset $offset
 }
 
-# A second set of M9 straps halfway between the first. The chip's grid feeds
-# only the first set, VSS no nearer than 50 um to the south edge, and the
-# south end of the spine carries the south lanes' current as well as the
-# ingress cells', so the second set doubles the vertical conduction there.
-lassign $m9_strap width pitch offset
-add_pdn_stripe -grid top -layer M9 -width $width -pitch $pitch -offset [expr {$offset - $pitch / 4.0}]
-
 # Cut pitches keep the via arrays of the upper layers at the deck's spacing.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -65,16 +65,21 @@ set clock_layers M4-M7
 # POWER GRID
 # M1 and M2 follow the rows, M5 and M6 form the cell grid of the top's own
 # area, M7 crosses the lanes and lands on their M6 straps, M8 and M9 carry the
-# mesh that the chip's upper grid feeds every 50 um. M9 is thin, so the M8 and
-# M9 straps have the layers' largest width, and M8 runs at twice the pitch of
-# the first grid: with 1.6 um straps every 21.6 um the drop at the south end of
-# the spine, where the ingress registers crowd, came to 2.3 %.
+# mesh that the chip's upper grid feeds every 50 um (VSS at y = 50k um, VDD at
+# y = 25 + 50k um). M9 is thin, so the M8 and M9 straps have the layers'
+# largest width (2 um) at the densest pitch that keeps every feed on a strap.
+# M8 runs each rail every 50/7 um, so that a strap of each rail lies under
+# every row of feeds and the feed current enters M8 at once. With M8 every
+# 10.8 um, the current of each feed ran up to 5 um along M9 to the nearest M8
+# strap, which alone cost up to 4 mV. M9 runs each rail every 25/3 um, and
+# its VSS straps at x = 12.5 + 25k um and VDD straps at x = 25k um lie under
+# the chip grid's crossings.
 set rail_width 0.018
 set m5_strap {0.12 5.4 0.3}
 set m6_strap {0.288 5.4 0.513}
 set m7_strap {0.544 10.8 2.0}
-set m8_strap {2.0 10.8 4.0}
-set m9_strap {2.0 25.0 12.5}
+set m8_strap {2.0 7.143 7.143}
+set m9_strap {2.0 8.333 4.167}
 
 # PLACEMENT AND REPAIR
 # Scan flops and clock gates come only from the scan step and the RTL, and
