@@ -30,7 +30,8 @@ top_view_libs_ff = $(LIBS_FAST) $(LANE_HANDOFF)/rdr_lane_ff.lib
 
 # The slow corner's session extracts the parasitics and writes the abstract.
 $(TOP_SPEF) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_VIEW_DIR)/$(TOP)_ss.lib &: $(TOP_BUILD)/6_final.def \
-    $(TOP_VIEW_DIR)/$(TOP).views.sdc flow/top/views.tcl $(LANE_VIEW_LEF) $(LANE_HANDOFF)/rdr_lane_ss.lib | $(TOP_LOGS)
+    $(TOP_VIEW_DIR)/$(TOP).views.sdc flow/top/views.tcl flow/top/settings.tcl $(LANE_VIEW_LEF) \
+    $(LANE_HANDOFF)/rdr_lane_ss.lib | $(TOP_LOGS)
 	@echo "top: parasitics, abstract and slow timing view"
 	@$(TOP_VIEW_ENV) VIEW_EXTRACT=1 VIEW_RULES=$(RCX_RULES) VIEW_CORNER=ss VIEW_LIBS="$(top_view_libs_ss)" \
 	  VIEW_LIB=$(TOP_VIEW_DIR)/$(TOP)_ss.lib VIEW_ABSTRACT=$(TOP_VIEW_DIR)/$(TOP).lef \
