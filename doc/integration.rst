@@ -21,12 +21,12 @@ Clocks
   synchronizers, so the relation must hold at the block's pins.
 - The ``s_axil_`` ports are timed on ``axi_clk`` at the boundary.
 - Inside the block, insertion delay from the ``clk`` pin to any register is at
-  most 600 ps and skew at most 100 ps. Flat timing measures up to 466.5 ps
-  at SS and 311.1 ps at FF, with 37.8 ps and 37.4 ps of skew. The ``axi_clk``
+  most 600 ps and skew at most 100 ps. Flat timing measures up to 471.2 ps
+  at SS and 313.8 ps at FF, with 39.4 ps and 37.7 ps of skew. The ``axi_clk``
   tree is balanced to the ``clk`` arrival at the top's registers.
 - For balancing the adjacent blocks, the top's Liberty views carry the clock
-  tree paths to its port registers: ``clk`` 358 to 434 ps and ``axi_clk`` 414
-  to 438 ps at SS, and ``clk`` 235 to 292 ps and ``axi_clk`` 216 to 230 ps at
+  tree paths to its port registers: ``clk`` 361 to 439 ps and ``axi_clk`` 414
+  to 439 ps at SS, and ``clk`` 238 to 294 ps and ``axi_clk`` 216 to 230 ps at
   FF, without OCV derates.
 - In ``shift`` mode both clock pins run at 10 ns.
 
@@ -102,19 +102,26 @@ Power
 =====
 
 - The block routes signals up to M7. M8 and M9 carry its power mesh, which
-  lands on the lanes' M6 straps. M9 has two sets of 2 um straps, each rail
-  every 25 um in each set; the chip's grid lands on the first set (VSS at
-  x = 12.5 + 25k um, VDD at x = 25k um).
-- The chip must feed the mesh on M9 at a pitch of about 50 um.
+  lands on the lanes' M6 straps. Both layers have 2 um straps. On M9, each
+  rail runs every 25/3 um (VSS at x = 4.167 + 8.333k um, VDD halfway
+  between), and these straps are the block's supply pins. On M8, each rail
+  runs every 50/7 um (VSS at y = 7.143k um, VDD halfway between).
+- The chip must feed the mesh from an upper grid of straps running east to
+  west, each rail every 50 um, VSS at y = 50k um and VDD at y = 25 + 50k um
+  from the block's lower left corner, with vias at least where a strap
+  crosses the M9 straps of its rail at x = 12.5 + 25k um (VSS) or 25k um
+  (VDD). M8 has a strap of each rail under each of these rows. A grid at
+  another offset leaves the feed current to run along M9 to M8, which cost
+  up to 4 mV in the block (run record *Top power grid under the feed rows*).
 - Static IR drop inside the block is at most 2% per rail, 1.5% in the top and
-  0.5% in a lane. The sign-off measures 1.70% on VSS and 1.48% on VDD in the top, fed
-  where assumed upper-grid straps every 50 um cross the first set of M9
-  straps, and 0.474% in a lane. The top's VSS figure is over its share, at
-  the south end of the spine, 50 um from the nearest VSS feed; a chip grid
-  that feeds VSS nearer the block's south edge would lower it.
-  The chip's drop above M9 comes on top of that.
-- The macros draw an estimated 106 mW in all (36 fakeram macros), and the
-  drops rest on that estimate.
+  0.5% in a lane. Fed at those crossings only, the sign-off measures 1.20% on
+  VDD and 1.11% on VSS in the top, and 0.474% in a lane, so 1.67% and 1.59%
+  through the hierarchy. Vias at more crossings would only lower these. The
+  chip's drop above M9 comes on top.
+- The sign-off adds the estimated macro power (4, 2.5 and 0.5 mW a macro,
+  106 mW in all) to each macro's own Liberty power of about 3 mW, so the
+  drops above are judged at 260 mW for the block, of which 216 mW is in the
+  36 macros.
 
 Test
 ====
@@ -150,7 +157,8 @@ view                     ``rdr_lane``                           ``calcite_rdr``
 =======================  =====================================  ===========================================
 GDS                      routed lane                            top with the lane's GDS at the four places
 LEF abstract             pins and supply pins on M6, M1 to M6   pins, supply pins on M9, M1 to M9 blocked
-                         blocked over the outline               over the outline, keep-out included
+                         blocked over the outline               over the outline but for the keep-out on
+                                                                M1 to M7
 Liberty                  SS, TT, FF                             SS, TT, FF, against the lanes' views
 netlist                  final, with scan chains, and one       final, with scan chains, and one with
                          with supply connections                supply connections
@@ -167,13 +175,15 @@ pin order                ``doc/pin_order_rdr_lane.rst``         ``doc/pin_order_
   SS, TT and FF, as in sign-off.
 - The functional SDCs take their port delays from the mean register arrival
   through the sign-off command's helper script, which a user must have.
-- The top's abstract blocks every layer it uses over the whole outline, M8
-  and M9 with the power mesh included. If the chip places the process monitor
-  inside the keep-out, the abstract needs a cut-out there.
+- The top's abstract blocks every layer it uses over the whole outline, but
+  leaves the process monitor's keep-out free on M1 to M7 and on the threshold
+  layers, so the chip can place the monitor there. The M8 and M9 mesh crosses
+  the keep-out.
 
 Estimates
 =========
 
 The SRAM views are typical-only abstracts, derated by 10% in timing. The
 access and hold figures of the macros, the macro power (4, 2.5 and 0.5 mW a
-macro, 106 mW in all) and the IR drops built on it are estimates.
+macro, 106 mW in all, judged with the macros' Liberty power on top) and
+the IR drops built on it are estimates.

@@ -553,17 +553,25 @@ Power grid and IR drop
 Static IR drop is at most 2% per rail in all. Because the drops of the two
 levels add, a lane gets 0.5% and the top 1.5%. Macro power is taken as 4 mW for
 a 256x128, 2.5 mW for a 256x64 and 0.5 mW for a 64x28, so 26.5 mW a lane and
-106 mW for the block, and the drops below rest on those estimates.
+106 mW for the block, and the drops below rest on those estimates. The
+sign-off adds them to each macro's own Liberty power of about 3 mW, so it
+judges a lane at 62.7 mW and the block at 260 mW.
 
 - A lane has rails on M1 and M2 and pairs of M5 and M6 straps every 2.7 um. The
   pitch is set by static drop, because a pitch of 5.4 um left 1.2% in the lane.
   The lane's power pins are its M6 straps.
 - The top has its own M5 and M6 grid in its own area. M7 crosses the lanes and
-  lands on their M6 straps, and M8 and M9 carry the mesh. The M8 and M9 straps
-  are 2.0 um wide, the widest the layers allow, and M8 runs every 10.8 um. With
-  1.6 um M8 straps every 21.6 um the drop at the south end of the spine, where
-  the ingress registers crowd, came to 2.3%.
-- The top is fed from the chip's upper grid on M9, at an assumed 50 um pitch.
+  lands on their M6 straps, and M8 and M9 carry the mesh, with 2.0 um straps,
+  the widest the layers allow.
+- The top is fed from the chip's upper grid on M9, at an assumed 50 um pitch:
+  straps of each rail every 50 um running east to west, VSS at y = 50k um and
+  VDD at y = 25 + 50k um, with a via at each crossing of an M9 strap of the
+  rail at x = 12.5 + 25k um (VSS) or 25k um (VDD).
+- M8 runs each rail every 50/7 um, so that a strap of each rail lies under
+  every feed row, and M9 runs each rail every 25/3 um, so that every feed
+  lies on a strap. These are the densest pitches that do both and keep 1 um
+  between 2 um straps. With M8 every 10.8 um, the feed current ran up to
+  5 um along M9 to the nearest M8 strap, and the top's drop was 1.70%.
 - SLVT cells are at most 35% of all cells, which the project's own script
   measures.
 
@@ -571,8 +579,8 @@ a 256x128, 2.5 mW for a 256x64 and 0.5 mW for a 64x28, so 26.5 mW a lane and
 level  grid             share  measured
 =====  ===============  =====  ========
 lane   M5/M6 at 2.7 um  0.5%   0.474%
-top    M8 at 10.8 um    1.5%   1.32%
-sum                     2%     1.79%
+top    M8 at 50/7 um    1.5%   1.20%
+sum                     2%     1.67%
 =====  ===============  =====  ========
 
 Sizing parameter
@@ -612,7 +620,7 @@ Implementation state
 
 Both levels are built from RTL to GDS and hand-off views by ``make all``, with
 the lane at 136 x 188 um and the top at 314.01 x 386.37 um. The figures below
-are from the release build (commit 2a76977): the flow's reports, the
+are from the release build (commit 0c3d7a9): the flow's reports, the
 project's own checks and the sign-off runs of the release record.
 
 =====================================  ===============  ===============
@@ -620,15 +628,15 @@ figure                                 ``rdr_lane``     ``calcite_rdr``
 =====================================  ===============  ===============
 cells after synthesis                  22,995           12,840
 cells placed                           24,587           14,209
-cells routed                           26,054           17,133
+cells routed                           26,054           17,143
 routed utilisation                     52.88%           -
-setup at SS, sign-off                  +16.0 ps         +137.9 ps
+setup at SS, sign-off                  +16.0 ps         +130.0 ps
 hold at FF, sign-off                   +6.0 ps          +5.4 ps
-static IR drop, worst rail             0.474%           1.70% (open)
-flat setup / hold, worst instance      +23.7 / +9.1 ps  +137.1 / +2.1 ps
+static IR drop, worst rail             0.474%           1.20%
+flat setup / hold, worst instance      +23.7 / +9.1 ps  +125.3 / +0.4 ps
 =====================================  ===============  ===============
 
-Flat timing gives 466.5 ps of insertion delay at SS and 37.8 ps of skew
+Flat timing gives 471.2 ps of insertion delay at SS and 39.4 ps of skew
 through the hierarchy.
 
 Estimates

@@ -34,3 +34,7 @@ which the top's early run needs in a clean build, take about 2 minutes of
 ``top-early``. Every check that the requirements place in CI stays in. The
 lock check reported N/A, because a clone outside the project's folder has no
 specification lock beside it to compare.
+
+The CI service's own run of commit 044afc2 (release 1.0) passed in 1,088 s,
+18.1 minutes, within the aim. We have its time and verdict only, not its
+log.

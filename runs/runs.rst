@@ -28,6 +28,13 @@ record links to it.
 17  top      1b1b320, LVT tree         sign-off   -         -        -        -         -      -          Clock trees of SLVT buffers
 18  top      e1bfd0d                   sign-off   -         -        -        -         -      -          Clock trees of SLVT buffers
 19  top      2a76977                   sign-off   +137.9    0        +5.4     -         0      2,560      Release 1.0
+20  top      f47caf9                   routed     +128.0    0        +5.5     -         -      2,565      Top power grid under the feed rows
+21  lane     0ab970c                   sign-off   +16.0     0        +6.0     -         0      4,896      Release 1.1
+22  top      0ab970c                   sign-off   +130.0    0        +5.4     -         0      2,565      Release 1.1
+23  lane     0c3d7a9                   sign-off   +16.0     0        +6.0     -         0      4,896      Release 1.1
+24  top      0c3d7a9                   sign-off   +130.0    0        +5.4     -         0      2,565      Release 1.1
+25  lane     0c3d7a9                   release    +16.0     0        +6.0     -         0      4,896      Release 1.1
+26  top      0c3d7a9                   release    +130.0    0        +5.4     -         0      2,565      Release 1.1
 ==  =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
@@ -38,4 +45,7 @@ only the sdc check, on the configuration's catch-all port entry. Runs 14, 17
 and 18 were stopped once their ir check had failed (2.04%, 1.99% and 1.91%
 on VSS), before their slack figures were written; their other checks had
 passed so far. Run 12's IR figure left the lanes out (run record *Clock
-trees of SLVT buffers*).
+trees of SLVT buffers*). Run 20's figures are the flow's, after detailed
+routing; its sign-off power and ir checks alone gave 1.20% on VDD. Run 22
+failed only because the pending list still held the top's ir row, under
+which nothing failed.

@@ -1,30 +1,30 @@
 name,figure,value
 calcite_rdr,bench_cycles,11967
 calcite_rdr,bench_pixels_per_kcycle,16001
-calcite_rdr,cell_area_um2,2560.38
+calcite_rdr,cell_area_um2,2565.09
 calcite_rdr,core_area_um2,121324
 calcite_rdr,die_area_um2,121324
 calcite_rdr,excepted_endpoints,20
 calcite_rdr,exceptions,6
-calcite_rdr,hold_slack_ns,0.00535
+calcite_rdr,hold_slack_ns,0.005392
 calcite_rdr,max_delays_ns,0.943
 calcite_rdr,period_ns,0.943
-calcite_rdr,power_mw,259.772
-calcite_rdr,setup_slack_ns,0.137877
+calcite_rdr,power_mw,259.778
+calcite_rdr,setup_slack_ns,0.129996
 calcite_rdr,synth_cells,12836
 calcite_rdr,timed_endpoints,15626
-calcite_rdr,wire_length_um,197886
+calcite_rdr,wire_length_um,197191
 rdr_lane,bench_cycles,11967
 rdr_lane,bench_pixels_per_kcycle,16001
-rdr_lane,cell_area_um2,4976.4
+rdr_lane,cell_area_um2,4896.18
 rdr_lane,core_area_um2,25551.9
 rdr_lane,die_area_um2,25568
 rdr_lane,excepted_endpoints,0
 rdr_lane,exceptions,4
-rdr_lane,hold_slack_ns,0.005853
+rdr_lane,hold_slack_ns,0.006013
 rdr_lane,period_ns,0.943
-rdr_lane,power_mw,62.9333
-rdr_lane,setup_slack_ns,0.027627
-rdr_lane,synth_cells,22931
+rdr_lane,power_mw,62.7373
+rdr_lane,setup_slack_ns,0.016039
+rdr_lane,synth_cells,22995
 rdr_lane,timed_endpoints,34022
-rdr_lane,wire_length_um,246907
+rdr_lane,wire_length_um,247232

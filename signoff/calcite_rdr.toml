@@ -82,7 +82,8 @@ reason = "test mode bypasses the reset synchronizers and the tester drives both 
 # POWER
 # The chip's upper grid is taken as straps of each rail every 50 um, running
 # east to west across the die, VDD at y = 25 + 50k and VSS at y = 50k. Each
-# such strap feeds every M9 strap of its rail where the two cross.
+# such strap feeds the block's M9 straps of its rail every 25 um where the two
+# cross, VDD at x = 25k and VSS at x = 12.5 + 25k.
 [power]
 mode = "func"
 

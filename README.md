@@ -12,53 +12,55 @@ holding nine SRAM macros.
 
 <img src="doc/images/calcite_rdr.png" width="320" alt="Routed top: four lanes around the spine, the process-monitor keep-out beside the north pair">
 
-**Release 1.0 (tag `v1.0`). The design is not signed off.** The lane
-`rdr_lane` gives SIGNOFF PASS in its whole sign-off run and in its release
-run. The top `calcite_rdr` passes every check of its whole run but the
-static IR drop: 1.70% on VSS at the south end of the spine against the
-specification's 1.5% (VDD 1.48%), so the drop added through the hierarchy is
-2.17% against 2%. Both stand in `signoff/pending` with what limits them.
-Flat timing passes at both corners on every instance.
+**Release 1.1 (tag `v1.1`).** Both levels give SIGNOFF PASS in the whole
+sign-off runs of one `make signoff` of the release build in a clean
+checkout, and in their release runs on that build. Since release 1.0 the
+top's M8 and M9 straps lie under the feed rows of the chip's assumed upper
+grid, which took its static IR drop from 1.70% to 1.20% (run record *Top
+power grid under the feed rows*), and its abstract leaves the process
+monitor's keep-out free.
 
 | target | specification | lane | top | source |
 |---|---|---|---|---|
-| clock, SS, 5% OCV, 28 ps uncertainty | 943 ps | setup +16.0 ps | setup +137.9 ps | sign-off slack |
+| clock, SS, 5% OCV, 28 ps uncertainty | 943 ps | setup +16.0 ps | setup +130.0 ps | sign-off slack |
 | hold at FF, 8 ps uncertainty | no negative slack | +6.0 ps | +5.4 ps | sign-off slack |
-| flat timing, both corners, every instance | no negative slack | +23.7 ps setup, +9.1 ps hold | +137.1 ps, +2.1 ps | `make flat-timing` |
-| core-clock insertion through the hierarchy | at most 600 ps | | 466.5 ps | `make flat-timing` |
-| skew through the hierarchy | at most 100 ps | | 37.8 ps | `make flat-timing` |
+| flat timing, both corners, every instance | no negative slack | +23.7 ps setup, +9.1 ps hold | +125.3 ps, +0.4 ps | `make flat-timing` |
+| core-clock insertion through the hierarchy | at most 600 ps | | 471.2 ps | `make flat-timing` |
+| skew through the hierarchy | at most 100 ps | | 39.4 ps | `make flat-timing` |
 | throughput | at least 15,940 pixels per kcycle | | 16,001 | bench workload run |
 | partition utilisation | 53% (52.5% to 53.5%) | 52.88% | | `make top-check` |
 | die area | lane at most 25,650 um2, top 122,200 um2 | 25,568 um2 | 121,324 um2 | sign-off goals |
 | channels between partitions | at most 12 um | | 12.00 um | `make top-check` |
-| SLVT share | at most 35% | 8.0% | 1.0% | `make hierarchy-checks` |
-| static IR drop, per rail | 2% (0.5% lane, 1.5% top) | 0.474% | 1.70% VSS, 1.48% VDD (missed) | sign-off ir |
+| SLVT share | at most 35% | 8.0% | 1.3% | `make hierarchy-checks` |
+| static IR drop, per rail | 2% (0.5% lane, 1.5% top) | 0.474% | 1.20% VDD, 1.11% VSS; 1.67% with the lane | sign-off ir, `make hierarchy-checks` |
 | routing layers | lane M6, top M7, power M8/M9 | M6 | M7, M9 | `make top-check` |
 | router and DRC violations | none | 0 | 0 | sign-off routing, drc |
 
-Lane figures are from the sign-off runs of commit 1b1b320, whose lane is the
-same as the release's (no lane input has changed since). Top figures are
-from the whole sign-off run of commit 2a76977 and the project's own checks
-on that build. The runs, with report excerpts, are in `runs/release_1.0.rst`,
-`runs/signoff.csv` and `signoff/reports/`.
+All figures are from the build of commit 0c3d7a9 in a clean checkout: its
+`make signoff` run (the sign-off of each level with `--record`, then the
+project's own checks) and the `--release` runs on the same build. The release
+commit holds the same design files. The runs, with report excerpts, are in
+`runs/release_1.1.rst`, `runs/signoff.csv` and `signoff/reports/`.
 
 Closed: function (ten bench runs, 100% of lines and branches, mutants 29 of
 30 at the top and 28 of 30 in the lane), equivalence, timing at both levels
-and flat, clock insertion with 134 ps of margin and skew, throughput, lane
+and flat, clock insertion with 129 ps of margin and skew, throughput, lane
 utilisation within half a point of 53%, die areas, channels, keep-out, pin
-sides and pin order, scan chains, routing layers, DRC and LVS, and the
-hand-off views (`make handoff`).
+sides and pin order, scan chains, routing layers, static IR drop at both
+levels and through the hierarchy, DRC and LVS, and the hand-off views
+(`make handoff`).
 
 Open:
 
-- the top's static IR drop and the sum through the hierarchy (above);
-- the top's hold at FF in flat timing is +2.1 ps, after the hold repair on
-  the global-route estimate was dropped (`runs/clock_tree.rst`);
+- the top's hold at FF in flat timing is +0.4 ps, at `u_merge.candidate_sent`
+  from `out_ready` with the port's 0 ps minimum delay, against +5.4 ps for
+  the top's worst hold in sign-off;
 - the lane constraint set's source latency is 170 ps against the 217 ps that
   the trunk delivers, and the `cand_` outputs' hold needs 2 ps more outside
   than the set gives (`runs/rebudget.rst`);
-- the top's release run (`signoff run --release`) was not made, since the
-  open drop fails it; CI takes 23 minutes against the 20 it aims at;
+- the sign-off judges static drop with the specification's macro power added
+  to each SRAM's own Liberty power (about 3 mW a macro), which is listed in
+  `signoff/pending`; the drops above are on that higher power;
 - the mutant survivors listed in `doc/verification.rst`.
 
 ## Test
@@ -71,8 +73,9 @@ sign-off and an equivalence proof of the placed netlist, the lane's routed
 views, the top's flow through placement with its early sign-off, the
 floorplan and pin order checks, the four-state and scan shift checks, the
 unit testbenches and the top bench in the simulator, each check also on its
-bad input. `.ci/run` installs what it needs and calls it. One clean run took
-23 minutes (`runs/ci.rst`).
+bad input. `.ci/run` installs what it needs and calls it. One clean run here,
+beside a release build, took 23 minutes, and the CI service's run of release
+1.0 took 18 (`runs/ci.rst`).
 
     make all                  # both levels to GDS and hand-off views (make lane, make top)
     make handoff              # the views of both levels in build/handoff/, with a manifest
