@@ -38,3 +38,15 @@ specification lock beside it to compare.
 The CI service's own run of commit 044afc2 (release 1.0) passed in 1,088 s,
 18.1 minutes, within the aim. We have its time and verdict only, not its
 log.
+
+A clean clone of release 1.1 (commit 2edc1c8, whose tree differs from the
+tagged one by one sentence of a run record) ran ``.ci/run`` with ``HOME``
+unset and ``THREADS=8`` on an otherwise idle machine, and passed in 915 s,
+15.3 minutes::
+
+    ci: top-signoff-ci took 522 s
+    ci: ci-flow took 146 s
+    ci: top-early took 150 s
+    ...
+    ci: bench-sim took 24 s
+    CI exit 0 after 915 s

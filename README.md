@@ -73,9 +73,9 @@ sign-off and an equivalence proof of the placed netlist, the lane's routed
 views, the top's flow through placement with its early sign-off, the
 floorplan and pin order checks, the four-state and scan shift checks, the
 unit testbenches and the top bench in the simulator, each check also on its
-bad input. `.ci/run` installs what it needs and calls it. One clean run here,
-beside a release build, took 23 minutes, and the CI service's run of release
-1.0 took 18 (`runs/ci.rst`).
+bad input. `.ci/run` installs what it needs and calls it. A clean run of release
+1.1 took 15 minutes at 8 threads, and the CI service's run of release 1.0
+took 18 (`runs/ci.rst`).
 
     make all                  # both levels to GDS and hand-off views (make lane, make top)
     make handoff              # the views of both levels in build/handoff/, with a manifest
