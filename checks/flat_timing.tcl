@@ -173,6 +173,11 @@ proc blocked_by_constant {pin} {
 foreach context $contexts {
   set blocked_endpoints($context) 0
 }
+# The top's own endpoints, each with its slack, for an ECO that mends the
+# thinnest of them.
+set endpoint_table $report_dir/flat_${corner}_top_endpoints.tsv
+set endpoint_channel [open $endpoint_table w]
+puts $endpoint_channel "endpoint\tsetup_slack_ps\thold_slack_ps"
 foreach pin [sta::endpoints] {
   set name [get_full_name $pin]
   if {[string first / $name] < 0 && [get_property $pin direction] eq "input"} {
@@ -201,7 +206,11 @@ foreach pin [sta::endpoints] {
       set worst_pin($check,$context) $name
     }
   }
+  if {$context eq "top"} {
+    puts $endpoint_channel "$name\t[slack_text [finite_value [get_property $pin slack_max]]]\t[slack_text [finite_value [get_property $pin slack_min]]]"
+  }
 }
+close $endpoint_channel
 # An endpoint that no clock or exception constrains would pass unseen.
 foreach context $contexts {
   figure "endpoints $context" $endpoint_count($context)
