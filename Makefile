@@ -26,14 +26,15 @@ export CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE
 .PHONY: all lane top synth floorplan place cts route final picture views early equiv ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
-# Both levels to GDS and hand-off views. The top is made by a make of its own
-# once the lane is done, so that it reads the routed lane's views.
+# Both levels to GDS, the ECO of both after their release, and the hand-off
+# views from it. The top is made by a make of its own once the lane is done,
+# so that it reads the routed lane's views.
 all: lane top handoff
 
 lane: final views picture
 
 top: lane
-	@$(MAKE) --no-print-directory top-final top-views
+	@$(MAKE) --no-print-directory top-final
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs or its settings changes, not
@@ -190,6 +191,8 @@ ci-flow: place early equiv
 
 # The top level's stages, built against the lane's views
 -include flow/top.mk
+# The ECO of both levels after their release, and the hand-off from it
+include eco/eco.mk
 include flow/handoff.mk
 
 # The project's own checks: flat timing, hierarchy figures, four-state and scan shift simulation

@@ -21,8 +21,10 @@ CHECKS_DIR ?= build/checks
 # parasitics while it still reports every figure.
 FLAT_STAGE ?= 6_final
 FLAT_DIR ?= $(CHECKS_DIR)/flat_timing
-FLAT_TOP_NETLIST ?= build/calcite_rdr/$(FLAT_STAGE).v
-FLAT_TOP_SPEF ?= $(or $(wildcard build/calcite_rdr/$(FLAT_STAGE).spef),$(FLAT_DIR)/calcite_rdr_$(FLAT_STAGE).spef)
+# The top as handed over, after its ECO
+FLAT_TOP_BUILD ?= $(FINAL_TOP)
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_BUILD)/$(FLAT_STAGE).v
+FLAT_TOP_SPEF ?= $(or $(wildcard $(FLAT_TOP_BUILD)/$(FLAT_STAGE).spef),$(FLAT_DIR)/calcite_rdr_$(FLAT_STAGE).spef)
 FLAT_LANE_NETLIST ?= build/rdr_lane/6_final.v
 FLAT_LANE_SPEF ?= build/rdr_lane/6_final.spef
 FLAT_LANE_LEF ?= $(or $(LANE_LEF),build/rdr_lane/views/rdr_lane.lef)
@@ -77,7 +79,7 @@ flat-timing: $(filter-out none,$(FLAT_TOP_SPEF))
 	exit $$status
 
 # Top parasitics from the routed layout, with the lane as its abstract
-$(FLAT_DIR)/calcite_rdr_%.spef: build/calcite_rdr/%.def checks/top_parasitics.tcl
+$(FLAT_DIR)/calcite_rdr_%.spef: $(FLAT_TOP_BUILD)/%.def checks/top_parasitics.tcl
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat timing: extracting the top's parasitics from $<"
 	@THREADS=$(THREADS) TOP_PARASITICS_DEF=$< TOP_PARASITICS_SPEF=$@ TOP_PARASITICS_RULES=$(RCX_RULES) \
@@ -115,8 +117,8 @@ flat-timing-bad: $(filter-out none,$(FLAT_TOP_SPEF))
 # The IR drops come from each level's sign-off report.
 HIERARCHY_LANE_NETLIST ?= $(FLAT_LANE_NETLIST)
 HIERARCHY_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
-HIERARCHY_LANE_REPORT ?= build/signoff/rdr_lane/report.json
-HIERARCHY_TOP_REPORT ?= build/signoff/calcite_rdr/report.json
+HIERARCHY_LANE_REPORT ?= build/signoff/rdr_lane_eco/report.json
+HIERARCHY_TOP_REPORT ?= build/signoff/calcite_rdr_eco/report.json
 HIERARCHY_REPORT = $(CHECKS_DIR)/hierarchy.rpt
 
 define hierarchy_run

@@ -314,6 +314,152 @@ def port_budgets(args):
     return 0
 
 
+# ECO TARGETS
+# The hold ECO of the released top against its own targets, from flat timing
+# of the ECO's assembly and of the released one: flat hold at FF at least the
+# target in the top and in every lane copy; worst setup at SS in the top, in
+# each copy and through each port group of each copy no more than the allowed
+# loss below the release's; every port of every copy within the lane's
+# constraint set (the external delays of the budgets above, taken port by
+# port); and the set's source latency no earlier than the latest clock
+# arrival at the lane pins at SS, and within the rounding step of it.
+FLAT_FIGURE = re.compile(r"^(setup|hold)_slack_ps\s+(\S+)\s+(-?[0-9.]+|-)(\s|$)")
+
+
+def flat_worst(path):
+    found = {}
+    for line in read_text(path).splitlines():
+        match = FLAT_FIGURE.match(line)
+        if match:
+            if match[3] == "-":
+                raise CannotRun(f"{path}: no {match[1]} slack for {match[2]}")
+            found[(match[1], match[2])] = float(match[3])
+    if not found:
+        raise CannotRun(f"{path}: no slack figures")
+    return found
+
+
+def port_slack_table(path):
+    rows = list(csv.DictReader(read_text(path).splitlines(), delimiter="\t"))
+    if not rows or not {"instance", "port", "direction", "setup_slack_ps", "hold_slack_ps"} <= set(rows[0]):
+        raise CannotRun(f"{path}: no port slack rows")
+    return rows
+
+
+def set_figures(entries, port):
+    """The constraint set's external delays of a port in func mode: (input min, max), (output min, max), in ps."""
+    import fnmatch
+    found = {"input_ns": None, "output_ns": None}
+    for entry in entries:
+        if "func" not in entry.get("modes", ["func"]):
+            continue
+        if fnmatch.fnmatchcase(port, entry["name"]) or fnmatch.fnmatchcase(port.split("[")[0], entry["name"]):
+            for key in found:
+                if key in entry:
+                    found[key] = [value * 1000.0 for value in entry[key]]
+    return found
+
+
+def eco_check(args):
+    import tomllib
+    failures = 0
+
+    def verdict(passed, text):
+        nonlocal failures
+        print(("PASS  " if passed else "FAIL  ") + text)
+        if not passed:
+            failures += 1
+
+    eco_ss, eco_ff = flat_worst(f"{args.eco}/flat_ss.rpt"), flat_worst(f"{args.eco}/flat_ff.rpt")
+    release_ss = flat_worst(f"{args.release}/flat_ss.rpt")
+    contexts = sorted({context for _, context in eco_ff})
+    if "top" not in contexts or len(contexts) < 2:
+        raise CannotRun(f"{args.eco}/flat_ff.rpt: the top and the lane copies are not all there")
+    for context in contexts:
+        if ("hold", context) not in eco_ff:
+            raise CannotRun(f"{args.eco}/flat_ff.rpt: no hold slack for {context}")
+        slack = eco_ff[("hold", context)]
+        verdict(slack >= args.hold_target, f"flat hold at FF, {context}: {slack:.1f} ps (at least {args.hold_target:g})")
+    for context in contexts:
+        if ("setup", context) not in eco_ss or ("setup", context) not in release_ss:
+            raise CannotRun(f"no setup slack at SS for {context} in both runs")
+        now, before = eco_ss[("setup", context)], release_ss[("setup", context)]
+        verdict(now >= before - args.setup_loss,
+                f"flat setup at SS, {context}: {now:.1f} ps against {before:.1f} ps released (at most {args.setup_loss:g} ps worse)")
+
+    # Worst setup slack at SS through each port group of each copy
+    def group_worst(path):
+        worst = {}
+        for row in port_slack_table(path):
+            if row["setup_slack_ps"] == "-":
+                continue
+            key = (port_group(row["port"]), row["instance"])
+            value = float(row["setup_slack_ps"])
+            worst[key] = min(worst.get(key, value), value)
+        return worst
+    now_groups, before_groups = group_worst(f"{args.eco}/flat_ss_ports.tsv"), group_worst(f"{args.release}/flat_ss_ports.tsv")
+    if set(now_groups) != set(before_groups):
+        raise CannotRun("the port tables of the two runs list different port groups")
+    for key in sorted(before_groups):
+        now, before = now_groups[key], before_groups[key]
+        verdict(now >= before - args.setup_loss,
+                f"flat setup at SS through {key[0]} of {key[1]}: {now:.1f} ps against {before:.1f} ps released")
+
+    # Every port of every copy within the constraint set
+    entries = tomllib.loads(read_text(args.lane_config)).get("timing", {}).get("port", [])
+    if not entries:
+        raise CannotRun(f"{args.lane_config}: no [[timing.port]] entries")
+    slow = {(row["instance"], row["port"]): row for row in port_times(f"{args.eco}/flat_ss_port_times.tsv")}
+    fast = {(row["instance"], row["port"]): row for row in port_times(f"{args.eco}/flat_ff_port_times.tsv")}
+    worst = {}
+    for key, row in sorted(slow.items()):
+        if row["direction"] == "clock":
+            continue
+        figures = set_figures(entries, row["port"])
+        group = port_group(row["port"])
+        quick = fast.get(key)
+        if quick is None:
+            raise CannotRun(f"{key[0]}/{key[1]} is missing at FF")
+        if row["direction"] == "input":
+            measured = [("input -max", row["arrival_max_ps"] - row["mean_clock_ps"] if row["arrival_max_ps"] != "-" else None, "max"),
+                        ("input -min", quick["arrival_min_ps"] - quick["mean_clock_ps"] if quick["arrival_min_ps"] != "-" else None, "min")]
+            budget = figures["input_ns"]
+        else:
+            measured = [("output -max", args.period + row["mean_clock_ps"] - args.setup_uncertainty - row["required_max_ps"]
+                         if row["required_max_ps"] != "-" else None, "max"),
+                        ("output -min", quick["mean_clock_ps"] + args.hold_uncertainty - quick["required_min_ps"]
+                         if quick["required_min_ps"] != "-" else None, "min")]
+            budget = figures["output_ns"]
+        for label, value, side in measured:
+            if value is None:
+                continue
+            if budget is None:
+                raise CannotRun(f"{row['port']}: no {label.split()[0]} budget in {args.lane_config}")
+            limit = budget[1] if side == "max" else budget[0]
+            margin = limit - value if side == "max" else value - limit
+            slot = (group, key[0], label)
+            if slot not in worst or margin < worst[slot][0]:
+                worst[slot] = (margin, value, limit, key[1])
+    if not worst:
+        raise CannotRun("no port times to judge")
+    for (group, instance, label), (margin, value, limit, port) in sorted(worst.items()):
+        verdict(margin >= 0, f"{group} of {instance}, {label}: {value:.1f} ps outside at {port}, set {limit:g} ps")
+
+    # The set's source latency against the clock's arrival at the lane pins
+    match = re.search(r"^\s*set_clock_latency\s+-source\s+(-?[0-9.]+)\s", read_text(args.lane_sdc), re.M)
+    if not match:
+        raise CannotRun(f"{args.lane_sdc}: no source latency")
+    latency = float(match[1])
+    arrivals = [row["arrival_max_ps"] for row in slow.values() if row["direction"] == "clock" and row["arrival_max_ps"] != "-"]
+    if not arrivals:
+        raise CannotRun("no clock pin arrivals at SS")
+    latest = max(arrivals)
+    verdict(latest <= latency < latest + args.latency_step,
+            f"source latency of the set {latency:g} ps against the latest clock arrival at the lane pins at SS, {latest:.1f} ps")
+    print(f"eco check: {failures} checks failed")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -342,9 +488,21 @@ def main():
     budgets.add_argument("--margin-floor", type=float, default=20.0)
     budgets.add_argument("--step", type=float, default=5.0)
     budgets.add_argument("--out")
+    eco = commands.add_parser("eco")
+    eco.add_argument("--eco", required=True, help="flat timing folder of the ECO's assembly")
+    eco.add_argument("--release", required=True, help="flat timing folder of the released assembly")
+    eco.add_argument("--lane-config", required=True)
+    eco.add_argument("--lane-sdc", required=True)
+    eco.add_argument("--hold-target", type=float, required=True)
+    eco.add_argument("--setup-loss", type=float, required=True)
+    eco.add_argument("--latency-step", type=float, default=5.0)
+    eco.add_argument("--period", type=float, default=943.0)
+    eco.add_argument("--setup-uncertainty", type=float, default=28.0)
+    eco.add_argument("--hold-uncertainty", type=float, default=8.0)
     args = parser.parse_args()
     try:
-        failures = {"slvt": slvt_share, "ir": ir_sum, "ports": port_record, "budgets": port_budgets}[args.command](args)
+        failures = {"slvt": slvt_share, "ir": ir_sum, "ports": port_record, "budgets": port_budgets,
+                    "eco": eco_check}[args.command](args)
     except CannotRun as error:
         print(f"FAIL  {args.command}: cannot run: {error}")
         return 1

@@ -16,14 +16,14 @@ $(LIBERTY_CHECK_DIR)/$(TOP).arcs.sdc: $(TOP_SDC_FUNC)
 
 liberty_libs_ss = $(LIBS_SLOW) $(MACRO_LIBS)
 liberty_libs_ff = $(LIBS_FAST) $(MACRO_LIBS)
-LIBERTY_FLAT_INPUTS = $(TOP_BUILD)/6_final.v $(TOP_SPEF) $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef \
+LIBERTY_FLAT_INPUTS = $(FINAL_TOP)/6_final.v $(TOP_SPEF) $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef \
   $(LIBERTY_CHECK_DIR)/$(TOP).arcs.sdc checks/liberty_check.tcl
 
 $(LIBERTY_CHECK_DIR)/flat_ss_arcs.tsv $(LIBERTY_CHECK_DIR)/flat_ff_arcs.tsv: $(LIBERTY_CHECK_DIR)/flat_%_arcs.tsv: $(LIBERTY_FLAT_INPUTS)
 	@echo "liberty check: flat figures at $*"
 	@THREADS=$(THREADS) ARCS_CORNER=$* ARCS_TABLE=$@ ARCS_SDC=$(LIBERTY_CHECK_DIR)/$(TOP).arcs.sdc \
 	  ARCS_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" ARCS_LIB_FILES="$(liberty_libs_$*)" \
-	  ARCS_TOP_NETLIST=$(TOP_BUILD)/6_final.v ARCS_TOP_SPEF=$(TOP_SPEF) \
+	  ARCS_TOP_NETLIST=$(FINAL_TOP)/6_final.v ARCS_TOP_SPEF=$(TOP_SPEF) \
 	  ARCS_LANE_NETLIST=$(LANE_BUILD)/6_final.v ARCS_LANE_SPEF=$(LANE_BUILD)/6_final.spef \
 	  $(PNR) checks/liberty_check.tcl > $(LIBERTY_CHECK_DIR)/flat_$*.log 2>&1 \
 	  || { rm -f $@; tail -5 $(LIBERTY_CHECK_DIR)/flat_$*.log; exit 1; }

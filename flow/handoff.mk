@@ -1,59 +1,62 @@
 # HAND-OFF
-# Both levels' views from their routed databases, gathered in one folder with
-# a manifest. The top's views are written against the routed lane's views,
-# which its sub-make finds only once the lane has handed them over.
+# Both levels' views as handed over, after their ECO (eco/eco.mk), gathered
+# in one folder with a manifest: the lane's layout with the views of its
+# corrected constraint set, and the top after its hold ECO, whose views are
+# written against those lane views.
 HANDOFF_DIR = build/handoff
-TOP_VIEW_DIR = $(TOP_BUILD)/views
-TOP_SPEF = $(TOP_BUILD)/6_final.spef
-LANE_VIEW_LEF = $(LANE_HANDOFF)/rdr_lane.lef
+TOP_VIEW_DIR = $(FINAL_TOP)/views
+TOP_SPEF = $(FINAL_TOP)/6_final.spef
+FINAL_LANE_HANDOFF = $(FINAL_LANE)/views
+LANE_VIEW_LEF = $(FINAL_LANE_HANDOFF)/rdr_lane.lef
 
 .PHONY: top-views handoff handoff-files handoff-gds-check handoff-gds-check-bad pin-order pin-order-bad
 
 handoff: top
+	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory handoff-files
 
 # TOP VIEWS
 top-views: $(TOP_SPEF) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_VIEW_DIR)/$(TOP)_ss.lib $(TOP_VIEW_DIR)/$(TOP)_tt.lib \
-  $(TOP_VIEW_DIR)/$(TOP)_ff.lib $(TOP_VIEW_DIR)/$(TOP).v $(TOP_VIEW_DIR)/$(TOP)_pg.v $(LANE_HANDOFF)/rdr_lane_pg.v
+  $(TOP_VIEW_DIR)/$(TOP)_ff.lib $(TOP_VIEW_DIR)/$(TOP).v $(TOP_VIEW_DIR)/$(TOP)_pg.v $(FINAL_LANE_HANDOFF)/rdr_lane_pg.v
 
 $(TOP_VIEW_DIR)/$(TOP).views.sdc: $(TOP_SDC_FUNC) | $(TOP_VIEW_DIR)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEW_DIR)/$(TOP).v: $(TOP_BUILD)/6_final.def | $(TOP_VIEW_DIR)
-	cp $(TOP_BUILD)/6_final.v $@
+$(TOP_VIEW_DIR)/$(TOP).v: $(FINAL_TOP)/6_final.def | $(TOP_VIEW_DIR)
+	cp $(FINAL_TOP)/6_final.v $@
 
 TOP_VIEW_ENV = THREADS=$(THREADS) VIEW_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_VIEW_LEF)" \
-  VIEW_DEF=$(TOP_BUILD)/6_final.def VIEW_SPEF=$(TOP_SPEF) VIEW_SDC=$(TOP_VIEW_DIR)/$(TOP).views.sdc
-top_view_libs_ss = $(LIBS_SLOW) $(LANE_HANDOFF)/rdr_lane_ss.lib
-top_view_libs_tt = $(LIBS_TYPICAL) $(LANE_HANDOFF)/rdr_lane_tt.lib
-top_view_libs_ff = $(LIBS_FAST) $(LANE_HANDOFF)/rdr_lane_ff.lib
+  VIEW_DEF=$(FINAL_TOP)/6_final.def VIEW_SPEF=$(TOP_SPEF) VIEW_SDC=$(TOP_VIEW_DIR)/$(TOP).views.sdc
+top_view_libs_ss = $(LIBS_SLOW) $(FINAL_LANE_HANDOFF)/rdr_lane_ss.lib
+top_view_libs_tt = $(LIBS_TYPICAL) $(FINAL_LANE_HANDOFF)/rdr_lane_tt.lib
+top_view_libs_ff = $(LIBS_FAST) $(FINAL_LANE_HANDOFF)/rdr_lane_ff.lib
 
 # The slow corner's session extracts the parasitics and writes the abstract.
-$(TOP_SPEF) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_VIEW_DIR)/$(TOP)_ss.lib &: $(TOP_BUILD)/6_final.def \
+$(TOP_SPEF) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_VIEW_DIR)/$(TOP)_ss.lib &: $(FINAL_TOP)/6_final.def \
     $(TOP_VIEW_DIR)/$(TOP).views.sdc flow/top/views.tcl flow/top/settings.tcl $(LANE_VIEW_LEF) \
-    $(LANE_HANDOFF)/rdr_lane_ss.lib | $(TOP_LOGS)
+    $(FINAL_LANE_HANDOFF)/rdr_lane_ss.lib | $(TOP_VIEW_DIR)
 	@echo "top: parasitics, abstract and slow timing view"
 	@$(TOP_VIEW_ENV) VIEW_EXTRACT=1 VIEW_RULES=$(RCX_RULES) VIEW_CORNER=ss VIEW_LIBS="$(top_view_libs_ss)" \
 	  VIEW_LIB=$(TOP_VIEW_DIR)/$(TOP)_ss.lib VIEW_ABSTRACT=$(TOP_VIEW_DIR)/$(TOP).lef \
-	  $(PNR) flow/top/views.tcl > $(TOP_LOGS)/views_ss.log 2>&1 || (tail -20 $(TOP_LOGS)/views_ss.log; exit 1)
+	  $(PNR) flow/top/views.tcl > $(FINAL_TOP)/logs/views_ss.log 2>&1 || (tail -20 $(FINAL_TOP)/logs/views_ss.log; exit 1)
 
 $(TOP_VIEW_DIR)/$(TOP)_tt.lib $(TOP_VIEW_DIR)/$(TOP)_ff.lib: $(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_SPEF) \
-    $(TOP_VIEW_DIR)/$(TOP).views.sdc flow/top/views.tcl $(LANE_VIEW_LEF) $(LANE_HANDOFF)/rdr_lane_%.lib | $(TOP_LOGS)
+    $(TOP_VIEW_DIR)/$(TOP).views.sdc flow/top/views.tcl $(LANE_VIEW_LEF) $(FINAL_LANE_HANDOFF)/rdr_lane_%.lib | $(TOP_VIEW_DIR)
 	@echo "top: timing view at $*"
 	@$(TOP_VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(top_view_libs_$*)" VIEW_LIB=$@ \
-	  $(PNR) flow/top/views.tcl > $(TOP_LOGS)/views_$*.log 2>&1 || (tail -20 $(TOP_LOGS)/views_$*.log; exit 1)
+	  $(PNR) flow/top/views.tcl > $(FINAL_TOP)/logs/views_$*.log 2>&1 || (tail -20 $(FINAL_TOP)/logs/views_$*.log; exit 1)
 
 # NETLISTS WITH SUPPLIES
-$(TOP_VIEW_DIR)/$(TOP)_pg.v: $(TOP_BUILD)/6_final.def flow/power_netlist.tcl $(LANE_VIEW_LEF) | $(TOP_VIEW_DIR)
+$(TOP_VIEW_DIR)/$(TOP)_pg.v: $(FINAL_TOP)/6_final.def flow/power_netlist.tcl $(LANE_VIEW_LEF) | $(TOP_VIEW_DIR)
 	@echo "top: netlist with supplies"
 	@THREADS=$(THREADS) NETLIST_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_VIEW_LEF)" NETLIST_DEF=$< NETLIST_OUT=$@ \
-	  $(PNR) flow/power_netlist.tcl > $(TOP_LOGS)/pg_netlist.log 2>&1 || (tail -20 $(TOP_LOGS)/pg_netlist.log; exit 1)
+	  $(PNR) flow/power_netlist.tcl > $(FINAL_TOP)/logs/pg_netlist.log 2>&1 || (tail -20 $(FINAL_TOP)/logs/pg_netlist.log; exit 1)
 
-$(LANE_HANDOFF)/rdr_lane_pg.v: $(LANE_BUILD)/6_final.def flow/power_netlist.tcl
+$(FINAL_LANE_HANDOFF)/rdr_lane_pg.v: $(FINAL_LANE)/6_final.def flow/power_netlist.tcl
 	@echo "lane: netlist with supplies"
-	@mkdir -p $(LANE_HANDOFF)
+	@mkdir -p $(FINAL_LANE_HANDOFF)
 	@THREADS=$(THREADS) NETLIST_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
-	  $(PNR) flow/power_netlist.tcl > $(LANE_BUILD)/logs/pg_netlist.log 2>&1 || (tail -20 $(LANE_BUILD)/logs/pg_netlist.log; exit 1)
+	  $(PNR) flow/power_netlist.tcl > $(FINAL_LANE)/logs/pg_netlist.log 2>&1 || (tail -20 $(FINAL_LANE)/logs/pg_netlist.log; exit 1)
 
 $(TOP_VIEW_DIR):
 	mkdir -p $@
@@ -62,15 +65,15 @@ $(TOP_VIEW_DIR):
 # The top's GDS must hold the lane's own GDS at the four places. The bad
 # input is the top streamed without the lane's GDS, which leaves the lanes
 # drawn as empty cells.
-GDS_CHECK = python3 flow/handoff.py gds --lane-gds $(LANE_BUILD)/6_final.gds --top-def $(TOP_BUILD)/6_final.def
+GDS_CHECK = python3 flow/handoff.py gds --lane-gds $(FINAL_LANE)/6_final.gds --top-def $(FINAL_TOP)/6_final.def
 
-handoff-gds-check: $(TOP_BUILD)/6_final.gds $(LANE_BUILD)/6_final.gds
+handoff-gds-check: $(FINAL_TOP)/6_final.gds $(FINAL_LANE)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
-	@$(GDS_CHECK) --top-gds $(TOP_BUILD)/6_final.gds > $(HANDOFF_DIR)/gds_check.rpt 2>&1; \
+	@$(GDS_CHECK) --top-gds $(FINAL_TOP)/6_final.gds > $(HANDOFF_DIR)/gds_check.rpt 2>&1; \
 	  status=$$?; cat $(HANDOFF_DIR)/gds_check.rpt; exit $$status
 
 HANDOFF_BAD_DIR = build/checks/handoff_bad
-handoff-gds-check-bad: $(TOP_BUILD)/6_final.def
+handoff-gds-check-bad: $(FINAL_TOP)/6_final.def
 	@mkdir -p $(HANDOFF_BAD_DIR)
 	@klayout -zz -r flow/top/merge_gds.py -rd def=$< -rd out=$(HANDOFF_BAD_DIR)/no_lane.gds \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(LANE_LEF))" \
@@ -87,30 +90,31 @@ handoff-gds-check-bad: $(TOP_BUILD)/6_final.def
 # that made the source. Spaces within a field travel as '~'.
 handoff_row = $(subst $(space),~,$(1)|$(2)|$(3)|$(4)|$(5)|$(6))
 HANDOFF_ROWS = \
-  $(call handoff_row,rdr_lane/rdr_lane.gds,rdr_lane,GDS,-,$(LANE_BUILD)/6_final.gds,final (flow/gds_merge.py)) \
-  $(call handoff_row,rdr_lane/rdr_lane.lef,rdr_lane,LEF abstract,-,$(LANE_HANDOFF)/rdr_lane.lef,views (flow/views.tcl)) \
-  $(foreach corner,ss tt ff,$(call handoff_row,rdr_lane/rdr_lane_$(corner).lib,rdr_lane,Liberty,$(corner),$(LANE_HANDOFF)/rdr_lane_$(corner).lib,views (flow/views.tcl))) \
-  $(call handoff_row,rdr_lane/rdr_lane.v,rdr_lane,netlist,-,$(LANE_HANDOFF)/rdr_lane.v,final (flow/final.tcl)) \
-  $(call handoff_row,rdr_lane/rdr_lane_pg.v,rdr_lane,netlist with supplies,-,$(LANE_HANDOFF)/rdr_lane_pg.v,handoff (flow/power_netlist.tcl)) \
-  $(call handoff_row,rdr_lane/rdr_lane.spef,rdr_lane,SPEF,ss ff tt,$(LANE_BUILD)/6_final.spef,final (flow/final.tcl)) \
-  $(foreach mode,func shift,$(call handoff_row,rdr_lane/rdr_lane.$(mode).sdc,rdr_lane,SDC,-,constraints/rdr_lane.$(mode).sdc,constraint set ($(mode) mode))) \
-  $(call handoff_row,$(TOP)/$(TOP).gds,$(TOP),GDS,-,$(TOP_BUILD)/6_final.gds,top-final (flow/top/merge_gds.py)) \
+  $(call handoff_row,rdr_lane/rdr_lane.gds,rdr_lane,GDS,-,$(FINAL_LANE)/6_final.gds,final (flow/gds_merge.py)) \
+  $(call handoff_row,rdr_lane/rdr_lane.lef,rdr_lane,LEF abstract,-,$(FINAL_LANE_HANDOFF)/rdr_lane.lef,eco-lane (flow/views.tcl)) \
+  $(foreach corner,ss tt ff,$(call handoff_row,rdr_lane/rdr_lane_$(corner).lib,rdr_lane,Liberty,$(corner),$(FINAL_LANE_HANDOFF)/rdr_lane_$(corner).lib,eco-lane (flow/views.tcl))) \
+  $(call handoff_row,rdr_lane/rdr_lane.v,rdr_lane,netlist,-,$(FINAL_LANE_HANDOFF)/rdr_lane.v,final (flow/final.tcl)) \
+  $(call handoff_row,rdr_lane/rdr_lane_pg.v,rdr_lane,netlist with supplies,-,$(FINAL_LANE_HANDOFF)/rdr_lane_pg.v,handoff (flow/power_netlist.tcl)) \
+  $(call handoff_row,rdr_lane/rdr_lane.spef,rdr_lane,SPEF,ss ff tt,$(FINAL_LANE)/6_final.spef,final (flow/final.tcl)) \
+  $(call handoff_row,rdr_lane/rdr_lane.func.sdc,rdr_lane,SDC,-,$(FINAL_LANE_SDC_FUNC),constraint set (func mode; eco/)) \
+  $(call handoff_row,rdr_lane/rdr_lane.shift.sdc,rdr_lane,SDC,-,$(FINAL_LANE_SDC_SHIFT),constraint set (shift mode; eco/)) \
+  $(call handoff_row,$(TOP)/$(TOP).gds,$(TOP),GDS,-,$(FINAL_TOP)/6_final.gds,eco-top (flow/top/merge_gds.py)) \
   $(call handoff_row,$(TOP)/$(TOP).lef,$(TOP),LEF abstract,-,$(TOP_VIEW_DIR)/$(TOP).lef,top-views (flow/top/views.tcl)) \
   $(foreach corner,ss tt ff,$(call handoff_row,$(TOP)/$(TOP)_$(corner).lib,$(TOP),Liberty,$(corner),$(TOP_VIEW_DIR)/$(TOP)_$(corner).lib,top-views (flow/top/views.tcl))) \
-  $(call handoff_row,$(TOP)/$(TOP).v,$(TOP),netlist,-,$(TOP_VIEW_DIR)/$(TOP).v,top-final (flow/top/final.tcl)) \
+  $(call handoff_row,$(TOP)/$(TOP).v,$(TOP),netlist,-,$(TOP_VIEW_DIR)/$(TOP).v,eco-top (eco/top_hold.tcl)) \
   $(call handoff_row,$(TOP)/$(TOP)_pg.v,$(TOP),netlist with supplies,-,$(TOP_VIEW_DIR)/$(TOP)_pg.v,top-views (flow/power_netlist.tcl)) \
   $(call handoff_row,$(TOP)/$(TOP).spef,$(TOP),SPEF,ss ff tt,$(TOP_SPEF),top-views (flow/top/views.tcl)) \
   $(foreach mode,func shift,$(call handoff_row,$(TOP)/$(TOP).$(mode).sdc,$(TOP),SDC,-,constraints/$(TOP).$(mode).sdc,constraint set ($(mode) mode)))
 
-handoff-files: top-views handoff-gds-check $(LANE_HANDOFF)/rdr_lane_pg.v
+handoff-files: top-views handoff-gds-check $(FINAL_LANE_HANDOFF)/rdr_lane_pg.v
 	@python3 flow/handoff.py manifest --out $(HANDOFF_DIR) $(foreach row,$(HANDOFF_ROWS),'$(row)')
 
 # PIN ORDER
 # The tables in doc/ are written from the routed layouts and committed. The
 # floorplan check holds the placed pins to them.
-pin-order: $(LANE_BUILD)/6_final.def $(TOP_BUILD)/6_final.def
-	python3 flow/pin_order.py $(LANE_BUILD)/6_final.def --out doc/pin_order_rdr_lane.rst --command "make pin-order"
-	python3 flow/pin_order.py $(TOP_BUILD)/6_final.def --out doc/pin_order_$(TOP).rst --command "make pin-order"
+pin-order: $(FINAL_LANE)/6_final.def $(FINAL_TOP)/6_final.def
+	python3 flow/pin_order.py $(FINAL_LANE)/6_final.def --out doc/pin_order_rdr_lane.rst --command "make pin-order"
+	python3 flow/pin_order.py $(FINAL_TOP)/6_final.def --out doc/pin_order_$(TOP).rst --command "make pin-order"
 
 # The floorplan check must fail on a lane table with one pin moved by a track
 # and on a top table with two neighbouring pins swapped.
@@ -140,6 +144,6 @@ include checks/liberty_check.mk
 # The README and the specification show small copies of both layout pictures,
 # made from the routed layouts' pictures.
 .PHONY: doc-images
-doc-images: $(TOP_BUILD)/6_final.png $(LANE_BUILD)/reports/rdr_lane.png
-	magick $(TOP_BUILD)/6_final.png -resize 420x doc/images/calcite_rdr.png
+doc-images: $(FINAL_TOP)/6_final.png $(LANE_BUILD)/reports/rdr_lane.png
+	magick $(FINAL_TOP)/6_final.png -resize 420x doc/images/calcite_rdr.png
 	magick $(LANE_BUILD)/reports/rdr_lane.png -resize 320x doc/images/rdr_lane.png

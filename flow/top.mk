@@ -133,25 +133,28 @@ $(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/4_cts.stamp
 LANE_GDS ?= $(wildcard $(LANE_BUILD)/6_final.gds)
 TOP_GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(LANE_GDS)
 
-TOP_GDS_INPUTS = $(TOP_BUILD)/6_final.def flow/top/merge_gds.py $(TOP_GDS_FILES) $(LANE_LEF)
-$(TOP_BUILD)/6_final.gds.stamp: $(TOP_GDS_INPUTS) FORCE
-	$(call stamp,$(TOP_GDS_INPUTS),PLATFORM_DIR)
+# GDS and picture of a routed top: its folder, log folder and label
+define top_layout_rules
+$(1)/6_final.gds.stamp: $(1)/6_final.def flow/top/merge_gds.py $$(TOP_GDS_FILES) $$(LANE_LEF) FORCE
+	$$(call stamp,$(1)/6_final.def flow/top/merge_gds.py $$(TOP_GDS_FILES) $$(LANE_LEF),PLATFORM_DIR)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.stamp
-	@echo "top: GDS -> $@"
-	@klayout -zz -r flow/top/merge_gds.py -rd def=$(TOP_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(LANE_LEF))" -rd gds="$(abspath $(TOP_GDS_FILES))" > $(TOP_LOGS)/6_final_gds.log 2>&1 \
-	  || (tail -20 $(TOP_LOGS)/6_final_gds.log; exit 1)
+$(1)/6_final.gds: $(1)/6_final.gds.stamp
+	@echo "$(3): GDS -> $$@"
+	@klayout -zz -r flow/top/merge_gds.py -rd def=$(1)/6_final.def -rd out=$$@ -rd tech=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$$(abspath $$(TECH_LEF) $$(CELL_LEFS) $$(LANE_LEF))" -rd gds="$$(abspath $$(TOP_GDS_FILES))" > $(2)/6_final_gds.log 2>&1 \
+	  || (tail -20 $(2)/6_final_gds.log; exit 1)
 
-TOP_PICTURE_INPUTS = $(TOP_BUILD)/6_final.def flow/top/picture.tcl
-$(TOP_BUILD)/6_final.png.stamp: $(TOP_PICTURE_INPUTS) FORCE
-	$(call stamp,$(TOP_PICTURE_INPUTS),PLATFORM_DIR)
+$(1)/6_final.png.stamp: $(1)/6_final.def flow/top/picture.tcl FORCE
+	$$(call stamp,$(1)/6_final.def flow/top/picture.tcl,PLATFORM_DIR)
 
-$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.png.stamp
-	@echo "top: picture -> $@"
-	@QT_QPA_PLATFORM=offscreen TOP_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" STAGE_INPUT=$(TOP_BUILD)/6_final.def STAGE_OUTPUT=$@ \
-	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/6_final_png.log 2>&1 \
-	  || (tail -20 $(TOP_LOGS)/6_final_png.log; exit 1)
+$(1)/6_final.png: $(1)/6_final.png.stamp
+	@echo "$(3): picture -> $$@"
+	@QT_QPA_PLATFORM=offscreen TOP_LEF_FILES="$$(TECH_LEF) $$(CELL_LEFS) $$(LANE_LEF)" STAGE_INPUT=$(1)/6_final.def STAGE_OUTPUT=$$@ \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(2)/6_final_png.log 2>&1 \
+	  || (tail -20 $(2)/6_final_png.log; exit 1)
+endef
+
+$(eval $(call top_layout_rules,$(TOP_BUILD),$(TOP_LOGS),top))
 
 # SIGN-OFF, EARLY
 # The configuration names the routed lane's hand-off views, so the lane is
@@ -193,13 +196,15 @@ top-signoff-ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(TOP)
 
 # The parts run in this order, each timed, and the first failure stops the run.
+# CI places the top only, so its scan shift check reads the placed top.
 CI_PARTS = top-signoff-ci ci-flow top-early top-check top-check-bad pin-order-bad four-state four-state-bad \
   scan-shift scan-shift-bad units units-bad bench-sim
+CI_SETTINGS = SCAN_SHIFT_TOP=$(TOP_BUILD)/3_place.v
 
 ci:
 	@for part in $(CI_PARTS); do \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$part || { echo "ci: $$part failed"; exit 1; }; \
+	  $(MAKE) --no-print-directory $$part $(CI_SETTINGS) || { echo "ci: $$part failed"; exit 1; }; \
 	  echo "ci: $$part took $$(( $$(date +%s) - start )) s"; \
 	done
 
@@ -207,20 +212,25 @@ $(TOP_LOGS) $(TOP_REPORTS) $(LANE_VIEWS):
 	mkdir -p $@
 
 # SIGN-OFF
-# Every level from a clean build to GDS and hand-off views, the sign-off
-# command on each, lane first because the top's levels check reads its
-# report, then the project's own checks on the result. Each part runs even
-# when an earlier one fails, and the target fails if any did. A release run
-# passes --release with the flags.
+# Every level from a clean build to GDS, the ECO of both and the hand-off
+# views, the sign-off command on each level as released and as handed over,
+# lanes first because each top's levels check reads its lane's report, then
+# the project's own checks on the result. The runs go one after the other,
+# since each writes its figures to runs/signoff.csv. Each part runs even when
+# an earlier one fails, and the target fails if any did. A release run passes
+# --release with the flags.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 6
-SIGNOFF_CHECKS = top-check flat-timing hierarchy-checks liberty-check handoff-gds-check scan-shift four-state
+SIGNOFF_CONFIGS = rdr_lane rdr_lane_eco $(TOP) $(TOP)_eco
+SIGNOFF_CHECKS = top-check flat-timing eco-check eco-check-bad eco-lane-check hierarchy-checks liberty-check \
+  handoff-gds-check scan-shift four-state
 
 signoff:
 	@status=0; \
 	$(MAKE) all || status=1; \
-	signoff run signoff/rdr_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
 	done; \

@@ -2,10 +2,13 @@
 # The chain trace gives each chain's length and polarity, and the testbench
 # checks a shifted pattern against them at every scan output. The top runs with
 # the lane's netlist inside. The tools' make include must define simulate, a
-# call with the top module and the sources.
+# call with the top module and the sources. The netlists are those handed
+# over: the routed lane's and the top's after its ECO, with every hold buffer
+# and change after placement. CI, which places the top only, checks its placed
+# netlist.
 SCAN_SHIFT_DIR ?= build/checks/scan_shift
-SCAN_SHIFT_LANE ?= build/rdr_lane/3_place.v
-SCAN_SHIFT_TOP ?= build/calcite_rdr/3_place.v
+SCAN_SHIFT_LANE ?= build/rdr_lane/6_final.v
+SCAN_SHIFT_TOP ?= $(FINAL_TOP)/6_final.v
 SCAN_SHIFT_PLATFORM ?= $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
 SCAN_SHIFT_MODELS = $(wildcard rtl/macros/*.sv) checks/scan_shift/scan_shift_driver.sv
 
@@ -26,7 +29,7 @@ endef
 scan-shift:
 	@$(if $(value simulate),true,echo "scan shift: the tools' make include defines no simulate command"; exit 1)
 	@for netlist in $(SCAN_SHIFT_LANE) $(SCAN_SHIFT_TOP); do \
-	  test -f $$netlist || { echo "scan shift: $$netlist is missing; place both levels first"; exit 1; }; done
+	  test -f $$netlist || { echo "scan shift: $$netlist is missing; build both levels first"; exit 1; }; done
 	$(call scan_shift_level,rdr_lane,scan_shift_lane_tb,--netlist $(SCAN_SHIFT_LANE))
 	$(call scan_shift_level,calcite_rdr,scan_shift_top_tb,--netlist $(SCAN_SHIFT_TOP) --block rdr_lane=$(SCAN_SHIFT_LANE))
 

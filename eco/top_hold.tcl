@@ -1,0 +1,223 @@
+# HOLD ECO ON THE RELEASED TOP
+# Starts from the released top's routed layout and puts one delay cell ahead
+# of each load pin that the target list names: the capture of a top endpoint
+# whose hold at FF is thin in flat timing, or the top's loads of a lane
+# output whose hold leaves the lane less outside than its constraint set
+# gives. Every cell of the start keeps its place: only the new cells are
+# legalised, the nets that they split are routed again, and fill is put back.
+set ::clock_tree_built 1
+source [file join [file dirname [file normalize [info script]]] .. flow top load.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+set reports $::env(STAGE_REPORT_DIR)
+set delay_cell $::env(ECO_DELAY_CELL)
+
+proc report_slack {report label} {
+  set channel [open $report a]
+  foreach corner {slow fast} {
+    foreach {check side} {setup max hold min} {
+      puts $channel [format "%-30s %-6s %-6s WNS %9.1f ps  TNS %11.1f ps" $label $corner $check \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_corner $corner] $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_corner $corner] $side]]]
+    }
+  }
+  close $channel
+}
+file delete $reports/eco_slack.rpt
+
+# TARGETS
+# Each line: kind (endpoint or port), the pin's full name, and the reason.
+proc target_rows {path} {
+  set channel [open $path]
+  set rows {}
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] < 3 || [lindex $fields 0] ni {endpoint port}} {
+      error "eco: unreadable target line: $line"
+    }
+    lappend rows $fields
+  }
+  close $channel
+  if {[llength $rows] == 0} {
+    error "eco: the target list $path is empty"
+  }
+  return $rows
+}
+
+# A pin of the database by its full name, instance and pin split at the last
+# slash
+proc find_iterm {name} {
+  set cut [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $name"
+  }
+  return $iterm
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc sta_pin {iterm} {
+  set pin [sta::find_pin [iterm_name $iterm]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: the timer has no pin [iterm_name $iterm]"
+  }
+  return $pin
+}
+
+# Mean place of a set of pins, in database units
+proc pins_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] px py
+    }
+    incr x $px
+    incr y $py
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# The fence that holds a point, or the nearest one; new cells join it, so
+# that legalisation keeps them beside the loads that they serve.
+proc fence_for {x y} {
+  set best NULL
+  set best_distance {}
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      set distance [box_distance $x $y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best [[ord::get_db_block] findGroup [$region getName]]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# START
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_slack $reports/eco_slack.rpt "release, extracted"
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {![string match {FILLER*} [[$inst getMaster] getName]] && ![string match {DECAP*} [[$inst getMaster] getName]]} {
+    lappend start_cells [list $inst [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# INSERTION
+# The delay cell goes at the loads' centre, so that the added delay stays on
+# the top's side of the path.
+set added {}
+set changed_nets {}
+set count 0
+foreach row [target_rows $::env(ECO_TARGETS)] {
+  lassign $row kind name reason
+  set iterm [find_iterm $name]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "eco: $name is on no net"
+  }
+  if {$kind eq "endpoint"} {
+    set loads [list $iterm]
+  } else {
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && [[$other getInst] getName] ne [[$iterm getInst] getName]} {
+        lappend loads $other
+      }
+    }
+    if {[llength $loads] == 0} {
+      error "eco: the net of $name has no load in the top"
+    }
+  }
+  lassign [pins_centre $loads] x y
+  insert_buffer -buffer_cell $delay_cell -load_pins [lmap load $loads {sta_pin $load}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_hold_ -net_name eco_hold_net_
+  # The new cell drives the loads now. The command may append a number to
+  # the name that it is given.
+  set inst NULL
+  foreach other [[[lindex $loads 0] getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set inst [$other getInst]
+    }
+  }
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $delay_cell || ![string match eco_hold_* [$inst getName]]} {
+    error "eco: no delay cell drives the loads of $name"
+  }
+  set fence [fence_for $x $y]
+  if {$fence ne "NULL"} {
+    $fence addInst $inst
+  }
+  lappend added $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend changed_nets [[$iterm getNet] getName]
+    }
+  }
+  puts [format "eco: %-12s %-44s %s" [$inst getName] $name $reason]
+  incr count
+}
+puts "eco: $count delay cells added"
+
+# LEGALISATION
+# The start's cells are locked, so only the new cells move.
+foreach entry $start_cells {
+  [lindex $entry 0] setPlacementStatus LOCKED
+}
+detailed_placement
+foreach entry $start_cells {
+  lassign $entry inst status location orient
+  $inst setPlacementStatus $status
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    error "eco: [$inst getName] of the start moved in legalisation"
+  }
+}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts [format "eco: %-12s placed at %.3f %.3f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+check_placement -verbose
+
+# ROUTING
+# The split nets lose their wires and are routed again with the new ones.
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# FILL
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+write_stage
+write_verilog -remove_cells [get_lib_cells -quiet {*/FILLER* */DECAP* */TAPCELL*}] [file rootname $::env(STAGE_OUTPUT)].v
+
+# EXTRACTED TIMING
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_slack $reports/eco_slack.rpt "eco, extracted"
+report_checks -path_delay min -through [lmap inst $added {get_pins [$inst getName]/A}] -group_path_count 1000 \
+  -endpoint_path_count 1 -corner fast -fields {slew cap} > $reports/eco_hold.rpt

@@ -1,0 +1,29 @@
+# The top as handed over with release 1.2: the released top after its hold
+# ECO (eco/top_hold.tcl), with the lane as handed over.
+include = ["signoff/calcite_rdr.limits.toml", "signoff/calcite_rdr.common.toml"]
+
+[vars]
+lane = "build/rdr_lane_eco"
+
+[files]
+synth = "build/calcite_rdr/1_synth.v"
+def = "build/calcite_rdr_eco/6_final.def"
+gds = "build/calcite_rdr_eco/6_final.gds"
+
+# HARDENED LANE
+# The lane's views from its corrected constraint set, and that set's own
+# sign-off run
+[[macro]]
+name = "rdr_lane"
+lef = "$lane/views/rdr_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/views/rdr_lane_ss.lib", typical = "$lane/views/rdr_lane_tt.lib", fast = "$lane/views/rdr_lane_ff.lib" }
+report = "build/signoff/rdr_lane_eco/report.json"
+
+# The ECO adds delay cells and nothing else: every cell of the released top
+# keeps its place and its connections but for the nets that the new cells
+# split, and the ports, pins, outline and clock tree are the release's.
+[frozen]
+start = "build/calcite_rdr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+reason = "hold ECO on the released top: delay cells at the cause of its thinnest hold paths in flat timing"

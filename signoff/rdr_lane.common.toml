@@ -1,0 +1,84 @@
+# The lane's sign-off settings that every build of it shares: port budgets,
+# memories, scan and coverage. Each configuration that includes this file
+# names its own files and constraint sets.
+design = "designs/rdr_lane.json"
+
+# Lane port budgets, rebudgeted once from flat timing of the assembled top
+# (run record rebudget). The first entry holds the least that any group
+# needs, and each group's own entry tightens it to the constraint set's
+# figures.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.040, 0.345]
+output_ns = [0.035, 0.335]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [-0.020, 0.565]
+output_ns = [0.030, 0.625]
+
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+output_ns = [-0.005, 0.570]
+
+[[timing.port]]
+name = "cand_*"
+modes = ["func"]
+input_ns = [0.0, 0.345]
+output_ns = [-0.005, 0.335]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.040, 0.480]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.005, 0.550]
+output_ns = [0.035, 0.640]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [-0.005, 0.550]
+
+# Shift mode gives each port 40% of its 10 ns period, which leaves 2 ns for
+# the test-mode paths from rst_n to the ready and valid outputs.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# COVERAGE
+# No input reaches the estimator's default state arm.
+[[coverage.exclude]]
+module = "rdr_shift_est"
+text = ["default: begin"]
+reason = "the estimator's state register holds only its thirteen named codes from reset on, so no input reaches the default arm"
