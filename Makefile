@@ -1,5 +1,7 @@
 DESIGN ?= rdr_lane
-THREADS ?= 4
+# The flow's results repeat exactly at a fixed thread count; the release
+# figures are from builds at 6.
+THREADS ?= 6
 
 LEVEL = $(if $(filter rdr_lane,$(DESIGN)),lane,top)
 LEVEL_DIR = flow/$(LEVEL)
