@@ -27,3 +27,16 @@ report = "build/signoff/rdr_lane_eco/report.json"
 start = "build/calcite_rdr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 reason = "hold ECO on the released top: delay cells at the cause of its thinnest hold paths in flat timing"
+
+# THE ECO'S TARGETS
+# Hold at FF at least 5 ps, and setup at SS no more than 5 ps below release
+# 1.1's +130.0 ps, as this sign-off times the top against the lane's views.
+# The same targets in flat timing, through every lane copy and port, are
+# judged by make eco-check.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.125

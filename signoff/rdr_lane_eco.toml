@@ -25,3 +25,14 @@ sdc = ["eco/rdr_lane.shift.sdc"]
 start = "build/rdr_lane/6_final.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "a constraint-only change: the lane's constraint set takes the source latency that the released top delivers"
+
+# THE ECO'S TARGETS
+# The corrected source latency moves no path: setup at SS no more than 5 ps
+# below release 1.1's +16.0 ps, and hold at FF at least 5 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.011
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
