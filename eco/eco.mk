@@ -165,3 +165,11 @@ eco-lane-check-bad: $(LANE_BUILD)/6_final.def
 	  && { cat $(ECO_CHECK_DIR)/lane_bad.log; echo "a lane with one cell moved passed"; exit 1; }; \
 	  grep -q "^FAIL  6_final.def differs" $(ECO_CHECK_DIR)/lane_bad.log || { cat $(ECO_CHECK_DIR)/lane_bad.log; exit 1; }; \
 	  echo "a lane with one cell moved fails the layout check as expected"
+
+# RUN RECORD
+# The ECO's targets with their flat figures before and after, for the run
+# record (runs/eco_targets.rst, committed with its generator).
+.PHONY: eco-record
+eco-record: $(ECO_TARGETS) $(ECO_RELEASE_TABLES)
+	python3 eco/targets.py record --targets $(ECO_TARGETS) --release $(ECO_RELEASE_FLAT) --eco $(FLAT_DIR) \
+	  --out runs/eco_targets.rst
