@@ -1,9 +1,10 @@
 Pin order of calcite_rdr
 ========================
 
-This table is generated from the routed layout (build/calcite_rdr/6_final.def)
-by ``make pin-order``, and it is not edited by hand. The floorplan check holds
-the placed pins to it, so the layout and this table cannot drift apart.
+This table is generated from the routed layout
+(build/calcite_rdr_eco/6_final.def) by ``make pin-order``, and it is not edited
+by hand. The floorplan check holds the placed pins to it, so the layout and this
+table cannot drift apart.
 
 The outline is 314.01 x 386.37 um. Positions are the centres of the pin shapes
 in um from the lower left corner. The edges follow in the order south, east,
