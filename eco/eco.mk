@@ -167,9 +167,14 @@ eco-lane-check-bad: $(LANE_BUILD)/6_final.def
 	  echo "a lane with one cell moved fails the layout check as expected"
 
 # RUN RECORD
-# The ECO's targets with their flat figures before and after, for the run
-# record (runs/eco_targets.rst, committed with its generator).
+# The ECO's targets with their flat figures before and after, and the worst
+# slack through each lane port of each copy before and after, for the run
+# record (runs/eco_targets.rst and runs/eco_port_slack.rst, committed with
+# their generators).
 .PHONY: eco-record
 eco-record: $(ECO_TARGETS) $(ECO_RELEASE_TABLES)
 	python3 eco/targets.py record --targets $(ECO_TARGETS) --release $(ECO_RELEASE_FLAT) --eco $(FLAT_DIR) \
 	  --out runs/eco_targets.rst
+	python3 checks/hierarchy.py ports --ss $(FLAT_DIR)/flat_ss_ports.tsv --ff $(FLAT_DIR)/flat_ff_ports.tsv \
+	  --before-ss $(ECO_RELEASE_FLAT)/flat_ss_ports.tsv --before-ff $(ECO_RELEASE_FLAT)/flat_ff_ports.tsv \
+	  --out runs/eco_port_slack.rst
