@@ -157,56 +157,57 @@ slack signs; its figures are in the history of this file.
 The final assembly against the revised set
 ------------------------------------------
 
-``checks/hierarchy.py budgets`` on the final assembly gives the external delay
-that the top now leaves each group, against the revised set:
+The figures below are from ``checks/hierarchy.py budgets`` on flat timing of
+two builds: release 1.1 (commit 0c3d7a9, its top routed on the LVT trunk),
+and the assembly as handed over with release 1.2, after the hold ECO on that
+top (run record *Hold ECO of the released top*). The ECO changes no clock and
+no path inside a lane, so only the groups that it delays move.
 
-=============  ===============  ========  ======================  ======
-group          delay            measured  worst port              set
-=============  ===============  ========  ======================  ======
-pix\_ inputs   input -max, SS   479.0     u_lane0/pix_trailer[10] 565
-pix\_ inputs   input -min, FF   40.3      u_lane1/pix_data[11]    -20
-pix_ready      output -max, SS  529.5     u_lane2/pix_ready       625
-pix_ready      output -min, FF  50.1      u_lane3/pix_ready       30
-cand\_ outputs output -max, SS  172.9     u_lane3/cand_data[55]   335
-cand\_ outputs output -min, FF  -7.1      u_lane2/cand_data[56]   -5
-cand_ready     input -max, SS   277.8     u_lane1/cand_ready      345
-cand_ready     input -min, FF   49.3      u_lane2/cand_ready      0
-est\_ outputs  output -max, SS  468.0     u_lane0/est_valid       570
-est\_ outputs  output -min, FF  -1.7      u_lane2/est_shift_x[0]  -5
-rst_n          input -max, SS   348.1     u_lane0/rst_n           480
-rst_n          input -min, FF   100.1     u_lane0/rst_n           40
-scan and test  input -max, SS   503.7     u_lane1/scan_in[1]      550
-scan and test  input -min, FF   61.9      u_lane3/scan_in[0]      -5
-scan_out       output -max, SS  502.4     u_lane1/scan_out[0]     640
-scan_out       output -min, FF  48.3      u_lane3/scan_out[1]     35
-clk pin        arrival, SS      217.1     u_lane0                 170
-=============  ===============  ========  ======================  ======
+=============  ===============  ===========  ======  ======================  ======
+group          delay            release 1.1  ECO     worst port, ECO         set
+=============  ===============  ===========  ======  ======================  ======
+pix\_ inputs   input -max, SS   508.9        508.9   u_lane2/pix_data[13]    565
+pix\_ inputs   input -min, FF   41.8         41.8    u_lane0/pix_header[23]  -20
+pix_ready      output -max, SS  550.4        550.4   u_lane1/pix_ready       625
+pix_ready      output -min, FF  49.9         49.9    u_lane3/pix_ready       30
+cand\_ outputs output -max, SS  171.8        178.0   u_lane3/cand_data[61]   335
+cand\_ outputs output -min, FF  -8.3         -2.0    u_lane2/cand_data[37]   -5
+cand_ready     input -max, SS   287.1        287.1   u_lane0/cand_ready      345
+cand_ready     input -min, FF   50.6         50.6    u_lane2/cand_ready      0
+est\_ outputs  output -max, SS  487.4        487.4   u_lane1/est_valid       570
+est\_ outputs  output -min, FF  -3.3         -2.0    u_lane2/est_shift_x[4]  -5
+rst_n          input -max, SS   355.5        355.5   u_lane3/rst_n           480
+rst_n          input -min, FF   97.3         97.3    u_lane0/rst_n           40
+scan and test  input -max, SS   520.8        520.8   u_lane0/scan_in[1]      550
+scan and test  input -min, FF   59.3         59.3    u_lane3/scan_in[1]      -5
+scan_out       output -max, SS  522.7        522.7   u_lane1/scan_out[0]     640
+scan_out       output -min, FF  50.3         50.3    u_lane3/scan_out[1]     35
+clk pin        arrival, SS      220.7        220.7   u_lane0                 221
+=============  ===============  ===========  ======  ======================  ======
 
-Every port group stays inside the revised set but one: the ``cand_``
-outputs need -7.1 ps of hold outside against the set's -5 ps at
-``u_lane2/cand_data[56]``, so in that place the set is kinder to the lane
-than the assembly by 2.1 ps. The top lost the hold buffers that its route
-stage had put on those paths (run record *Clock trees of SLVT buffers*).
-Flat timing still gives +11.8 ps or more of hold through every ``cand_``
-port. Intermediate builds missed other groups by up to 12.9 ps (``scan_in``
-with an SLVT top tree), so the figures move by that much from build to build
-of the top. The rebudget is made once, and we list the miss rather than
-revise the set again.
+In release 1.1 the ``cand_`` outputs needed -8.3 ps of hold outside at
+``u_lane2/cand_data[46]`` against the set's -5 ps, so in that copy the set
+was kinder to the lane than the assembly. The rebudget is made once, and the
+set is not revised again: the ECO put a delay cell on the top's side of
+every lane output within 3 ps of its budget, and every group of every copy
+now lies inside the set (``make eco-check`` judges each port of each copy).
+Flat hold through the ``cand_`` ports is +17.0 ps or more after the ECO
+(+11.0 ps before).
 
-The clock pin is the other exception. The set's source latency of 170 ps came
-from the first build with the SLVT trunk (168.8 ps), and the final LVT trunk
-reaches the lane pins at 217.1 ps. The source latency moves only the lane's
-own report of its insertion delay, which reads 48 ps short, since every port
-delay counts from the mean register arrival. Raising it to 220 ps reran the
-lane's flow, which then came out with 1,841 hold buffers and 53.4%
-utilisation, so the set keeps 170 ps and flat timing gives the insertion
-delay (466.5 ps at SS).
+The set's source latency of 170 ps came from the first build with the SLVT
+trunk (168.8 ps), and the final LVT trunk reaches the lane pins at up to
+220.7 ps. Raising it in the lane's own flow had rerun that flow (1,841 hold
+buffers, 53.4% utilisation), so it is corrected as a constraint-only change
+on the frozen lane instead: the set handed over, in ``eco/``, has 221 ps,
+and the lane's layout is not rebuilt. Every port delay counts from the mean
+register arrival, so the source latency moves no path; the lane's sign-off
+reports its clock latency 51 ps later (450.5 ps against 399.5 ps), and
+nothing else.
 
 Open items
 ----------
 
-- The ``cand_`` outputs' hold, -7.1 ps outside against the set's -5 ps.
-- The source latency of the set, 170 ps against the 217.1 ps measured.
 - Not run on this build: a second rebudget. The earlier open items of this
   record (``scan_out`` at half a period, 15 ps of insertion margin, lane
-  utilisation above 53%) were closed by the clock-tree rebuild.
+  utilisation above 53%) were closed by the clock-tree rebuild; the
+  ``cand_`` outputs' hold and the source latency by the ECO of release 1.2.
