@@ -9,7 +9,10 @@ carries the top logic.
 
 The block is 314.01 x 386.37 um, with lanes of 136 x 188 um. Figures in these
 notes come from the build of the release commit named in the README, through
-``make all`` and ``make flat-timing``, unless a run record is named.
+``make all`` and ``make flat-timing``, unless a run record is named. The block
+is handed over as release 1.2: the layouts of release 1.1 after an ECO that
+adds 30 delay cells to the top and corrects the source latency of the lane's
+constraint set (run record *Hold ECO of the released top*).
 
 Clocks
 ======
@@ -71,11 +74,17 @@ Resets are asynchronous. ``scan_en`` and ``test_mode`` are static in ``func``,
 and the scan ports keep 94 ps outside there. In ``shift`` every port has 4 ns
 of its 10 ns period outside. The top's views were checked against flat timing
 at SS and FF (``make liberty-check``): the setup and hold arcs of all 332
-``in_``, ``out_`` and ``s_axil_`` ports agree within 1.0 ps.
+``in_``, ``out_`` and ``s_axil_`` ports agree within 1.0 ps. In flat timing
+with 0 ps of minimum delay at every input, hold at FF inside the block is at
+least +8.2 ps; ``out_ready``'s capture in the merge has +13.4 ps.
 
 The lanes' ports are internal. Their constraint set, rebudgeted once from
-flat timing, is part of the hand-off (``constraints/rdr_lane.*.sdc``, run
-record *Lane port rebudget from flat timing*).
+flat timing, is part of the hand-off as ``eco/rdr_lane.*.sdc`` (run record
+*Lane port rebudget from flat timing*). It is the set of ``constraints/``
+with a source latency of 221 ps, the latest arrival of the top's ``clk`` at a
+lane's clock pin at SS (208.7 to 220.7 ps), so that a lane's own report of
+its clock latency counts the whole insertion. Every port of every lane copy
+lies within the set in flat timing of the assembly (``make eco-check``).
 
 Pins and floorplan
 ==================
@@ -141,16 +150,18 @@ chains                     clock        flops each  polarity
 Shift runs with ``test_mode`` and ``scan_en`` high at 10 ns. The chains are
 stitched by clock leaf after the clock tree and invert at every flop, so a
 chain's polarity follows its length, which the final netlist gives. The
-project's scan shift check traces and shifts every chain of both netlists.
+project's scan shift check traces and shifts every chain of both final netlists.
 ``test_mode`` also hands the resets from the pins to the synchronized levels
 and the lanes, and the top's units take them one ``clk`` edge later.
 
 Hand-off views
 ==============
 
-``make all`` builds both levels and ``make handoff`` gathers their views in
-``build/handoff/`` with a manifest that names each file, its level, the
-commit and the stage that made it.
+``make all`` builds both levels and their ECO, and ``make handoff`` gathers
+the views as handed over in ``build/handoff/`` with a manifest that names
+each file, its level, the commit and the stage that made it. The lane's
+views come from its released layout and the corrected constraint set; the
+top's from its layout after the hold ECO.
 
 =======================  =====================================  ===========================================
 view                     ``rdr_lane``                           ``calcite_rdr``
@@ -163,7 +174,8 @@ Liberty                  SS, TT, FF                             SS, TT, FF, agai
 netlist                  final, with scan chains, and one       final, with scan chains, and one with
                          with supply connections                supply connections
 SPEF                     one, from the final stage              one, from the views stage
-SDC                      ``func`` and ``shift`` sets            ``func`` and ``shift`` sets
+SDC                      ``func`` and ``shift`` sets of         ``func`` and ``shift`` sets
+                         ``eco/``
 pin order                ``doc/pin_order_rdr_lane.rst``         ``doc/pin_order_calcite_rdr.rst``
 =======================  =====================================  ===========================================
 

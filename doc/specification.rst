@@ -404,9 +404,11 @@ Clock tree budgets
   trees of the first builds spent 240 ps in the trunk and 342 ps in the lane
   (run record *Clock trees of SLVT buffers*). The trunk now reaches the lane
   clock pins 136 to 150 ps after the clock port, and a lane's latest flop
-  261 ps after its pin, both at SS. The lane's constraint set gives it
+  261 ps after its pin, both at SS. The lane's constraint set gave it
   170 ps as source latency, the trunk latency of the first build with these
-  trees, rounded up.
+  trees, rounded up. The final LVT trunk reaches the lane pins at up to
+  220.7 ps, and the set handed over with release 1.2 (``eco/``) gives 221 ps
+  (run record *Hold ECO of the released top*).
 - SRAM clock pins were planned up to 50 ps ahead of the registers that feed
   them. The clock tree builds the lead as skew, and on the routed lane it comes
   to at most 40 ps at SS. That covers most of the macros' input hold without
@@ -618,10 +620,15 @@ pixels at R = 2, on both axes and both signs.
 Implementation state
 ====================
 
-Both levels are built from RTL to GDS and hand-off views by ``make all``, with
-the lane at 136 x 188 um and the top at 314.01 x 386.37 um. The figures below
-are from the release build (commit 0c3d7a9): the flow's reports, the
-project's own checks and the sign-off runs of the release record.
+Both levels are built from RTL to GDS by ``make all``, with the lane at
+136 x 188 um and the top at 314.01 x 386.37 um, and then taken through the
+ECO of release 1.2: the lane keeps its layout and takes a constraint set
+with the source latency that the top delivers, and the top gets 30 delay
+cells against its thinnest hold paths in flat timing (run record *Hold ECO
+of the released top*). The hand-off views come from the levels after the
+ECO. The figures below are from the release build of commit f408536: the
+flow's reports, the project's own checks and the sign-off runs of the
+release record, for the levels as handed over.
 
 =====================================  ===============  ===============
 figure                                 ``rdr_lane``     ``calcite_rdr``
@@ -629,11 +636,12 @@ figure                                 ``rdr_lane``     ``calcite_rdr``
 cells after synthesis                  22,995           12,840
 cells placed                           24,587           14,209
 cells routed                           26,054           17,143
+cells after the ECO                    26,054           17,173
 routed utilisation                     52.88%           -
 setup at SS, sign-off                  +16.0 ps         +130.0 ps
-hold at FF, sign-off                   +6.0 ps          +5.4 ps
+hold at FF, sign-off                   +6.0 ps          +8.7 ps
 static IR drop, worst rail             0.474%           1.20%
-flat setup / hold, worst instance      +23.7 / +9.1 ps  +125.3 / +0.4 ps
+flat setup / hold, worst instance      +23.7 / +9.1 ps  +125.3 / +8.2 ps
 =====================================  ===============  ===============
 
 Flat timing gives 471.2 ps of insertion delay at SS and 39.4 ps of skew

@@ -262,8 +262,24 @@ seen to fail on a bad input.
    * - scan shift
      - Traces every chain in the netlist for length and polarity and shifts a
        pattern through it, two chains in the lane and ten at the top with the
-       lane's netlist inside. It runs on netlists only.
-     - a flop with its scan enable low, a chain cut at a scan input
+       lane's netlist inside. It runs on the netlists as handed over: the
+       routed lane's and the top's after its ECO, with every hold buffer added
+       after placement. CI, which places the top only, runs it on the placed
+       top.
+     - a flop with its scan enable low, a chain cut at a scan input (both in
+       the routed lane's netlist)
+   * - ECO targets
+     - ``make eco-check``: flat timing of the assembly as handed over against
+       that of release 1.1. Hold at FF at least 5 ps in the top and each lane
+       copy; setup at SS no more than 5 ps worse in the top, each copy and
+       each port group of each copy; every lane port of every copy within the
+       lane's constraint set; the set's source latency true of the clock's
+       arrival at the lane pins. ``make eco-lane-check`` holds the lane's
+       layout files to the release's, byte for byte.
+     - ``make eco-check-bad``: the released assembly with the released set
+       (fails the top's hold, the ``cand_`` outputs of ``u_lane2`` and the
+       source latency); ``make eco-lane-check-bad``: a lane DEF with one cell
+       moved
    * - flat timing
      - Links the top's netlist with each lane copy's netlist and parasitics,
        one corner a session. It reports slack per instance, the port slack
