@@ -50,3 +50,43 @@ unset and ``THREADS=8`` on an otherwise idle machine, and passed in 915 s,
     ...
     ci: bench-sim took 24 s
     CI exit 0 after 915 s
+
+Release 1.2
+-----------
+
+Since release 1.2 ``make`` runs 6 threads unless told otherwise, so CI runs
+at 6. A clean clone of commit f408536 beside the specification's lock ran
+``.ci/run`` once, without interruption, with ``HOME`` unset and the default
+thread count. The machine was not idle: the release build of the same
+commit (``make signoff THREADS=6 SIGNOFF_CORES=10``) ran beside it from the
+start, first its flow with 6 threads and, from the ninth minute on, the
+lane's sign-off run with 10 cores. The run passed::
+
+    ci: top-signoff-ci took 614 s
+    ci: ci-flow took 164 s
+    ci: top-early took 177 s
+    ...
+    ci: bench-sim took 38 s
+    CI exit 0 after 1091 s
+
+==============================================  =======  ======
+part                                            seconds  share
+==============================================  =======  ======
+sign-off lock, design, bench, coverage, mutants 614      56%
+lane flow to placement, early run, equivalence  164      15%
+top flow to placement, lane's routed views,     177      16%
+top early run
+floorplan check and its two bad inputs          42       4%
+four-state and scan shift checks, bad inputs    31       3%
+unit testbenches and their bad inputs           24       2%
+top bench in the simulator with the bank check  38       3%
+total                                           1,091    100%
+==============================================  =======  ======
+
+The run took 18.2 minutes, within the 20 minutes that CI aims at, on a
+loaded machine. The floorplan row holds ``top-check`` (29 s),
+``top-check-bad`` (3 s) and ``pin-order-bad`` (10 s). The lock check passed,
+as the clone stood beside the lock. The scan shift check
+reads the routed lane's netlist and the placed top's, since CI does not
+route the top. Every check that the requirements place in CI stays in.
+
