@@ -35,6 +35,16 @@ record links to it.
 24  top      0c3d7a9                   sign-off   +130.0    0        +5.4     -         0      2,565      Release 1.1
 25  lane     0c3d7a9                   release    +16.0     0        +6.0     -         0      4,896      Release 1.1
 26  top      0c3d7a9                   release    +130.0    0        +5.4     -         0      2,565      Release 1.1
+27  lane     40f617a, ECO              sign-off   +16.0     0        +6.0     -         0      4,896      Hold ECO of the released top
+28  top      40f617a, ECO              sign-off   +130.0    0        +8.7     -         0      2,567      Hold ECO of the released top
+29  lane     f408536                   sign-off   +16.0     0        +6.0     -         0      4,896      Release 1.2
+30  lane     f408536, ECO              sign-off   +16.0     0        +6.0     -         0      4,896      Release 1.2
+31  top      f408536                   sign-off   +130.0    0        +5.4     -         0      2,565      Release 1.2
+32  top      f408536, ECO              sign-off   +130.0    0        +8.7     -         0      2,567      Release 1.2
+33  lane     f408536                   release    +16.0     0        +6.0     -         0      4,896      Release 1.2
+34  lane     f408536, ECO              release    +16.0     0        +6.0     -         0      4,896      Release 1.2
+35  top      f408536                   release    +130.0    0        +5.4     -         0      2,565      Release 1.2
+36  top      f408536, ECO              release    +130.0    0        +8.7     -         0      2,567      Release 1.2
 ==  =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
@@ -48,4 +58,10 @@ passed so far. Run 12's IR figure left the lanes out (run record *Clock
 trees of SLVT buffers*). Run 20's figures are the flow's, after detailed
 routing; its sign-off power and ir checks alone gave 1.20% on VDD. Run 22
 failed only because the pending list still held the top's ir row, under
-which nothing failed.
+which nothing failed. Runs 27 and 28 were the ECO configurations' first
+whole runs, in the work build: both failed their record check, having no
+row yet in ``runs/signoff.csv``, and run 28 also its levels, power and ir
+checks, which had no report of the lane's ECO run yet to read, and its
+frozen check, on an exception for fill cells that matched no change. That
+exception was removed; frozen, power and ir then passed alone
+(``--only``).

@@ -14,6 +14,21 @@ calcite_rdr,setup_slack_ns,0.129996
 calcite_rdr,synth_cells,12836
 calcite_rdr,timed_endpoints,15626
 calcite_rdr,wire_length_um,197191
+calcite_rdr_eco,bench_cycles,11967
+calcite_rdr_eco,bench_pixels_per_kcycle,16001
+calcite_rdr_eco,cell_area_um2,2566.84
+calcite_rdr_eco,core_area_um2,121324
+calcite_rdr_eco,die_area_um2,121324
+calcite_rdr_eco,excepted_endpoints,20
+calcite_rdr_eco,exceptions,6
+calcite_rdr_eco,hold_slack_ns,0.008668
+calcite_rdr_eco,max_delays_ns,0.943
+calcite_rdr_eco,period_ns,0.943
+calcite_rdr_eco,power_mw,259.778
+calcite_rdr_eco,setup_slack_ns,0.129996
+calcite_rdr_eco,synth_cells,12836
+calcite_rdr_eco,timed_endpoints,15626
+calcite_rdr_eco,wire_length_um,197206
 rdr_lane,bench_cycles,11967
 rdr_lane,bench_pixels_per_kcycle,16001
 rdr_lane,cell_area_um2,4896.18
@@ -28,3 +43,17 @@ rdr_lane,setup_slack_ns,0.016039
 rdr_lane,synth_cells,22995
 rdr_lane,timed_endpoints,34022
 rdr_lane,wire_length_um,247232
+rdr_lane_eco,bench_cycles,11967
+rdr_lane_eco,bench_pixels_per_kcycle,16001
+rdr_lane_eco,cell_area_um2,4896.18
+rdr_lane_eco,core_area_um2,25551.9
+rdr_lane_eco,die_area_um2,25568
+rdr_lane_eco,excepted_endpoints,0
+rdr_lane_eco,exceptions,4
+rdr_lane_eco,hold_slack_ns,0.006013
+rdr_lane_eco,period_ns,0.943
+rdr_lane_eco,power_mw,62.7373
+rdr_lane_eco,setup_slack_ns,0.016039
+rdr_lane_eco,synth_cells,22995
+rdr_lane_eco,timed_endpoints,34022
+rdr_lane_eco,wire_length_um,247232
