@@ -84,7 +84,17 @@ module rdr_resampler
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The records change once a tile, so they take a clock of their own.
+  logic record_clock;
+
+  rdr_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_push || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
     if (record_push) begin
       record_slot[record_tail] <= job_slot;
       record_info[record_tail] <= job_info;

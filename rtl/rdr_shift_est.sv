@@ -186,7 +186,16 @@ module rdr_shift_est
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic job_clock;
+
+  rdr_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (job_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
     if (start) begin
       job_slot <= tile_slot;
       job_info <= tile_info;
@@ -293,6 +302,22 @@ module rdr_shift_est
     .gated_clk   (accumulate_clock)
   );
 
+  // FIT CLOCK
+  // The minimum search and the fit run for a few cycles a tile, from the
+  // first candidate to FINISH, and their registers idle in between.
+  logic fit_enable;
+  logic fit_clock;
+
+  assign fit_enable = candidate_valid || (state == SCAN) || (state == SELECT) || (state == DIFFERENCE)
+                   || (state == DENOMINATOR) || (state == DIVIDE) || (state == FRACTION) || (state == FINISH);
+
+  rdr_clock_gate u_fit_gate (
+    .clk         (clk),
+    .enable      (fit_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fit_clock)
+  );
+
   // AXES
   // Axis 0 (x) uses the column projections, axis 1 (y) the row projections.
   logic [7:0] result_shift [2];
@@ -335,13 +360,13 @@ module rdr_shift_est
     logic [19:0] best_sad;
     logic [3:0]  best_tap;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fit_clock) begin
       if (state == SCAN) begin
         candidate_sad <= sad[TAP_BITS'(scan_tap(step[3:0]))];
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fit_clock) begin
       if (candidate_valid && (candidate_first || (candidate_sad < best_sad))) begin
         best_sad <= candidate_sad;
         best_tap <= candidate_tap;
@@ -352,7 +377,7 @@ module rdr_shift_est
     logic [19:0] left_sad;
     logic [19:0] right_sad;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fit_clock) begin
       if (state == SELECT) begin
         left_sad <= sad[TAP_BITS'(best_tap - 4'd1)];
         right_sad <= sad[TAP_BITS'(best_tap + 4'd1)];
@@ -370,7 +395,7 @@ module rdr_shift_est
     assign left_minus_right = {1'b0, left_sad} - {1'b0, right_sad};
     assign right_minus_left = right_sad - left_sad;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fit_clock) begin
       if (state == DIFFERENCE) begin
         left_rise <= {1'b0, left_sad} - {1'b0, best_sad};
         right_rise <= {1'b0, right_sad} - {1'b0, best_sad};
@@ -398,7 +423,7 @@ module rdr_shift_est
     assign trial = (step == 6'd0) ? remainder : {remainder[20:0], 1'b0};
     assign trial_difference = {1'b0, trial} - {2'b00, denominator};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fit_clock) begin
       if (state == DENOMINATOR) begin
         denominator <= denominator_sum;
         denominator_zero <= (denominator_sum == 21'd0);
@@ -420,7 +445,7 @@ module rdr_shift_est
     assign rounded = (quotient + 5'd1) >> 1;
     assign magnitude = (rounded > 5'd8) ? 4'd8 : rounded[3:0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fit_clock) begin
       if (state == FRACTION) begin
         if (plus_edge) begin
           fraction <= 5'd8;
@@ -442,7 +467,7 @@ module rdr_shift_est
 
     assign whole = {4'(best_tap - 4'(CENTER)), 4'b0000};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fit_clock) begin
       if (state == FINISH) begin
         shift <= zero_shift ? 8'd0 : whole + {{3{fraction[4]}}, fraction};
       end
