@@ -1,17 +1,6 @@
 # SETTINGS
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "flat timing: $name is not set"
-  }
-  return [string trim $::env($name)]
-}
-
-proc input_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    error "flat timing: missing or empty input $path"
-  }
-  return $path
-}
+set check_name "flat timing"
+source checks/session.tcl
 
 set corner [setting FLAT_CORNER]
 set report_dir [setting FLAT_REPORT_DIR]
@@ -46,18 +35,7 @@ read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design -hier calcite_rdr
 
-# Linking keeps the module of each copy apart, under a name of its own
-# (rdr_lane, rdr_lane_u_lane1 and so on).
-set lanes {}
-foreach cell [get_cells -quiet -filter "is_hierarchical == 1" *] {
-  if {[string match rdr_lane* [get_property $cell ref_name]] && [string first / [get_full_name $cell]] < 0} {
-    lappend lanes [get_full_name $cell]
-  }
-}
-set lanes [lsort $lanes]
-if {[llength $lanes] != 4} {
-  error "flat timing: expected four rdr_lane instances in $top_netlist, found [llength $lanes] ($lanes)"
-}
+set lanes [lane_instances $top_netlist]
 
 # PARASITICS
 if {$top_spef ne "none"} {

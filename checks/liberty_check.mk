@@ -17,7 +17,7 @@ $(LIBERTY_CHECK_DIR)/$(TOP).arcs.sdc: $(TOP_SDC_FUNC)
 liberty_libs_ss = $(LIBS_SLOW) $(MACRO_LIBS)
 liberty_libs_ff = $(LIBS_FAST) $(MACRO_LIBS)
 LIBERTY_FLAT_INPUTS = $(FINAL_TOP)/6_final.v $(TOP_SPEF) $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef \
-  $(LIBERTY_CHECK_DIR)/$(TOP).arcs.sdc checks/liberty_check.tcl
+  $(LIBERTY_CHECK_DIR)/$(TOP).arcs.sdc checks/liberty_check.tcl checks/session.tcl
 
 $(LIBERTY_CHECK_DIR)/flat_ss_arcs.tsv $(LIBERTY_CHECK_DIR)/flat_ff_arcs.tsv: $(LIBERTY_CHECK_DIR)/flat_%_arcs.tsv: $(LIBERTY_FLAT_INPUTS)
 	@echo "liberty check: flat figures at $*"

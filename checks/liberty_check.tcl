@@ -1,17 +1,6 @@
 # SETTINGS
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "liberty check: $name is not set"
-  }
-  return [string trim $::env($name)]
-}
-
-proc input_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    error "liberty check: missing or empty input $path"
-  }
-  return $path
-}
+set check_name "liberty check"
+source checks/session.tcl
 
 set corner [setting ARCS_CORNER]
 set table [setting ARCS_TABLE]
@@ -30,15 +19,7 @@ read_verilog [input_file [setting ARCS_LANE_NETLIST]]
 read_verilog [input_file [setting ARCS_TOP_NETLIST]]
 link_design -hier calcite_rdr
 
-set lanes {}
-foreach cell [get_cells -quiet -filter "is_hierarchical == 1" *] {
-  if {[string match rdr_lane* [get_property $cell ref_name]]} {
-    lappend lanes [get_full_name $cell]
-  }
-}
-if {[llength $lanes] != 4} {
-  error "liberty check: expected four rdr_lane instances, found [llength $lanes]"
-}
+set lanes [lane_instances [setting ARCS_TOP_NETLIST]]
 read_spef [input_file [setting ARCS_TOP_SPEF]]
 foreach lane $lanes {
   read_spef -path $lane [input_file [setting ARCS_LANE_SPEF]]
