@@ -117,7 +117,7 @@ flat-timing-bad: $(filter-out none,$(FLAT_TOP_SPEF))
 # The IR drops come from each level's sign-off report.
 HIERARCHY_LANE_NETLIST ?= $(FLAT_LANE_NETLIST)
 HIERARCHY_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
-HIERARCHY_LANE_REPORT ?= build/signoff/rdr_lane_eco/report.json
+HIERARCHY_LANE_REPORT ?= build/signoff/rdr_lane/report.json
 HIERARCHY_TOP_REPORT ?= build/signoff/calcite_rdr_eco/report.json
 HIERARCHY_REPORT = $(CHECKS_DIR)/hierarchy.rpt
 

@@ -1,10 +1,11 @@
 # HOLD ECO ON THE RELEASED TOP
 # Starts from the released top's routed layout and puts one delay cell ahead
-# of each load pin that the target list names: the capture of a top endpoint
-# whose hold at FF is thin in flat timing, or the top's loads of a lane
-# output whose hold leaves the lane less outside than its constraint set
-# gives. Every cell of the start keeps its place: only the new cells are
-# legalised, the nets that they split are routed again, and fill is put back.
+# of each pin that the target list names: the capture of a top endpoint whose
+# hold at FF is thin in flat timing, or the top endpoints of the thinnest hold
+# paths from a lane output whose hold leaves the lane less outside than its
+# constraint set gives. Every cell of the start keeps its place: only the new
+# cells are legalised, the nets that they split are routed again, and fill is
+# put back.
 set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] .. flow top load.tcl]
 
@@ -27,7 +28,8 @@ proc report_slack {report label} {
 file delete $reports/eco_slack.rpt
 
 # TARGETS
-# Each line: kind (endpoint or port), the pin's full name, and the reason.
+# Each line: kind (endpoint or port), the pin's full name, the reason, and
+# how far in ps the pin is short of its target.
 proc target_rows {path} {
   set channel [open $path]
   set rows {}
@@ -36,7 +38,7 @@ proc target_rows {path} {
       continue
     }
     set fields [split $line "\t"]
-    if {[llength $fields] < 3 || [lindex $fields 0] ni {endpoint port}} {
+    if {[llength $fields] != 4 || [lindex $fields 0] ni {endpoint port} || ![string is double -strict [lindex $fields 3]]} {
       error "eco: unreadable target line: $line"
     }
     lappend rows $fields
@@ -122,59 +124,92 @@ remove_fillers
 global_route -start_incremental
 
 # INSERTION
-# The delay cell goes at the loads' centre, so that the added delay stays on
-# the top's side of the path.
+# A lane output with one load in the top gets its cell ahead of that load,
+# which delays the output's own paths only. An output that fans out into
+# control logic would slow its setup-critical paths there too, so its cells
+# go ahead of the top endpoints of its thin hold paths instead, one for each
+# endpoint whose path from the output is within the output's shortfall of
+# the thinnest one.
+proc port_loads {iterm} {
+  set loads {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal] && [[$other getInst] getName] ne [[$iterm getInst] getName]} {
+      lappend loads $other
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "eco: the net of [iterm_name $iterm] has no load in the top"
+  }
+  return $loads
+}
+
+proc port_endpoints {iterm short} {
+  set paths [find_timing_paths -path_delay min -corner fast -through [sta_pin $iterm] \
+    -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "eco: no hold path from [iterm_name $iterm]"
+  }
+  set worst [get_property [lindex $paths 0] slack]
+  set endpoints {}
+  foreach path $paths {
+    if {[get_property $path slack] <= $worst + $short} {
+      lappend endpoints [find_iterm [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $endpoints
+}
+
 set added {}
 set changed_nets {}
-set count 0
+set done {}
 foreach row [target_rows $::env(ECO_TARGETS)] {
-  lassign $row kind name reason
+  lassign $row kind name reason short
   set iterm [find_iterm $name]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
+  if {[$iterm getNet] eq "NULL"} {
     error "eco: $name is on no net"
   }
   if {$kind eq "endpoint"} {
-    set loads [list $iterm]
+    set endpoints [list $iterm]
+  } elseif {[llength [port_loads $iterm]] == 1} {
+    set endpoints [port_loads $iterm]
   } else {
-    set loads {}
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal] && [[$other getInst] getName] ne [[$iterm getInst] getName]} {
-        lappend loads $other
+    set endpoints [port_endpoints $iterm $short]
+  }
+  foreach endpoint $endpoints {
+    set pin [iterm_name $endpoint]
+    if {$pin in $done} {
+      continue
+    }
+    lappend done $pin
+    lassign [pins_centre [list $endpoint]] x y
+    insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $endpoint] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_ -net_name eco_hold_net_
+    # The new cell drives the endpoint now. The command may append a number
+    # to the name that it is given.
+    set inst NULL
+    foreach other [[$endpoint getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set inst [$other getInst]
       }
     }
-    if {[llength $loads] == 0} {
-      error "eco: the net of $name has no load in the top"
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $delay_cell || ![string match eco_hold_* [$inst getName]]} {
+      error "eco: no delay cell drives $pin"
     }
-  }
-  lassign [pins_centre $loads] x y
-  insert_buffer -buffer_cell $delay_cell -load_pins [lmap load $loads {sta_pin $load}] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_hold_ -net_name eco_hold_net_
-  # The new cell drives the loads now. The command may append a number to
-  # the name that it is given.
-  set inst NULL
-  foreach other [[[lindex $loads 0] getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set inst [$other getInst]
+    set fence [fence_for $x $y]
+    if {$fence ne "NULL"} {
+      $fence addInst $inst
     }
-  }
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $delay_cell || ![string match eco_hold_* [$inst getName]]} {
-    error "eco: no delay cell drives the loads of $name"
-  }
-  set fence [fence_for $x $y]
-  if {$fence ne "NULL"} {
-    $fence addInst $inst
-  }
-  lappend added $inst
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-      lappend changed_nets [[$iterm getNet] getName]
+    lappend added $inst
+    foreach other [$inst getITerms] {
+      if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+        lappend changed_nets [[$other getNet] getName]
+      }
     }
+    puts [format "eco: %-12s %-44s %s" [$inst getName] $pin "$name: $reason"]
   }
-  puts [format "eco: %-12s %-44s %s" [$inst getName] $name $reason]
-  incr count
 }
+set count [llength $added]
 puts "eco: $count delay cells added"
 
 # LEGALISATION

@@ -1,8 +1,7 @@
 # HAND-OFF
-# Both levels' views as handed over, after their ECO (eco/eco.mk), gathered
-# in one folder with a manifest: the lane's layout with the views of its
-# corrected constraint set, and the top after its hold ECO, whose views are
-# written against those lane views.
+# Both levels' views as handed over, gathered in one folder with a manifest:
+# the routed lane with its views, and the top after its hold ECO
+# (eco/eco.mk), whose views are written against those lane views.
 HANDOFF_DIR = build/handoff
 TOP_VIEW_DIR = $(FINAL_TOP)/views
 TOP_SPEF = $(FINAL_TOP)/6_final.spef
@@ -91,13 +90,13 @@ handoff-gds-check-bad: $(FINAL_TOP)/6_final.def
 handoff_row = $(subst $(space),~,$(1)|$(2)|$(3)|$(4)|$(5)|$(6))
 HANDOFF_ROWS = \
   $(call handoff_row,rdr_lane/rdr_lane.gds,rdr_lane,GDS,-,$(FINAL_LANE)/6_final.gds,final (flow/gds_merge.py)) \
-  $(call handoff_row,rdr_lane/rdr_lane.lef,rdr_lane,LEF abstract,-,$(FINAL_LANE_HANDOFF)/rdr_lane.lef,eco-lane (flow/views.tcl)) \
-  $(foreach corner,ss tt ff,$(call handoff_row,rdr_lane/rdr_lane_$(corner).lib,rdr_lane,Liberty,$(corner),$(FINAL_LANE_HANDOFF)/rdr_lane_$(corner).lib,eco-lane (flow/views.tcl))) \
+  $(call handoff_row,rdr_lane/rdr_lane.lef,rdr_lane,LEF abstract,-,$(FINAL_LANE_HANDOFF)/rdr_lane.lef,views (flow/views.tcl)) \
+  $(foreach corner,ss tt ff,$(call handoff_row,rdr_lane/rdr_lane_$(corner).lib,rdr_lane,Liberty,$(corner),$(FINAL_LANE_HANDOFF)/rdr_lane_$(corner).lib,views (flow/views.tcl))) \
   $(call handoff_row,rdr_lane/rdr_lane.v,rdr_lane,netlist,-,$(FINAL_LANE_HANDOFF)/rdr_lane.v,final (flow/final.tcl)) \
   $(call handoff_row,rdr_lane/rdr_lane_pg.v,rdr_lane,netlist with supplies,-,$(FINAL_LANE_HANDOFF)/rdr_lane_pg.v,handoff (flow/power_netlist.tcl)) \
   $(call handoff_row,rdr_lane/rdr_lane.spef,rdr_lane,SPEF,ss ff tt,$(FINAL_LANE)/6_final.spef,final (flow/final.tcl)) \
-  $(call handoff_row,rdr_lane/rdr_lane.func.sdc,rdr_lane,SDC,-,$(FINAL_LANE_SDC_FUNC),constraint set (func mode; eco/)) \
-  $(call handoff_row,rdr_lane/rdr_lane.shift.sdc,rdr_lane,SDC,-,$(FINAL_LANE_SDC_SHIFT),constraint set (shift mode; eco/)) \
+  $(call handoff_row,rdr_lane/rdr_lane.func.sdc,rdr_lane,SDC,-,$(FINAL_LANE_SDC_FUNC),constraint set (func mode)) \
+  $(call handoff_row,rdr_lane/rdr_lane.shift.sdc,rdr_lane,SDC,-,$(FINAL_LANE_SDC_SHIFT),constraint set (shift mode)) \
   $(call handoff_row,$(TOP)/$(TOP).gds,$(TOP),GDS,-,$(FINAL_TOP)/6_final.gds,eco-top (flow/top/merge_gds.py)) \
   $(call handoff_row,$(TOP)/$(TOP).lef,$(TOP),LEF abstract,-,$(TOP_VIEW_DIR)/$(TOP).lef,top-views (flow/top/views.tcl)) \
   $(foreach corner,ss tt ff,$(call handoff_row,$(TOP)/$(TOP)_$(corner).lib,$(TOP),Liberty,$(corner),$(TOP_VIEW_DIR)/$(TOP)_$(corner).lib,top-views (flow/top/views.tcl))) \

@@ -221,8 +221,8 @@ $(TOP_LOGS) $(TOP_REPORTS) $(LANE_VIEWS):
 # --release with the flags.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 6
-SIGNOFF_CONFIGS = rdr_lane rdr_lane_eco $(TOP) $(TOP)_eco
-SIGNOFF_CHECKS = top-check flat-timing eco-check eco-check-bad eco-lane-check hierarchy-checks liberty-check \
+SIGNOFF_CONFIGS = rdr_lane $(TOP) $(TOP)_eco
+SIGNOFF_CHECKS = top-check flat-timing eco-check eco-check-bad hierarchy-checks liberty-check \
   handoff-gds-check scan-shift four-state
 
 signoff:

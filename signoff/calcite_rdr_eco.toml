@@ -1,9 +1,9 @@
-# The top as handed over with release 1.2: the released top after its hold
-# ECO (eco/top_hold.tcl), with the lane as handed over.
+# The top as handed over: the top as its flow builds it, after its hold ECO
+# (eco/top_hold.tcl), with the routed lane.
 include = ["signoff/calcite_rdr.limits.toml", "signoff/calcite_rdr.common.toml"]
 
 [vars]
-lane = "build/rdr_lane_eco"
+lane = "build/rdr_lane"
 
 [files]
 synth = "build/calcite_rdr/1_synth.v"
@@ -11,14 +11,13 @@ def = "build/calcite_rdr_eco/6_final.def"
 gds = "build/calcite_rdr_eco/6_final.gds"
 
 # HARDENED LANE
-# The lane's views from its corrected constraint set, and that set's own
-# sign-off run
+# The routed lane's views and its own sign-off run
 [[macro]]
 name = "rdr_lane"
 lef = "$lane/views/rdr_lane.lef"
 gds = "$lane/6_final.gds"
 lib = { slow = "$lane/views/rdr_lane_ss.lib", typical = "$lane/views/rdr_lane_tt.lib", fast = "$lane/views/rdr_lane_ff.lib" }
-report = "build/signoff/rdr_lane_eco/report.json"
+report = "build/signoff/rdr_lane/report.json"
 
 # The ECO adds delay cells and nothing else: every cell of the released top
 # keeps its place and its connections but for the nets that the new cells
