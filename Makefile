@@ -22,8 +22,8 @@ RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 export DESIGN DESIGN_TOP THREADS LEVEL_DIR BUILD_DIR RTL_FILES SDC_FUNC SDC_SHIFT
 export PLATFORM_DIR PRIMARY_VT LIBS_SLOW LIBS_TYPICAL LIBS_FAST MACROS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS
 export SITE TAP_CELL TRACKS_TCL RC_TCL RCX_RULES DONT_USE
-export DIE_AREA CORE_AREA TOP_SIGNAL_LAYER TOP_SUPPLY_LAYER PLACE_DENSITY SCAN_CHAINS
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN HOLD_CELLS FILL_CELLS
+export DIE_AREA CORE_AREA TOP_SIGNAL_LAYER TOP_SUPPLY_LAYER PLACE_DENSITY SCAN_CHAINS SCAN_TILE
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_SINK_BUFFER CTS_GATE_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN HOLD_CELLS FILL_CELLS VT_SWAP_SLACK ROUTE_HOLD_CELL ROUTE_HOLD_MARGIN
 
 .PHONY: all lane top synth floorplan place cts route final picture views early equiv ci-flow clean FORCE
 .DELETE_ON_ERROR:
@@ -93,9 +93,9 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 # CLOCK TREE
 cts: $(BUILD_DIR)/4_cts.odb
 
-CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/scan_reorder.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
+CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/gate_clones.tcl flow/scan_reorder.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
 $(BUILD_DIR)/4_cts.stamp: $(CTS_INPUTS) FORCE
-	$(call stamp,$(CTS_INPUTS),CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN HOLD_CELLS $(PLATFORM_SETTINGS))
+	$(call stamp,$(CTS_INPUTS),CTS_ROOT_BUFFER CTS_BUFFERS CTS_SINK_BUFFER SCAN_TILE CTS_GATE_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN HOLD_CELLS $(PLATFORM_SETTINGS))
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 	$(call run_stage,flow/cts.tcl,4_cts)
@@ -104,20 +104,31 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 # ROUTING
 route: $(BUILD_DIR)/5_route.odb
 
-ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/route_hold.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
 $(BUILD_DIR)/5_route.stamp: $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_INPUTS),FILL_CELLS TOP_SIGNAL_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS $(PLATFORM_SETTINGS))
+	$(call stamp,$(ROUTE_INPUTS),FILL_CELLS TOP_SIGNAL_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_HOLD_CELL ROUTE_HOLD_MARGIN $(PLATFORM_SETTINGS))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 	$(call run_stage,flow/route.tcl,5_route)
 	@cat $(REPORT_DIR)/5_route_summary.rpt
+
+# THRESHOLD SWAP
+# A list of cells to move to a slower flavour, chosen by slack on the routed
+# database, which the final stage applies.
+VT_SWAP_INPUTS = $(BUILD_DIR)/5_route.odb flow/vt_swap.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(BUILD_DIR)/5_3_vt_swap.stamp: $(VT_SWAP_INPUTS) FORCE
+	$(call stamp,$(VT_SWAP_INPUTS),VT_SWAP_SLACK SETUP_MARGIN $(PLATFORM_SETTINGS))
+
+$(BUILD_DIR)/5_3_vt_swap.tsv: $(BUILD_DIR)/5_3_vt_swap.stamp
+	$(call run_stage,flow/vt_swap.tcl,5_3_vt_swap)
+	@grep 'threshold swap:' $(LOG_DIR)/5_3_vt_swap.log
 
 # FILL, FINAL DATABASE AND GDS
 # The database and DEF are written before parasitics are extracted for the
 # final reports. The GDS merges the cells' layouts into the routed DEF.
 final: $(BUILD_DIR)/6_final.gds
 
-FINAL_INPUTS = $(BUILD_DIR)/5_route.odb flow/final.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
+FINAL_INPUTS = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_3_vt_swap.tsv flow/final.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
 $(BUILD_DIR)/6_final.stamp: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(PLATFORM_SETTINGS))
 

@@ -21,9 +21,12 @@ set block [ord::get_db_block]
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 set_clock_latency -$::env(MACRO_CLOCK_LEAD) $macro_clock_pins
 
+source flow/gate_clones.tcl
+
 # CLOCK TREE
 clock_tree_synthesis -latency_as_skew -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
 
 # GATED BRANCHES
 # A clock gate with few registers can be left without a buffer of its own,
@@ -50,11 +53,8 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates given a buffer: $gate_buffers"
 
-source flow/scan_reorder.tcl
-
-# SRAM CLOCK REPORT
-# Lead of each SRAM clock over the mean clock of the registers that drive its
-# inputs, at each corner
+# CLOCK ARRIVAL
+# Mean of the early and late arrival at a clock pin, at a corner
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -63,6 +63,11 @@ proc clock_arrival {pin corner} {
   error "no clock arrival at [get_full_name $pin]"
 }
 
+source flow/scan_reorder.tcl
+
+# SRAM CLOCK REPORT
+# Lead of each SRAM clock over the mean clock of the registers that drive its
+# inputs, at each corner
 proc report_macro_clocks {report} {
   set channel [open $report w]
   puts $channel [format "%-44s %8s %8s %10s" macro "lead ps" "corner" registers]

@@ -6,6 +6,26 @@ read_corner_libraries
 set ::clock_tree_built 1
 set_extraction_rules_file $::env(RCX_RULES)
 
+# THRESHOLD SWAP
+# The swaps that the previous stage chose by slack
+set block [ord::get_db_block]
+set channel [open $build/5_3_vt_swap.tsv]
+set swaps 0
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign [split $line \t] name from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+    error "threshold swap: $name is not a $from"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $to]
+  incr swaps
+}
+close $channel
+puts "threshold swap: $swaps cells"
+
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.
 global_connect

@@ -58,6 +58,8 @@ detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer $::env(TOP_SIGNAL_LAYER) -verbose 1
 check_antennas -report_file $reports/5_route_antennas_detailed.rpt
 
+source flow/route_hold.tcl
+
 # CHECKS
 check_supplies 5_route
 

@@ -2,9 +2,14 @@
 # With the tree built, the chains are stitched again so that neighbours in a
 # chain share a leaf of the tree wherever they can. A shift path between two
 # leaves sees their skew, which at the fast corner exceeds the scan flop's
-# clock-to-output, and each such path would need hold buffers.
+# clock-to-output, and each such path would need hold buffers. The chains
+# run through tiles of the lane in a snake, and within a tile from the
+# latest leaf to the earliest, so that a step to the next leaf is captured no
+# later than it is launched. Only the steps between tiles can need buffers.
 set block [ord::get_db_block]
 set band_height [ord::microns_to_dbu 10.8]
+set tile_width [ord::microns_to_dbu $::env(SCAN_TILE)]
+set tile_height [ord::microns_to_dbu $::env(SCAN_TILE)]
 set chain_count $::env(SCAN_CHAINS)
 
 proc driver_of {net} {
@@ -26,6 +31,13 @@ proc snake_key {x y} {
   list $band [expr {$band % 2 ? -$x : $x}]
 }
 
+# Snake position of a tile
+proc tile_key {x y} {
+  set row [expr {$y / $::tile_height}]
+  set column [expr {$x / $::tile_width}]
+  expr {$row * 1000 + ($row % 2 ? 999 - $column : $column)}
+}
+
 # FLOPS BY LEAF
 set leaves {}
 foreach inst [$block getInsts] {
@@ -36,6 +48,7 @@ foreach inst [$block getInsts] {
   dict lappend leaves [$leaf getName] $inst
 }
 
+estimate_parasitics -placement
 set groups {}
 dict for {leaf members} $leaves {
   set x 0
@@ -51,10 +64,11 @@ dict for {leaf members} $leaves {
   }
   set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
   set count [llength $members]
-  lappend groups [list {*}[snake_key [expr {$x / $count}] [expr {$y / $count}]] $ordered]
+  set arrival [clock_arrival [sta::find_pin [[lindex $members 0] getName]/CLK] fast]
+  lappend groups [list [tile_key [expr {$x / $count}] [expr {$y / $count}]] $arrival $ordered]
 }
 set flops {}
-foreach group [lsort -integer -index 0 [lsort -integer -index 1 $groups]] {
+foreach group [lsort -integer -index 0 [lsort -real -decreasing -index 1 $groups]] {
   lappend flops {*}[lindex $group 2]
 }
 

@@ -18,29 +18,51 @@ TOP_SUPPLY_LAYER = M6
 # PLACEMENT
 PLACE_DENSITY = 0.62
 SCAN_CHAINS = 2
+# Tiles of the scan order, in um: a quarter of the lane's width
+SCAN_TILE = 34
 
 # CLOCK TREE
-# The tree takes SLVT buffers of x8 and up, built against the M5 wire values,
-# with clusters of 48 sinks. The first tree (LVT buffers from x4, clusters of
-# 24) had seven or eight buffer levels and reached the last flop 342 ps after
-# the lane's clock pin, and the spread between its leaves took about 1,200 hold
-# buffers on register-to-register paths. This one has five or six levels with
-# stronger drivers on the long upper wires (run record clock_tree).
-CTS_VT = SL
+# The tree takes LVT buffers of x8 and up, built against the M5 wire values,
+# with clusters of 48 sinks. SLVT buffers of the same sizes reached the
+# registers about 25 ps sooner but drew a quarter more power at the workload,
+# and with x4 leaves the insertion delay came within 25 ps of its limit (run
+# record lane_power). Clock gates with more than four clusters of registers
+# are cloned, one clone a cluster, before the tree is built.
+CTS_VT = L
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_$(CTS_VT)
 CTS_BUFFERS = BUFx8_ASAP7_75t_$(CTS_VT) BUFx12_ASAP7_75t_$(CTS_VT) BUFx16f_ASAP7_75t_$(CTS_VT)
 CTS_GATE_BUFFER = BUFx4_ASAP7_75t_$(CTS_VT)
 CTS_MAX_SKEW = 25
 CTS_CLUSTER_SIZE = 48
+# Left to choose, the tree builder drove the clusters with x8 buffers on two
+# placements of three, split them to 8 to 15 sinks and built twice the
+# leaves, clock buffers and scan steps between leaves (run record
+# lane_power). The clusters take x16f drivers.
+CTS_SINK_BUFFER = BUFx16f_ASAP7_75t_$(CTS_VT)
 
 # TIMING REPAIR
-# Margins in ps, for the difference between the flow's estimates and the
-# sign-off extraction, and for flat timing at the top.
+# Margins in ps over the clock uncertainty. The setup margin covers the
+# difference between the flow's estimates and the sign-off extraction. The
+# hold margin is the flat hold target at FF (5 ps) plus the most that any
+# endpoint inside the lane read worse in flat timing of the assembled top
+# than in the lane alone, which was 0.01 ps (run record lane_power), so
+# 5 ps. After routing, endpoints that the extracted wires put under the
+# routed margin get a delay cell. That margin is 1 ps higher, for the wires
+# that the step routes again and because the sign-off extraction read the
+# lane's hold up to 0.6 ps lower than the flow's.
 SETUP_MARGIN = 10
-HOLD_MARGIN = 10
+HOLD_MARGIN = 5
+ROUTE_HOLD_MARGIN = 6
 HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*
+# One delay cell ahead of each endpoint that misses the margin once routed
+ROUTE_HOLD_CELL = HB1xp67_ASAP7_75t_R
 # SRAM clock pins lead the registers by up to this, in ps at the slow corner.
 MACRO_CLOCK_LEAD = 40
+
+# THRESHOLD SWAP
+# After routing, cells with this much setup slack at SS (ps) take the next
+# slower flavour, for leakage and for the SLVT share.
+VT_SWAP_SLACK = 50
 
 # FILL
 # Each flavour's rows take its own fillers.

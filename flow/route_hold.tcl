@@ -1,0 +1,86 @@
+# HOLD AFTER ROUTING
+# The repairs before routing work on estimated wires, which read up to a few
+# ps more hold than the extracted ones. Each endpoint that the extraction
+# puts under the routed hold margin gets one delay cell ahead of its pin.
+# Only the new cells are legalised, and only the nets that they split are
+# routed again.
+set block [ord::get_db_block]
+set hold_cell $::env(ROUTE_HOLD_CELL)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+set hold_pins {}
+foreach mode {shift func} {
+  read_flow_constraints $mode
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $::env(ROUTE_HOLD_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    lappend hold_pins [get_full_name $pin]
+  }
+}
+set hold_pins [lsort -unique $hold_pins]
+puts "hold after routing: [llength $hold_pins] endpoints under $::env(ROUTE_HOLD_MARGIN) ps"
+
+if {[llength $hold_pins] > 0} {
+  set start_cells {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match FILLER* $name] && ![string match DECAP* $name]} {
+      lappend start_cells [list $inst [$inst getPlacementStatus]]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+
+  set added {}
+  unset_dont_use $hold_cell
+  foreach name $hold_pins {
+    set pin [get_pins $name]
+    set cut [string last / $name]
+    set iterm [[$block findInst [string range $name 0 [expr {$cut - 1}]]] findITerm [string range $name [expr {$cut + 1}] end]]
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name route_hold_ -net_name route_hold_net_
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $hold_cell} {
+      error "hold after routing: no delay cell drives $name"
+    }
+    lappend added [$driver getInst]
+  }
+  set_dont_use $hold_cell
+  incr ::hold_buffers [llength $added]
+
+  # The start's cells are locked, so only the new cells move
+  foreach entry $start_cells {
+    [lindex $entry 0] setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach entry $start_cells {
+    [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+  }
+  check_placement -verbose
+
+  # Both nets of each new cell are routed again
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/5_route_congestion_hold.rpt
+  detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer $::env(TOP_SIGNAL_LAYER) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
