@@ -210,6 +210,8 @@ include flow/handoff.mk
 
 # The project's own checks: flat timing, hierarchy figures, four-state and scan shift simulation
 include checks/checks.mk
+include checks/hold_margin.mk
+include checks/power.mk
 include checks/four_state.mk
 include checks/scan_shift/scan_shift.mk
 

@@ -223,6 +223,7 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 6
 SIGNOFF_CONFIGS = rdr_lane $(TOP) $(TOP)_eco
 SIGNOFF_CHECKS = top-check flat-timing eco-check eco-check-bad hierarchy-checks liberty-check \
+  hold-margin hold-margin-bad power-table power-table-bad \
   handoff-gds-check scan-shift four-state
 
 signoff:
