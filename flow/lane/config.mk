@@ -36,9 +36,10 @@ CTS_MAX_SKEW = 25
 CTS_CLUSTER_SIZE = 48
 # Left to choose, the tree builder drove the clusters with x8 buffers on two
 # placements of three, split them to 8 to 15 sinks and built twice the
-# leaves, clock buffers and scan steps between leaves (run record
-# lane_power). The clusters take x16f drivers.
-CTS_SINK_BUFFER = BUFx16f_ASAP7_75t_$(CTS_VT)
+# leaves, clock buffers and scan steps between leaves. x16f drivers kept the
+# clusters whole but drew 0.65 mW more than the tree of the best placement;
+# x12 drivers keep them whole at 53 ps of slew at SS (run record lane_power).
+CTS_SINK_BUFFER = BUFx12_ASAP7_75t_$(CTS_VT)
 
 # TIMING REPAIR
 # Margins in ps over the clock uncertainty. The setup margin covers the
