@@ -13,3 +13,21 @@ sdc = ["constraints/rdr_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rdr_lane.shift.sdc"]
+
+# POWER RECOVERY
+# The logic's power at the workload, all but the SRAM rows, at least 10%
+# below release 1.2's 8.715 mW (power_mw 62.737 less macro_power_mw 54.023
+# in that release's run of this configuration).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 7.843
+
+# Setup at SS and hold at FF at least 5 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
