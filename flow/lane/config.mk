@@ -2,6 +2,9 @@
 DESIGN_TOP = rdr_lane
 SDC_FUNC = constraints/rdr_lane.func.sdc
 SDC_SHIFT = constraints/rdr_lane.shift.sdc
+# The source latency that the flow reads in place of the set's own, in ps:
+# the figure that the lane was closed with (see flow/common.tcl)
+FLOW_SOURCE_LATENCY = 194
 
 VT_LIST = LVT RVT SLVT
 MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x28
