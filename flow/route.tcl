@@ -58,6 +58,15 @@ detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer $::env(TOP_SIGNAL_LAYER) -verbose 1
 check_antennas -report_file $reports/5_route_antennas_detailed.rpt
 
+set route_hold_cell $::env(ROUTE_HOLD_CELL)
+set route_hold_margin $::env(ROUTE_HOLD_MARGIN)
+set route_hold_modes {shift func}
+set route_hold_rules $::env(RCX_RULES)
+set route_hold_top_layer $::env(TOP_SIGNAL_LAYER)
+set route_hold_fill $::env(FILL_CELLS)
+proc load_hold_mode {mode} {
+  read_flow_constraints $mode
+}
 source flow/route_hold.tcl
 
 # CHECKS

@@ -1,18 +1,20 @@
 # HOLD AFTER ROUTING
 # The repairs before routing work on estimated wires, which read up to a few
-# ps more hold than the extracted ones. Each endpoint that the extraction
-# puts under the routed hold margin gets one delay cell ahead of its pin.
-# Only the new cells are legalised, and only the nets that they split are
-# routed again.
+# ps more or less hold than the extracted ones. Each endpoint that the
+# extraction puts under the routed hold margin gets one delay cell ahead of
+# its pin. Only the new cells are legalised, and only the nets that they
+# split are routed again. The level's route script sets the delay cell, the
+# margin, the modes, the extraction rules, the top routing layer and the fill
+# cells (none where it fills afterwards), and gives load_hold_mode, which
+# reads a mode's constraints.
 set block [ord::get_db_block]
-set hold_cell $::env(ROUTE_HOLD_CELL)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $route_hold_rules
 
 set hold_pins {}
-foreach mode {shift func} {
-  read_flow_constraints $mode
+foreach mode $route_hold_modes {
+  load_hold_mode $mode
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
-      -slack_max $::env(ROUTE_HOLD_MARGIN)] {
+      -slack_max $route_hold_margin] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} {
       continue
@@ -21,7 +23,7 @@ foreach mode {shift func} {
   }
 }
 set hold_pins [lsort -unique $hold_pins]
-puts "hold after routing: [llength $hold_pins] endpoints under $::env(ROUTE_HOLD_MARGIN) ps"
+puts "hold after routing: [llength $hold_pins] endpoints under $route_hold_margin ps"
 
 if {[llength $hold_pins] > 0} {
   set start_cells {}
@@ -35,13 +37,13 @@ if {[llength $hold_pins] > 0} {
   global_route -start_incremental
 
   set added {}
-  unset_dont_use $hold_cell
+  unset_dont_use $route_hold_cell
   foreach name $hold_pins {
     set pin [get_pins $name]
     set cut [string last / $name]
     set iterm [[$block findInst [string range $name 0 [expr {$cut - 1}]]] findITerm [string range $name [expr {$cut + 1}] end]]
     lassign [[$iterm getInst] getLocation] x y
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+    insert_buffer -buffer_cell $route_hold_cell -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name route_hold_ -net_name route_hold_net_
     set driver NULL
@@ -50,15 +52,19 @@ if {[llength $hold_pins] > 0} {
         set driver $other
       }
     }
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $hold_cell} {
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $route_hold_cell} {
       error "hold after routing: no delay cell drives $name"
     }
     lappend added [$driver getInst]
   }
-  set_dont_use $hold_cell
+  set_dont_use $route_hold_cell
   incr ::hold_buffers [llength $added]
 
-  # The start's cells are locked, so only the new cells move
+  # Where the level has fences, the new cells join the nearest. The start's
+  # cells are locked, so only the new cells move.
+  if {[llength [info procs adopt_free_cells]]} {
+    adopt_free_cells
+  }
   foreach entry $start_cells {
     [lindex $entry 0] setPlacementStatus LOCKED
   }
@@ -79,8 +85,10 @@ if {[llength $hold_pins] > 0} {
   }
   global_route -end_incremental -congestion_report_file $reports/5_route_congestion_hold.rpt
   detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer $::env(TOP_SIGNAL_LAYER) -verbose 1
-  filler_placement $::env(FILL_CELLS)
+    -top_routing_layer $route_hold_top_layer -verbose 1
+  if {[llength $route_hold_fill]} {
+    filler_placement $route_hold_fill
+  }
   global_connect
   check_placement -verbose
 }

@@ -113,7 +113,7 @@ $(eval $(call top_stage_rules,3_2_scan_stitch,scan_stitch,$(TOP_BUILD)/3_1_globa
 $(eval $(call top_stage_rules,3_3_repair,repair,$(TOP_BUILD)/3_2_scan_stitch.def,$(TOP_SDC_FUNC),TOP_STAGE_ENV))
 $(eval $(call top_stage_rules,3_place,detail_place,$(TOP_BUILD)/3_3_repair.def,,TOP_STAGE_ENV,$(TOP_REPORTS)/3_place_summary.rpt))
 $(eval $(call top_stage_rules,4_1_cts,cts,$(TOP_BUILD)/3_place.def,$(TOP_SDC_FUNC) $(LANE_FAST_LIB),TOP_LATE_ENV,$(TOP_REPORTS)/4_cts_insertion.rpt $(TOP_REPORTS)/4_cts_slack.rpt))
-$(eval $(call top_stage_rules,5_route,route,$(TOP_BUILD)/4_cts.def,$(TOP_SDC_FUNC) $(TOP_SDC_SHIFT),TOP_LATE_ENV,$(TOP_REPORTS)/5_route_slack.rpt))
+$(eval $(call top_stage_rules,5_route,route,$(TOP_BUILD)/4_cts.def,$(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) flow/route_hold.tcl,TOP_LATE_ENV,$(TOP_REPORTS)/5_route_slack.rpt))
 $(eval $(call top_stage_rules,6_final,final,$(TOP_BUILD)/5_route.def,,TOP_LATE_ENV))
 
 # Shift-mode hold in a session of its own, with only that mode's constraints

@@ -54,6 +54,22 @@ report_slack $reports/5_route_slack.rpt "global route, repaired"
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_route_antennas.rpt
 
+# HOLD AFTER ROUTING
+# The top keeps no hold repair on the routed estimate (above). Endpoints
+# that the extraction puts under the routed margin get one delay cell each.
+define_process_corner -ext_model_index 0 X
+set route_hold_cell $route_hold_delay_cell
+set route_hold_modes {func}
+set route_hold_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set route_hold_top_layer M7
+set route_hold_fill {}
+proc load_hold_mode {mode} {
+  read_sdc $::env(TOP_SDC)
+  free_scan_enable
+  set_propagated_clock [all_clocks]
+}
+source [file join [file dirname [info script]] .. route_hold.tcl]
+
 # FILL
 filler_placement $fill_cells
 connect_supplies
@@ -62,7 +78,6 @@ check_placement -verbose
 write_stage
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_slack $reports/5_route_slack.rpt "detailed route"
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -corner slow > $reports/5_route_setup.rpt

@@ -138,6 +138,12 @@ set setup_margin 10
 set hold_margin 10
 set slew_margin 10
 
+# HOLD AFTER ROUTING
+# The flat hold target at FF, 5 ps, plus 1 ps for the wires that the step
+# routes again, in the kit's smallest delay cell of the top's logic flavour
+set route_hold_margin 6
+set route_hold_delay_cell HB1xp67_ASAP7_75t_R
+
 # ROUTING AND FILL
 set fill_cells {}
 foreach flavour {L R SL} {
