@@ -156,9 +156,16 @@ foreach context $contexts {
 set endpoint_table $report_dir/flat_${corner}_top_endpoints.tsv
 set endpoint_channel [open $endpoint_table w]
 puts $endpoint_channel "endpoint\tsetup_slack_ps\thold_slack_ps"
+# A cell output on no net, such as a full adder's unused sum, ends in the
+# timer's list of endpoints although it captures nothing. It is counted apart.
+set open_outputs 0
 foreach pin [sta::endpoints] {
   set name [get_full_name $pin]
   if {[string first / $name] < 0 && [get_property $pin direction] eq "input"} {
+    continue
+  }
+  if {[string first / $name] >= 0 && [get_property $pin direction] eq "output" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+    incr open_outputs
     continue
   }
   set context top
@@ -189,6 +196,7 @@ foreach pin [sta::endpoints] {
   }
 }
 close $endpoint_channel
+figure "cell outputs on no net" $open_outputs
 # An endpoint that no clock or exception constrains would pass unseen.
 foreach context $contexts {
   figure "endpoints $context" $endpoint_count($context)

@@ -13,8 +13,11 @@ FINAL_LANE_SDC_SHIFT = constraints/rdr_lane.shift.sdc
 # above it and above each lane output's budget in the constraint set
 ECO_HOLD_TARGET = 5
 ECO_MARGIN = 3
-# The kit's smallest delay cell, in the threshold flavour of the top's logic
+# The kit's smallest delay cell, in the threshold flavour of the top's logic,
+# and the least delay in ps that one gives at FF: a pin takes one cell for
+# each such step of its shortfall
 ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
+ECO_CELL_DELAY = 10
 
 .PHONY: eco eco-top
 
@@ -23,7 +26,9 @@ eco: eco-top
 # TOP
 # Flat timing of the released assembly, with the top's parasitics extracted
 # from its routed layout, gives the target list (at FF) and the figures that
-# the ECO is judged against (make eco-check).
+# the ECO is judged against (make eco-check). Its misses are what the ECO
+# mends, so they are listed and do not stop it, but the run must finish at
+# both corners.
 ECO_RELEASE_FLAT = $(FINAL_TOP)/release_flat
 ECO_TARGETS = $(FINAL_TOP)/targets.tsv
 ECO_RELEASE_TABLES = $(foreach corner,ss ff,$(addprefix $(ECO_RELEASE_FLAT)/flat_$(corner),.rpt _ports.tsv _port_times.tsv _top_endpoints.tsv))
@@ -32,8 +37,12 @@ $(ECO_RELEASE_TABLES) &: $(TOP_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE
 	@echo "top ECO: flat timing of the released assembly"
 	@mkdir -p $(ECO_RELEASE_FLAT)
 	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(ECO_RELEASE_FLAT) FLAT_TOP_BUILD=$(TOP_BUILD) \
-	  FLAT_TOP_SPEF=$(ECO_RELEASE_FLAT)/calcite_rdr_6_final.spef > $(ECO_RELEASE_FLAT).log 2>&1 \
-	  || { tail -20 $(ECO_RELEASE_FLAT).log; exit 1; }
+	  FLAT_TOP_SPEF=$(ECO_RELEASE_FLAT)/calcite_rdr_6_final.spef > $(ECO_RELEASE_FLAT).log 2>&1; \
+	  for corner in ss ff; do \
+	    grep -q "^flat timing $$corner: [0-9]* checks failed" $(ECO_RELEASE_FLAT)/flat_$$corner.rpt 2>/dev/null \
+	      || { tail -20 $(ECO_RELEASE_FLAT).log; echo "top ECO: flat timing of the released assembly did not finish at $$corner"; exit 1; }; \
+	  done; \
+	  grep -h "^FAIL" $(ECO_RELEASE_FLAT)/flat_ss.rpt $(ECO_RELEASE_FLAT)/flat_ff.rpt | sed 's/^/released assembly: /'; true
 
 $(ECO_TARGETS): $(ECO_RELEASE_FLAT)/flat_ff_port_times.tsv $(ECO_RELEASE_FLAT)/flat_ff_top_endpoints.tsv eco/targets.py \
     checks/hierarchy.py signoff/rdr_lane.common.toml
@@ -49,12 +58,12 @@ $(ECO_TARGETS): $(ECO_RELEASE_FLAT)/flat_ff_port_times.tsv $(ECO_RELEASE_FLAT)/f
 ECO_TOP_INPUTS = $(TOP_BUILD)/6_final.def $(ECO_TARGETS) eco/top_hold.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(LANE_FAST_LIB)
 $(FINAL_TOP)/6_final.stamp: $(ECO_TOP_INPUTS) FORCE
 	@mkdir -p $(FINAL_TOP)/logs $(FINAL_TOP)/reports
-	$(call stamp,$(ECO_TOP_INPUTS),PLATFORM_DIR ECO_DELAY_CELL)
+	$(call stamp,$(ECO_TOP_INPUTS),PLATFORM_DIR ECO_DELAY_CELL ECO_CELL_DELAY)
 
 $(FINAL_TOP)/6_final.def: $(FINAL_TOP)/6_final.stamp
 	@echo "top ECO: delay cells -> $@"
 	@$(TOP_LATE_ENV) STAGE_REPORT_DIR=$(FINAL_TOP)/reports ECO_TARGETS=$(ECO_TARGETS) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
-	  STAGE_INPUT=$(TOP_BUILD)/6_final.def STAGE_OUTPUT=$@ $(PNR) eco/top_hold.tcl > $(FINAL_TOP)/logs/6_eco.log 2>&1 \
+	  ECO_CELL_DELAY=$(ECO_CELL_DELAY) STAGE_INPUT=$(TOP_BUILD)/6_final.def STAGE_OUTPUT=$@ $(PNR) eco/top_hold.tcl > $(FINAL_TOP)/logs/6_eco.log 2>&1 \
 	  || (tail -20 $(FINAL_TOP)/logs/6_eco.log; exit 1)
 	@cat $(FINAL_TOP)/reports/eco_slack.rpt
 
@@ -85,12 +94,11 @@ eco-check: $(ECO_RELEASE_TABLES)
 	  > $(ECO_CHECK_DIR)/eco_check.rpt 2>&1; status=$$?; \
 	  grep -v '^PASS' $(ECO_CHECK_DIR)/eco_check.rpt; exit $$status
 
-# The released assembly must fail the hold target at the top and the cand_
-# and pix_ready budgets that the ECO mends, and a copy of the lane's set with
+# The released assembly must fail the hold target at the top and the
+# pix_ready budget that the ECO mends, and a copy of the lane's set with
 # release 1.2's source latency (221 ps) must fail the source latency.
 ECO_BAD_SDC = $(ECO_CHECK_DIR)/rdr_lane.func.late.sdc
-ECO_BAD_ITEMS = "flat hold at FF, top" "cand_ outputs of u_lane1, output -min" "pix_ready of u_lane1, output -min" \
-  "source latency of the set"
+ECO_BAD_ITEMS = "flat hold at FF, top" "pix_ready of u_lane1, output -min" "source latency of the set"
 
 eco-check-bad: $(ECO_RELEASE_TABLES)
 	@mkdir -p $(ECO_CHECK_DIR)

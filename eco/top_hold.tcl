@@ -182,31 +182,35 @@ foreach row [target_rows $::env(ECO_TARGETS)] {
     }
     lappend done $pin
     lassign [pins_centre [list $endpoint]] x y
-    insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $endpoint] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_ -net_name eco_hold_net_
-    # The new cell drives the endpoint now. The command may append a number
-    # to the name that it is given.
-    set inst NULL
-    foreach other [[$endpoint getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set inst [$other getInst]
+    # One cell for each step of the cell's least delay in the shortfall
+    set cells [expr {max(1, int(ceil($short / $::env(ECO_CELL_DELAY))))}]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $endpoint] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_ -net_name eco_hold_net_
+      # The new cell drives the endpoint now. The command may append a number
+      # to the name that it is given.
+      set inst NULL
+      foreach other [[$endpoint getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set inst [$other getInst]
+        }
       }
-    }
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $delay_cell || ![string match eco_hold_* [$inst getName]]} {
-      error "eco: no delay cell drives $pin"
-    }
-    set fence [fence_for $x $y]
-    if {$fence ne "NULL"} {
-      $fence addInst $inst
-    }
-    lappend added $inst
-    foreach other [$inst getITerms] {
-      if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
-        lappend changed_nets [[$other getNet] getName]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $delay_cell || ![string match eco_hold_* [$inst getName]]} {
+        error "eco: no delay cell drives $pin"
       }
+      set fence [fence_for $x $y]
+      if {$fence ne "NULL"} {
+        $fence addInst $inst
+      }
+      lappend added $inst
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+          lappend changed_nets [[$other getNet] getName]
+        }
+      }
+      puts [format "eco: %-12s %-44s %s" [$inst getName] $pin "$name: $reason"]
     }
-    puts [format "eco: %-12s %-44s %s" [$inst getName] $pin "$name: $reason"]
   }
 }
 set count [llength $added]
