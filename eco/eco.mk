@@ -10,9 +10,11 @@ FINAL_LANE_SDC_FUNC = constraints/rdr_lane.func.sdc
 FINAL_LANE_SDC_SHIFT = constraints/rdr_lane.shift.sdc
 
 # Flat hold at FF to reach at every endpoint of the top, and the margin kept
-# above it and above each lane output's budget in the constraint set
+# above it and above each lane output's budget in the constraint set. The
+# sign-off read the top's hold up to 3.6 ps lower than flat timing with the
+# flow's extraction (a scan input in ingress station 2), so the margin is 5.
 ECO_HOLD_TARGET = 5
-ECO_MARGIN = 3
+ECO_MARGIN = 5
 # The kit's smallest delay cell, in the threshold flavour of the top's logic,
 # and the least delay in ps that one gives at FF: a pin takes one cell for
 # each such step of its shortfall
