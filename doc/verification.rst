@@ -230,12 +230,12 @@ and we have not proved them either.
      - the x axis denominator loaded in every state
      - It is the sum of the two rises, which change only in the difference
        state ahead of it, so it holds the same value through the divide.
-   * - lane 24
+   * - lane 25
      - the y axis sign of the fit's numerator inverted on its hold path
-     - Not shown. The flag then toggles every cycle between its load and its
-       use. The estimator takes the same steps for every tile, and since no
-       run catches the change, it reads the flag after an even number of
-       cycles.
+     - Not shown. The flag then toggles on every edge of the fit clock
+       between its load and its use. The estimator takes the same steps for
+       every tile, and since no run catches the change, it reads the flag
+       after an even number of fit-clock edges.
    * - lane 102
      - the resampler's issue no longer waits for the next row's first word
      - Not shown. That word is fetched ahead, and under the tile buffer's
