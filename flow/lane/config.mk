@@ -18,6 +18,11 @@ CORE_AREA = 0 0 136 188
 TOP_SIGNAL_LAYER = M6
 TOP_SUPPLY_LAYER = M6
 
+# Pins from the handed-over pin order table, with the shapes of the released
+# lane on each layer (width and height in um)
+LANE_PIN_TABLE = doc/pin_order_rdr_lane.rst
+LANE_PIN_SIZES = M4 {0.084 0.024} M6 {0.069 0.032}
+
 # PLACEMENT
 PLACE_DENSITY = 0.62
 SCAN_CHAINS = 2
