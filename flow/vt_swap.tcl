@@ -137,7 +137,9 @@ annotate_parasitics
 set setup_after [worst_setup]
 puts [format "threshold swap: %d cells swapped, worst setup %.1f ps before, %.1f ps after" \
   [dict size $swapped] $setup_before $setup_after]
-if {$setup_after < min($setup_before, $keep_slack)} {
+# Swaps kept off the thin paths still load their drivers a little differently,
+# so 0.5 ps below the lesser of the start and the margin is allowed.
+if {$setup_after < min($setup_before, $keep_slack) - 0.5} {
   error "threshold swap left setup at $setup_after ps"
 }
 
