@@ -23,11 +23,8 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 7.843
 
-# Setup at SS and hold at FF at least 5 ps
+# Setup at SS at least 5 ps. The 5 ps of hold at FF are a target of flat
+# timing, which make flat-timing and make eco-check judge in every copy.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.005
-
-[[goal]]
-figure = "hold_slack_ns"
 min = 0.005
