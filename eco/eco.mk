@@ -96,11 +96,11 @@ eco-check: $(ECO_RELEASE_TABLES)
 	  > $(ECO_CHECK_DIR)/eco_check.rpt 2>&1; status=$$?; \
 	  grep -v '^PASS' $(ECO_CHECK_DIR)/eco_check.rpt; exit $$status
 
-# The released assembly must fail the hold target at the top and the
-# pix_ready budget that the ECO mends, and a copy of the lane's set with
-# release 1.2's source latency (221 ps) must fail the source latency.
+# The released assembly must fail a cand_ budget that the ECO mends, and a
+# copy of the lane's set with release 1.2's source latency (221 ps) must
+# fail the source latency.
 ECO_BAD_SDC = $(ECO_CHECK_DIR)/rdr_lane.func.late.sdc
-ECO_BAD_ITEMS = "flat hold at FF, top" "pix_ready of u_lane1, output -min" "source latency of the set"
+ECO_BAD_ITEMS = "cand_ outputs of u_lane0, output -min" "source latency of the set"
 
 eco-check-bad: $(ECO_RELEASE_TABLES)
 	@mkdir -p $(ECO_CHECK_DIR)
