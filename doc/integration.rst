@@ -10,9 +10,9 @@ carries the top logic.
 The block is 314.01 x 386.37 um, with lanes of 136 x 188 um. Figures in these
 notes come from the build of the release commit named in the README, through
 ``make all`` and ``make flat-timing``, unless a run record is named. The block
-is handed over as release 1.2: the layouts of release 1.1 after an ECO that
-adds 30 delay cells to the top and corrects the source latency of the lane's
-constraint set (run record *Hold ECO of the released top*).
+is handed over as release 1.3: the lanes rebuilt for power (run record *Lane
+power recovery*), and the top built on them after its hold ECO (run record
+*Hold ECO of the released top*).
 
 Clocks
 ======
@@ -24,13 +24,13 @@ Clocks
   synchronizers, so the relation must hold at the block's pins.
 - The ``s_axil_`` ports are timed on ``axi_clk`` at the boundary.
 - Inside the block, insertion delay from the ``clk`` pin to any register is at
-  most 600 ps and skew at most 100 ps. Flat timing measures up to 471.2 ps
-  at SS and 313.8 ps at FF, with 39.4 ps and 37.7 ps of skew. The ``axi_clk``
+  most 600 ps and skew at most 100 ps. Flat timing measures up to 476.2 ps
+  at SS and 298.6 ps at FF, with 39.6 ps and 29.9 ps of skew. The ``axi_clk``
   tree is balanced to the ``clk`` arrival at the top's registers.
 - For balancing the adjacent blocks, the top's Liberty views carry the clock
-  tree paths to its port registers: ``clk`` 361 to 439 ps and ``axi_clk`` 414
-  to 439 ps at SS, and ``clk`` 238 to 294 ps and ``axi_clk`` 216 to 230 ps at
-  FF, without OCV derates.
+  tree paths to its port registers: ``clk`` 368 to 481 ps and ``axi_clk`` 414
+  to 497 ps at SS, and ``clk`` 232 to 298 ps and ``axi_clk`` 215 to 256 ps at
+  FF, over both edges and without OCV derates.
 - In ``shift`` mode both clock pins run at 10 ns.
 
 Resets
@@ -74,17 +74,19 @@ Resets are asynchronous. ``scan_en`` and ``test_mode`` are static in ``func``,
 and the scan ports keep 94 ps outside there. In ``shift`` every port has 4 ns
 of its 10 ns period outside. The top's views were checked against flat timing
 at SS and FF (``make liberty-check``): the setup and hold arcs of all 332
-``in_``, ``out_`` and ``s_axil_`` ports agree within 1.0 ps. In flat timing
+``in_``, ``out_`` and ``s_axil_`` ports agree within 0.8 ps. In flat timing
 with 0 ps of minimum delay at every input, hold at FF inside the block is at
-least +8.2 ps; ``out_ready``'s capture in the merge has +13.4 ps.
+least +6.2 ps (+9.9 ps in the top's own logic).
 
 The lanes' ports are internal. Their constraint set, rebudgeted once from
-flat timing, is part of the hand-off as ``eco/rdr_lane.*.sdc`` (run record
-*Lane port rebudget from flat timing*). It is the set of ``constraints/``
-with a source latency of 221 ps, the latest arrival of the top's ``clk`` at a
-lane's clock pin at SS (208.7 to 220.7 ps), so that a lane's own report of
-its clock latency counts the whole insertion. Every port of every lane copy
-lies within the set in flat timing of the assembly (``make eco-check``).
+flat timing, is part of the hand-off as ``constraints/rdr_lane.*.sdc`` (run
+record *Lane port rebudget from flat timing*). Its source latency, 178 ps,
+is the latest arrival of the top's ``clk`` at a lane's clock pin at SS
+(165.4 to 175.9 ps), so that a lane's own report of its clock latency counts
+the whole insertion. The lane's flow reads the set with the fixed figure of
+194 ps that the lane was closed with, which moves no path. Every port of
+every lane copy lies within the set in flat timing of the assembly (``make
+eco-check``).
 
 Pins and floorplan
 ==================
@@ -123,13 +125,13 @@ Power
   another offset leaves the feed current to run along M9 to M8, which cost
   up to 4 mV in the block (run record *Top power grid under the feed rows*).
 - Static IR drop inside the block is at most 2% per rail, 1.5% in the top and
-  0.5% in a lane. Fed at those crossings only, the sign-off measures 1.20% on
-  VDD and 1.11% on VSS in the top, and 0.474% in a lane, so 1.67% and 1.59%
+  0.5% in a lane. Fed at those crossings only, the sign-off measures 1.14% on
+  VDD and 1.08% on VSS in the top, and 0.474% in a lane, so 1.61% and 1.56%
   through the hierarchy. Vias at more crossings would only lower these. The
   chip's drop above M9 comes on top.
 - The sign-off adds the estimated macro power (4, 2.5 and 0.5 mW a macro,
   106 mW in all) to each macro's own Liberty power of about 3 mW, so the
-  drops above are judged at 260 mW for the block, of which 216 mW is in the
+  drops above are judged at 255 mW for the block, of which 216 mW is in the
   36 macros.
 
 Test
@@ -157,11 +159,11 @@ and the lanes, and the top's units take them one ``clk`` edge later.
 Hand-off views
 ==============
 
-``make all`` builds both levels and their ECO, and ``make handoff`` gathers
-the views as handed over in ``build/handoff/`` with a manifest that names
-each file, its level, the commit and the stage that made it. The lane's
-views come from its released layout and the corrected constraint set; the
-top's from its layout after the hold ECO.
+``make all`` builds both levels and the top's ECO, and ``make handoff``
+gathers the views as handed over in ``build/handoff/`` with a manifest that
+names each file, its level, the commit and the stage that made it. The
+lane's views come from its routed layout; the top's from its layout after
+the hold ECO.
 
 =======================  =====================================  ===========================================
 view                     ``rdr_lane``                           ``calcite_rdr``
@@ -174,8 +176,7 @@ Liberty                  SS, TT, FF                             SS, TT, FF, agai
 netlist                  final, with scan chains, and one       final, with scan chains, and one with
                          with supply connections                supply connections
 SPEF                     one, from the final stage              one, from the views stage
-SDC                      ``func`` and ``shift`` sets of         ``func`` and ``shift`` sets
-                         ``eco/``
+SDC                      ``func`` and ``shift`` sets            ``func`` and ``shift`` sets
 pin order                ``doc/pin_order_rdr_lane.rst``         ``doc/pin_order_calcite_rdr.rst``
 =======================  =====================================  ===========================================
 

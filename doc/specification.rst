@@ -390,7 +390,9 @@ two chains, and the top has one on ``clk`` and one on ``axi_clk``, so no chain
 crosses clocks. Chains are first stitched by location after placement and are
 stitched again by clock leaf after the clock tree, so that neighbours on a chain
 share a clock buffer. In the lane that cut the hold buffers from about 6,000 to
-about 900. ASAP7 scan flops have a QN output only, so the data invert along a
+about 900. The lane's chains then run through 34 um tiles in a snake and,
+within a tile, from the latest leaf to the earliest, so that a step between
+leaves is captured no later than it is launched. ASAP7 scan flops have a QN output only, so the data invert along a
 chain.
 
 Clock tree budgets
@@ -400,15 +402,16 @@ Clock tree budgets
   the top and of the four lanes, and skew at most 100 ps across all of them, so
   one clock latency serves every instance.
 - We planned 300 ps inside a lane and the rest in the top's trunk up the spine.
-  Both trees are built from SLVT buffers of x8 and up, because the RVT and LVT
-  trees of the first builds spent 240 ps in the trunk and 342 ps in the lane
-  (run record *Clock trees of SLVT buffers*). The trunk now reaches the lane
-  clock pins 136 to 150 ps after the clock port, and a lane's latest flop
-  261 ps after its pin, both at SS. The lane's constraint set gave it
-  170 ps as source latency, the trunk latency of the first build with these
-  trees, rounded up. The final LVT trunk reaches the lane pins at up to
-  220.7 ps, and the set handed over with release 1.2 (``eco/``) gives 221 ps
-  (run record *Hold ECO of the released top*).
+  The first RVT and LVT trees spent 240 ps in the trunk and 342 ps in the
+  lane, and SLVT buffers of x8 and up brought the lane's tree to 261 ps (run
+  record *Clock trees of SLVT buffers*). For power, the lane's tree is LVT
+  again, with x12 drivers at the sink clusters, and clock gates with more
+  than four clusters of registers are cloned, one clone a cluster, before
+  the tree is built (run record *Lane power recovery*). The top's LVT trunk
+  reaches the lane pins 165.4 to 175.9 ps after the clock port at SS, and the
+  lane's constraint set gives 178 ps as source latency. The lane's flow
+  reads the set with the fixed figure of 194 ps that the lane was closed
+  with, since the figure moves no path but the tools' results moved with it.
 - SRAM clock pins were planned up to 50 ps ahead of the registers that feed
   them. The clock tree builds the lead as skew, and on the routed lane it comes
   to at most 40 ps at SS. That covers most of the macros' input hold without
@@ -557,7 +560,7 @@ levels add, a lane gets 0.5% and the top 1.5%. Macro power is taken as 4 mW for
 a 256x128, 2.5 mW for a 256x64 and 0.5 mW for a 64x28, so 26.5 mW a lane and
 106 mW for the block, and the drops below rest on those estimates. The
 sign-off adds them to each macro's own Liberty power of about 3 mW, so it
-judges a lane at 62.7 mW and the block at 260 mW.
+judges a lane at 61.8 mW and the block at 255 mW (release 1.3).
 
 - A lane has rails on M1 and M2 and pairs of M5 and M6 straps every 2.7 um. The
   pitch is set by static drop, because a pitch of 5.4 um left 1.2% in the lane.
@@ -621,30 +624,30 @@ Implementation state
 ====================
 
 Both levels are built from RTL to GDS by ``make all``, with the lane at
-136 x 188 um and the top at 314.01 x 386.37 um, and then taken through the
-ECO of release 1.2: the lane keeps its layout and takes a constraint set
-with the source latency that the top delivers, and the top gets 30 delay
-cells against its thinnest hold paths in flat timing (run record *Hold ECO
-of the released top*). The hand-off views come from the levels after the
-ECO. The figures below are from the release build of commit f408536: the
-flow's reports, the project's own checks and the sign-off runs of the
-release record, for the levels as handed over.
+136 x 188 um and the top at 314.01 x 386.37 um. The top then takes its hold
+ECO: delay cells against its thinnest hold paths in flat timing (run record
+*Hold ECO of the released top*), 48 in release 1.3. The hand-off views come
+from the lane as routed and the top after the ECO. The figures below are
+from the release build of commit 87597a0: the flow's reports, the project's
+own checks and the sign-off runs of the release record, for the levels as
+handed over.
 
 =====================================  ===============  ===============
 figure                                 ``rdr_lane``     ``calcite_rdr``
 =====================================  ===============  ===============
-cells after synthesis                  22,995           12,840
-cells placed                           24,587           14,209
-cells routed                           26,054           17,143
-cells after the ECO                    26,054           17,173
+cells after synthesis                  23,117           12,804
+cells placed                           24,727           14,081
+cells routed                           25,591           16,286
+cells after the ECO                    -                16,334
 routed utilisation                     52.88%           -
-setup at SS, sign-off                  +16.0 ps         +130.0 ps
-hold at FF, sign-off                   +6.0 ps          +8.7 ps
-static IR drop, worst rail             0.474%           1.20%
-flat setup / hold, worst instance      +23.7 / +9.1 ps  +125.3 / +8.2 ps
+setup at SS, sign-off                  +17.8 ps         +119.3 ps
+hold at FF, sign-off                   +4.6 ps          +9.2 ps
+static IR drop, worst rail             0.474%           1.14%
+flat setup / hold, worst instance      +10.4 / +6.2 ps  +108.9 / +9.9 ps
+logic power at the workload            7.726 mW         -
 =====================================  ===============  ===============
 
-Flat timing gives 471.2 ps of insertion delay at SS and 39.4 ps of skew
+Flat timing gives 476.2 ps of insertion delay at SS and 39.6 ps of skew
 through the hierarchy.
 
 Estimates
@@ -658,9 +661,12 @@ the hold-buffer area, and the macro power with the IR drop that follows from it.
 RTL freeze
 ==========
 
-We declare RTL freeze at commit c799eae, the last RTL change, which a
+We declare RTL freeze at commit c799eae, the last RTL change then, which a
 sign-off crossing failure called for (run record *Top: first whole sign-off
-run*). Coverage then stood at 99.8% of lines and 99.1% of branches, above
+run*). Release 1.3 changed the RTL once more, for power: clock gates on the
+shift estimator's fit registers and job record and on the resampler's tile
+records, with the lane's power report as the reason (commit 31d0423, run
+record *Lane power recovery*). Coverage then stood at 99.8% of lines and 99.1% of branches, above
 the 90% bars, and coverage runs in CI from here on. A later RTL change needs
 a reason from a report, a review finding or a failing test, named in its
 commit.

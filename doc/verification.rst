@@ -179,6 +179,14 @@ mutants caught in control logic, lane       15 of 20     15 of 20     14
 Coverage has one exclusion, the estimator's default state arm, which no state
 value reaches.
 
+Release 1.3 added clock gates to the estimator's fit registers and job record
+and to the resampler's tile records, which moved the draw at those lines.
+The whole sign-off runs of its release build give 100% of lines and branches
+at both levels, 28 of 30 mutants caught in the lane (15 of 20 in control
+logic) and 28 of 30 at the top (18 of 20 in control logic), one fewer than
+before at the top. The bench is locked from that release on, so a new
+survivor is listed rather than answered with a better test.
+
 Mutants
 =======
 
@@ -198,6 +206,16 @@ and we have not proved them either.
    * - mutant
      - change
      - why the bench does not catch it
+   * - top 0 (release 1.3)
+     - bit 3 of a six-bit field of ``u_lane0``'s job record stuck at 0,
+       where the estimator's new clock gate loads it
+     - Not analysed. The draw at this line is new with the gate, and no
+       bench run shows the change.
+   * - top 25 (release 1.3)
+     - a full flag of counter 4's segments stuck at 1 in the carry into the
+       segment above
+     - Of the same kind as top 23 below, whose place in the draw it takes;
+       not analysed further.
    * - top 23
      - DISCARDS segment 0's full flag stuck at 1 in the carry into an upper
        segment
