@@ -13,19 +13,19 @@ sign-off run with 6 cores from the ninth minute on. The run passed::
     ci: bench-sim took 30 s
     CI exit 0 after 1365 s
 
-==============================================  =======  ======
-part                                            seconds  share
-==============================================  =======  ======
-sign-off lock, design, bench, coverage, mutants 802      59%
-lane flow to placement, early run, equivalence  168      12%
-top flow to placement, lane's routed views,     256      19%
+================================================  =======  ======
+part                                              seconds  share
+================================================  =======  ======
+sign-off lock, design, bench, coverage, mutants   802      59%
+lane flow to placement, early run, equivalence    168      12%
+top flow to placement, lane's routed views,       256      19%
 top early run
-floorplan check and its two bad inputs          55       4%
-four-state and scan shift checks, bad inputs    26       2%
-unit testbenches and their bad inputs           25       2%
-top bench in the simulator with the bank check  30       2%
-total                                           1,365    100%
-==============================================  =======  ======
+floorplan check and its two bad inputs            55       4%
+four-state and scan shift checks, bad inputs      26       2%
+unit testbenches and their bad inputs             25       2%
+top bench in the simulator with the bank check    30       2%
+total                                             1,365    100%
+================================================  =======  ======
 
 The run took 22.8 minutes against the 20 minutes that CI aims at. The
 sign-off's mutant runs take most of it: the part ends at 798 s, and the bench
@@ -69,19 +69,19 @@ lane's sign-off run with 10 cores. The run passed::
     ci: bench-sim took 38 s
     CI exit 0 after 1091 s
 
-==============================================  =======  ======
-part                                            seconds  share
-==============================================  =======  ======
-sign-off lock, design, bench, coverage, mutants 614      56%
-lane flow to placement, early run, equivalence  164      15%
-top flow to placement, lane's routed views,     177      16%
+================================================  =======  ======
+part                                              seconds  share
+================================================  =======  ======
+sign-off lock, design, bench, coverage, mutants   614      56%
+lane flow to placement, early run, equivalence    164      15%
+top flow to placement, lane's routed views,       177      16%
 top early run
-floorplan check and its two bad inputs          42       4%
-four-state and scan shift checks, bad inputs    31       3%
-unit testbenches and their bad inputs           24       2%
-top bench in the simulator with the bank check  38       3%
-total                                           1,091    100%
-==============================================  =======  ======
+floorplan check and its two bad inputs            42       4%
+four-state and scan shift checks, bad inputs      31       3%
+unit testbenches and their bad inputs             24       2%
+top bench in the simulator with the bank check    38       3%
+total                                             1,091    100%
+================================================  =======  ======
 
 The run took 18.2 minutes, within the 20 minutes that CI aims at, on a
 loaded machine. The floorplan row holds ``top-check`` (29 s),
@@ -90,3 +90,36 @@ as the clone stood beside the lock. The scan shift check
 reads the routed lane's netlist and the placed top's, since CI does not
 route the top. Every check that the requirements place in CI stays in.
 
+
+Release 1.3
+-----------
+
+A clean clone of commit 87597a0 beside the specification's lock ran
+``.ci/run`` once, without interruption, with ``HOME`` unset and
+``THREADS=4``. The release build of the same commit (``make signoff
+THREADS=6 SIGNOFF_CORES=10``) ran beside it from the start, first its flow
+and then the lane's sign-off run. The run passed, its parts taking 916 s,
+15.3 minutes::
+
+    ci: top-signoff-ci took 628 s
+    ci: ci-flow took 87 s
+    ci: top-early took 137 s
+    ...
+    ci: bench-sim took 11 s
+
+================================================  =======  ======
+part                                              seconds  share
+================================================  =======  ======
+sign-off lock, design, bench, coverage, mutants   628      68%
+lane flow to placement, early run, equivalence    87       9%
+top flow to placement, lane's routed views,       137      15%
+top early run
+floorplan check and its two bad inputs            28       3%
+four-state and scan shift checks, bad inputs      14       2%
+unit testbenches and their bad inputs             11       1%
+top bench in the simulator with the bank check    11       1%
+total                                             916      100%
+================================================  =======  ======
+
+The shell's own count was 15 min 17.5 s, which includes the package check
+ahead of ``make ci``.

@@ -87,7 +87,7 @@ hold at FF, top                          +0.4 ps         +8.2 ps
 hold at FF, each lane copy               +9.1 ps         +9.1 ps
 setup at SS, top                         +125.3 ps       +125.3 ps
 setup at SS, each lane copy              +23.7 ps        +23.7 ps
-``cand_`` outputs, hold outside (set -5) -8.3 ps         -2.0 ps
+``cand_`` hold outside (set -5)          -8.3 ps         -2.0 ps
 ``est_`` outputs, hold outside (set -5)  -3.3 ps         -2.0 ps
 clk insertion / skew at SS               471.2 / 39.4    471.2 / 39.4
 =======================================  ==============  ==============
@@ -118,3 +118,40 @@ top against the lanes' views: setup +130.0 ps at SS as released, hold
 1.112% on VSS as released, power 259.8 mW. Its frozen check counts 30 cells
 added, none removed, moved or resized, and 63 nets routed again. The runs
 of both ECO configurations are in the run record *Release 1.2*.
+
+Release 1.3
+-----------
+
+With the lanes rebuilt for power (run record *Lane power recovery*), the top
+is built again on their views and its ECO runs again, judged on the targets
+above. Three things changed on the way:
+
+- The top's flow now mends hold after routing itself (one delay cell ahead
+  of each endpoint under 6 ps in the extracted wires), since the top built
+  on the new lanes came out of routing at -6.2 ps of hold at FF.
+- A lane output with several loads in the top takes its cells ahead of the
+  top endpoints of its thin hold paths, not ahead of all its loads. On a
+  work build one cell ahead of ``u_lane1/pix_ready``'s two loads, the
+  ingress station's pop gate among them, took 95.5 ps of setup from the
+  ``pix_`` paths.
+- A pin takes one cell for each 10 ps of its shortfall, and the margin over
+  the 5 ps target is 5 ps, because the sign-off read the top's hold up to
+  3.6 ps lower than flat timing with the flow's extraction.
+
+On the release build of commit 87597a0 the target list held 30 endpoints
+and 18 lane outputs, and the ECO added 48 delay cells:
+
+=======================================  ==============  ==============
+figure                                   top as built    after the ECO
+=======================================  ==============  ==============
+flat hold at FF, top                     +6.3 ps         +9.9 ps
+flat hold at FF, lanes                   +6.2 ps         +6.2 ps
+flat setup at SS, top / lanes            +108.9 / +10.4  +108.9 / +10.4
+``cand_`` hold outside (set -5)          -5.8 ps         0.0 ps
+sign-off hold at FF, top                 +4.5 ps         +9.2 ps
+sign-off setup at SS, top                +119.3 ps       +119.3 ps
+=======================================  ==============  ==============
+
+``make eco-check`` passed all 103 items. The targets before and after are
+in ``runs/eco_targets.rst`` and the lane ports' flat slack in
+``runs/eco_port_slack.rst``, both from ``make eco-record`` on that build.

@@ -58,8 +58,8 @@ Fixes
   tree (logic 8.243 mW); x12 drivers kept them whole at 53 ps of slew at SS
   and gave the figures below.
 - Cells with 50 ps of setup to spare after routing move to the next slower
-  flavour (``flow/vt_swap.tcl``): 1,486 cells, setup at SS from +25.8 to
-  +12.0 ps in the flow, SLVT share 3.4%. At TT leakage is a small part of
+  flavour (``flow/vt_swap.tcl``): 1,370 cells in the release build, SLVT
+  share 3.3%. At TT leakage is a small part of
   the logic power (0.068 mW in release 1.2), so this gain is small.
 
 The window's hold buffers
@@ -70,22 +70,27 @@ three-level subtree, and the intake's sums that load it sat one level under
 their own gates. The example path from ``u_intake.g_row[0].sum[3]`` to
 ``u_shift_est.window[0][17]`` at FF, with the flow's extraction:
 
-==========================  ===================  ===================
-                            release 1.2          rebuilt lane
-==========================  ===================  ===================
-launch clock at the sum     353.2 ps             357.8 ps
-capture clock at the window 374.1 ps, 3 levels   384.1 ps, 1 level
-                            under the gate       under a clone
-common point                ``clkbuf_1_0``       ``clkbuf_leaf_7``
-hold buffer on the path     1                    none
-slack                       +25.0 ps (with it)   +17.7 ps
-==========================  ===================  ===================
+==========================  ======================  ======================
+                            release 1.2             release 1.3
+==========================  ======================  ======================
+launch clock, sum           353.2 ps                324.5 ps
+capture clock, window       374.1 ps, three levels  356.9 ps, one level
+                            under its gate          under a clone
+hold buffer on the path     1                       none
+slack                       +25.0 ps (with it)      +7.0 ps
+==========================  ======================  ======================
 
 Before the tree is built, ``flow/gate_clones.tcl`` now splits every clock
 gate with more than four clusters of registers into clones, one for each
 cluster of 48 by location, which share the gate's clock and enable. The
 window's gate got 37 clones, and the window now sits one level under its
-gates, as the sums do. The clones' gates add 0.05 mW.
+gates, as the sums do. The clones' gates add 0.05 mW. The depth is met, but
+the arrivals are not: in the release build the tree builder put the clone
+two leaf buffers below the trunk where the sum's gate hangs from one, and
+the window is still clocked 32 ps after the sum, so 85 of its paths keep a
+hold buffer (44 in the work build of de1f417, whose tree fell otherwise).
+The builder's placement of the gates in the tree is not under the flow's
+control; this part of the fix is open.
 
 Hold margin from measurement
 ----------------------------
@@ -103,21 +108,26 @@ The scan chains now run through 34 um tiles in a snake and, within a tile,
 from the latest clock leaf to the earliest, so a shift step is captured no
 later than it is launched. Scan-input hold buffers fell from 40 to 15 on the
 same placement.
+The lane's own sign-off reads its hold up to 1.5 ps lower than the flow's
+extraction (+4.6 ps against +6.0 ps), so flat hold at FF with the sign-off's
+parasitics would stand near +4.7 ps; flat timing with the flow's
+parasitics, which is what the project's checks read, gives +6.2 ps.
 
-Hold buffers by the pin that their chain ends at (``make hold-buffers``):
+Hold buffers by the pin that their chain ends at (``make hold-buffers``,
+release build):
 
-=============================================  ===========  =======
-chain ends at                                  release 1.2  rebuilt
-=============================================  ===========  =======
-flop D pins, ``u_shift_est.window``            730          44
-flop SI pins (scan shift)                      83           24
-AO inputs ahead of the intake's registers      108          186
+=============================================  ===========  ===========
+chain ends at                                  release 1.2  release 1.3
+=============================================  ===========  ===========
+flop D pins, ``u_shift_est.window``            730          85
+flop SI pins (scan shift)                      83           30
+AO inputs ahead of the intake's registers      108          161
 (``header``, ``tile_info``, ``pending_data``)
-other flop D pins                              37           53
-buffers and other cells                        55           24
-SRAM inputs                                    13           11
-all                                            1,026        342
-=============================================  ===========  =======
+other flop D pins                              37           13
+buffers and other cells                        55           66
+SRAM inputs                                    13           7
+all                                            1,026        362
+=============================================  ===========  ===========
 
 The intake's registers capture ``pix_`` inputs whose budget lets them
 change 20 ps before the mean clock, and they sit at late leaves, so each
@@ -129,19 +139,24 @@ Result
 ------
 
 =====================================  ===========  ===========
-figure (lane)                          release 1.2  rebuilt
+figure (lane)                          release 1.2  release 1.3
 =====================================  ===========  ===========
-logic power at the workload            8.715 mW     7.750 mW (-11.1%)
-clock network                          5.252 mW     4.311 mW
-hold buffers                           1,026        342
-clock tree buffers                     453          413
-SLVT share                             8.0%         3.4%
-utilisation, routed                    52.9%        52.8%
+logic power at the workload            8.715 mW     7.726 mW (-11.3%)
+clock network                          5.252 mW     4.298 mW
+clock tree buffers                     453          438
+hold buffers                           1,026        362
+SLVT share                             8.0%         3.3%
+utilisation, routed                    52.9%        52.9%
+setup at SS, sign-off                  +16.0 ps     +17.8 ps
+flat hold at FF, lanes                 +9.1 ps      +6.2 ps
 =====================================  ===========  ===========
 
-The rebuilt figures are from work builds of commit e69fa28 (the lane's
-sign-off power check and the flow's reports); the release record gives the
-release build's.
+The release 1.3 figures are from the work build of commit 87597a0, the
+release commit: the lane's sign-off power, goals and slack checks, the
+flow's reports and ``make flat-timing``. The release record gives the
+release build's runs. On the way the rebuilt netlist moved 140 of the 171
+pins within their stretches, which the floorplan check caught against the
+pin order table; the lane now places its pins from that table.
 
 What was not kept or not checked
 --------------------------------

@@ -158,51 +158,42 @@ The final assembly against the revised set
 ------------------------------------------
 
 The figures below are from ``checks/hierarchy.py budgets`` on flat timing of
-two builds: release 1.1 (commit 0c3d7a9, its top routed on the LVT trunk),
-and the assembly as handed over with release 1.2, after the hold ECO on that
-top (run record *Hold ECO of the released top*). The ECO changes no clock and
-no path inside a lane, so only the groups that it delays move.
+release 1.3 (commit 87597a0): the top as its flow builds it on the rebuilt
+lanes, and the same top after its hold ECO (run record *Hold ECO of the
+released top*). The ECO changes no clock and no path inside a lane, so only
+the groups that it delays move.
 
-=============  ===============  ===========  ======  ======================  ======
-group          delay            release 1.1  ECO     worst port, ECO         set
-=============  ===============  ===========  ======  ======================  ======
-pix\_ inputs   input -max, SS   508.9        508.9   u_lane2/pix_data[13]    565
-pix\_ inputs   input -min, FF   41.8         41.8    u_lane0/pix_header[23]  -20
-pix_ready      output -max, SS  550.4        550.4   u_lane1/pix_ready       625
-pix_ready      output -min, FF  49.9         49.9    u_lane3/pix_ready       30
-cand\_ outputs output -max, SS  171.8        178.0   u_lane3/cand_data[61]   335
-cand\_ outputs output -min, FF  -8.3         -2.0    u_lane2/cand_data[37]   -5
-cand_ready     input -max, SS   287.1        287.1   u_lane0/cand_ready      345
-cand_ready     input -min, FF   50.6         50.6    u_lane2/cand_ready      0
-est\_ outputs  output -max, SS  487.4        487.4   u_lane1/est_valid       570
-est\_ outputs  output -min, FF  -3.3         -2.0    u_lane2/est_shift_x[4]  -5
-rst_n          input -max, SS   355.5        355.5   u_lane3/rst_n           480
-rst_n          input -min, FF   97.3         97.3    u_lane0/rst_n           40
-scan and test  input -max, SS   520.8        520.8   u_lane0/scan_in[1]      550
-scan and test  input -min, FF   59.3         59.3    u_lane3/scan_in[1]      -5
-scan_out       output -max, SS  522.7        522.7   u_lane1/scan_out[0]     640
-scan_out       output -min, FF  50.3         50.3    u_lane3/scan_out[1]     35
-clk pin        arrival, SS      220.7        220.7   u_lane0                 221
-=============  ===============  ===========  ======  ======================  ======
+===============  ===============  ===========  ======  ======================  ======
+group            delay            top as       ECO     worst port, ECO         set
+                                  built
+===============  ===============  ===========  ======  ======================  ======
+pix\_ inputs     input -max, SS   459.9        459.9   u_lane2/pix_data[23]    565
+pix\_ inputs     input -min, FF   26.2         26.2    u_lane1/pix_data[11]    -20
+pix_ready        output -max, SS  523.6        523.6   u_lane2/pix_ready       625
+pix_ready        output -min, FF  40.0         40.0    u_lane3/pix_ready       30
+cand\_ outputs   output -max, SS  192.4        192.4   u_lane3/cand_data[10]   335
+cand\_ outputs   output -min, FF  -5.8         0.0     u_lane0/cand_data[41]   -5
+cand_ready       input -max, SS   286.2        286.2   u_lane1/cand_ready      345
+cand_ready       input -min, FF   30.3         30.3    u_lane3/cand_ready      0
+est\_ outputs    output -max, SS  517.9        517.9   u_lane1/est_valid       570
+est\_ outputs    output -min, FF  9.8          9.8     u_lane2/est_shift_y[1]  -5
+rst_n            input -max, SS   360.4        360.4   u_lane3/rst_n           480
+rst_n            input -min, FF   109.4        109.4   u_lane0/rst_n           40
+scan and test    input -max, SS   477.5        477.5   u_lane1/scan_in[0]      550
+scan and test    input -min, FF   26.3         27.9    u_lane3/scan_in[1]      -5
+scan_out         output -max, SS  509.8        509.8   u_lane0/scan_out[0]     640
+scan_out         output -min, FF  60.3         61.9    u_lane3/scan_out[1]     35
+clk pin          arrival, SS      175.9        175.9   u_lane3                 178
+===============  ===============  ===========  ======  ======================  ======
 
-In release 1.1 the ``cand_`` outputs needed -8.3 ps of hold outside at
-``u_lane2/cand_data[46]`` against the set's -5 ps, so in that copy the set
-was kinder to the lane than the assembly. The rebudget is made once, and the
-set is not revised again: the ECO put a delay cell on the top's side of
-every lane output within 3 ps of its budget, and every group of every copy
-now lies inside the set (``make eco-check`` judges each port of each copy).
-Flat hold through the ``cand_`` ports is +17.0 ps or more after the ECO
-(+11.0 ps before).
-
-The set's source latency of 170 ps came from the first build with the SLVT
-trunk (168.8 ps), and the final LVT trunk reaches the lane pins at up to
-220.7 ps. Raising it in the lane's own flow had rerun that flow (1,841 hold
-buffers, 53.4% utilisation), so it is corrected as a constraint-only change
-on the frozen lane instead: the set handed over, in ``eco/``, has 221 ps,
-and the lane's layout is not rebuilt. Every port delay counts from the mean
-register arrival, so the source latency moves no path; the lane's sign-off
-reports its clock latency 51 ps later (450.5 ps against 399.5 ps), and
-nothing else.
+The top as built needed -5.8 ps of hold outside at ``u_lane0/cand_data[42]``
+against the set's -5 ps; the ECO's delay cells bring every ``cand_`` output
+of every copy inside the set. The rebudget is made once, and the set is not
+revised again. The set's source latency is the latest lane pin arrival, as
+the top delivers it: 178 ps, which the lane's flow reads as its fixed 194 ps
+(run record *Lane power recovery*), since the figure moves no path.
+Release 1.2's figures, on the top of release 1.1 and its ECO, are in the
+history of this file.
 
 Open items
 ----------
@@ -210,4 +201,4 @@ Open items
 - Not run on this build: a second rebudget. The earlier open items of this
   record (``scan_out`` at half a period, 15 ps of insertion margin, lane
   utilisation above 53%) were closed by the clock-tree rebuild; the
-  ``cand_`` outputs' hold and the source latency by the ECO of release 1.2.
+  ``cand_`` outputs' hold and the source latency by the top's hold ECO.
