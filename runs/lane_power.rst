@@ -151,10 +151,10 @@ setup at SS, sign-off                  +16.0 ps     +17.8 ps
 flat hold at FF, lanes                 +9.1 ps      +6.2 ps
 =====================================  ===========  ===========
 
-The release 1.3 figures are from the work build of commit 87597a0, the
-release commit: the lane's sign-off power, goals and slack checks, the
-flow's reports and ``make flat-timing``. The release record gives the
-release build's runs. On the way the rebuilt netlist moved 140 of the 171
+The release 1.3 figures are from the work build of commit 87597a0, whose
+design files are the release's: the lane's sign-off power, goals and slack
+checks, the flow's reports and ``make flat-timing``. The release builds gave
+the same layouts, and the release record gives their runs. On the way the rebuilt netlist moved 140 of the 171
 pins within their stretches, which the floorplan check caught against the
 pin order table; the lane now places its pins from that table.
 

@@ -45,6 +45,19 @@ record links to it.
 34  lane     f408536, ECO              release    +16.0     0        +6.0     -         0      4,896      Release 1.2
 35  top      f408536                   release    +130.0    0        +5.4     -         0      2,565      Release 1.2
 36  top      f408536, ECO              release    +130.0    0        +8.7     -         0      2,567      Release 1.2
+37  lane     work, SLVT tree           routed     +25.1     0        +8.1     -         -      -          Lane power recovery
+38  lane     work, LVT tree            routed     +26.6     0        +8.3     -         -      -          Lane power recovery
+39  lane     work, hold margin 5       sign-off   +18.3     0        +4.4     -         0      4,898      Lane power recovery
+40  lane     3f6f2f9, x16f drivers     sign-off   +17.3     0        +5.2     -         0      4,927      Lane power recovery
+41  lane     de1f417, x12 drivers      routed     +12.0     0        +6.0     -         -      -          Lane power recovery
+42  top      e69fa28                   routed     +127.0    0        -6.2     -         -      2,547      Lane power recovery
+43  top      9d9ce3d, ECO              sign-off   +135.8    0        +4.6     -         -      -          Lane power recovery
+44  lane     737aef8                   sign-off   +17.8     0        +4.6     -         0      4,896      Release 1.3
+45  top      737aef8                   sign-off   +119.3    0        +4.5     -         0      2,486      Release 1.3
+46  top      737aef8, ECO              sign-off   +119.3    0        +9.2     -         0      2,488      Release 1.3
+47  lane     87597a0                   release    +17.8     0        +4.6     -         0      4,896      Release 1.3
+48  top      87597a0                   release    +119.3    0        +4.5     -         0      2,486      Release 1.3
+49  top      87597a0, ECO              release    +119.3    0        +9.2     -         0      2,488      Release 1.3
 ==  =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
@@ -65,3 +78,13 @@ checks, which had no report of the lane's ECO run yet to read, and its
 frozen check, on an exception for fill cells that matched no change. That
 exception was removed; frozen, power and ir then passed alone
 (``--only``).
+
+Runs 37 to 43 were work builds of release 1.3 (run record *Lane power
+recovery*). Runs 37 and 38 ran the sign-off's power check alone: 8.000 and
+7.558 mW of logic power. Run 39 passed with 29 checks, at 7.508 mW, but read
++4.4 ps of hold where the flow had read +5.0, which set the routed hold
+margin at 6 ps. Run 40 failed only its new goal (8.243 mW of logic power
+against 7.843) and its record check, which had no row yet for that figure.
+Run 41 ran the power and goals checks alone: 7.750 mW. Run 42's figures are
+the flow's own, before the hold step after routing; run 43 ran the slack
+check alone.
