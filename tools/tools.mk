@@ -28,6 +28,10 @@ comma := ,
 EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIBS_SLOW) $(MACRO_LIBS),'$(abspath $(lib))')))
 
 equiv: $(BUILD_DIR)/3_place.odb
+	@$(MAKE) --no-print-directory equiv-run
+
+# The job alone, on the netlist and RTL given
+equiv-run:
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp -r $(BUILD_DIR)/1_synth_stages $(EQUIV_DIR)/in/stages
 	$(EQUIV_REFERENCE) --top $(DESIGN_TOP) $(foreach lib,$(LIBS_SLOW) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
