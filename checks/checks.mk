@@ -27,6 +27,14 @@ FLAT_TOP_NETLIST ?= $(FLAT_TOP_BUILD)/$(FLAT_STAGE).v
 FLAT_TOP_SPEF ?= $(or $(wildcard $(FLAT_TOP_BUILD)/$(FLAT_STAGE).spef),$(FLAT_DIR)/calcite_rdr_$(FLAT_STAGE).spef)
 FLAT_LANE_NETLIST ?= build/rdr_lane/6_final.v
 FLAT_LANE_SPEF ?= build/rdr_lane/6_final.spef
+# Hold and setup inside the lanes are judged on the lane's parasitics as the
+# sign-off extracted them for its own run, one file a corner, where a whole
+# run of this lane layout has kept them, and else on the flow's.
+FLAT_LANE_DEF ?= build/rdr_lane/6_final.def
+FLAT_LANE_SIGNOFF ?= build/signoff/rdr_lane
+flat_signoff_spef = $(shell python3 checks/signoff_parasitics.py $(FLAT_LANE_SIGNOFF) $(FLAT_LANE_DEF) $(1))
+FLAT_LANE_SPEF_ss ?= $(or $(call flat_signoff_spef,SS),$(FLAT_LANE_SPEF))
+FLAT_LANE_SPEF_ff ?= $(or $(call flat_signoff_spef,FF),$(FLAT_LANE_SPEF))
 FLAT_LANE_LEF ?= $(or $(LANE_LEF),build/rdr_lane/views/rdr_lane.lef)
 FLAT_SDC ?= constraints/calcite_rdr.func.sdc
 # The port tables of an earlier run, for the record before and after a rebudget
@@ -48,8 +56,8 @@ define flat_session
 	  || { echo "flat-timing: no Liberty files; the lane's settings give them (DESIGN=rdr_lane)"; exit 1; }
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/flat_$(1).rpt $(FLAT_DIR)/flat_$(1)_ports.tsv
-	@echo "flat timing at $(1): $(FLAT_TOP_NETLIST) with four copies of $(FLAT_LANE_NETLIST)"
-	@$(FLAT_ENV) FLAT_CORNER=$(1) FLAT_LIB_FILES="$(flat_libs_$(1))" $(PNR) checks/flat_timing.tcl \
+	@echo "flat timing at $(1): $(FLAT_TOP_NETLIST) with four copies of $(FLAT_LANE_NETLIST), lane parasitics $(FLAT_LANE_SPEF_$(1))"
+	@$(FLAT_ENV) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(1)) FLAT_CORNER=$(1) FLAT_LIB_FILES="$(flat_libs_$(1))" $(PNR) checks/flat_timing.tcl \
 	  > $(FLAT_DIR)/flat_$(1).log 2>&1 || true
 endef
 

@@ -16,11 +16,19 @@ set lane_chains 2
 set top_chains {8 clk 9 axi_clk}
 # The synchronizers are kept as modules, so their flops carry a hierarchy
 # separator.
-set unscanned_prefixes {u_core_reset. u_axi_reset. u_core_reset/ u_axi_reset/}
+# Spare flip-flops stay out of the chains, with their clocks tied low.
+set unscanned_prefixes {u_core_reset. u_axi_reset. u_core_reset/ u_axi_reset/ spare_}
 set synchronizer_first_stages {u_core_in_reset.stage[0] u_axi_in_reset.stage[0]}
 set lane_top_layer M6
 set top_top_layer M7
 set top_supply_layer M9
+# Spare cells at each level: 1 to 3% of its logic cells, in islands that
+# each hold the whole mix, every logic cell within the reach (um, Manhattan,
+# centre to island centre) of an island
+set spare_share_min 1.0
+set spare_share_max 3.0
+set spare_reach {lane 25.0 top 50.0}
+set spare_kinds {INVx2 NAND2x1 NOR2x1 AND2x2 OR2x2 NAND3x1 NOR3x1 AO22x1 XNOR2x1 DFFHQNx1 TIELOx1}
 set edges {
   in_      south
   out_     north
@@ -108,6 +116,109 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilisation [expr {100.0 * $used / $core_area}]
 result lane_utilisation [expr {$utilisation >= $lane_utilisation_min && $utilisation <= $lane_utilisation_max}] \
   [format "%.2f %% of %.0f um2 (%.1f to %.1f %%)" $utilisation $core_area $lane_utilisation_min $lane_utilisation_max]
+
+# SPARE CELLS
+# Islands are the cells named spare_NNN_*. Every input of a spare gate is on
+# a net that a tie cell of the spares drives, no output is connected, and
+# fill, taps and the spares themselves are not logic.
+proc check_spares {level block reach} {
+  set islands [dict create]
+  set logic_x {}
+  set logic_y {}
+  set mix [dict create]
+  set faults {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP} ||
+        [regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set name [clean_name $inst]
+    if {![regexp {^spare_(\d+)_} $name -> island]} {
+      lappend logic_x $x
+      lappend logic_y $y
+      continue
+    }
+    set kind [regsub {_ASAP7_75t_\w+$} [$master getName] ""]
+    dict incr mix $kind
+    dict lappend islands $island [list $x $y $kind]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $kind ne "TIELOx1" && $net ne "NULL"} {
+        lappend faults "$name/[[$iterm getMTerm] getName] connected"
+      }
+      if {[$iterm isInputSignal]} {
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]] &&
+                [string match spare_* [clean_name [$driver getInst]]]} {
+              set tied 1
+            }
+          }
+        }
+        if {!$tied} {
+          lappend faults "$name/[[$iterm getMTerm] getName] not tied"
+        }
+      }
+    }
+  }
+  set spare_count [tcl::mathop::+ 0 {*}[dict values $mix]]
+  set logic_count [llength $logic_x]
+  set share [expr {$logic_count ? 100.0 * $spare_count / $logic_count : 0.0}]
+  set incomplete 0
+  set centres {}
+  dict for {island cells} $islands {
+    set kinds [lsort -unique [lmap cell $cells {lindex $cell 2}]]
+    foreach kind $::spare_kinds {
+      if {$kind ni $kinds} {
+        incr incomplete
+        break
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach cell $cells {
+      incr sum_x [lindex $cell 0]
+      incr sum_y [lindex $cell 1]
+    }
+    lappend centres [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+  }
+  set mix_text [join [lmap kind [lsort [dict keys $mix]] {format "%s %d" $kind [dict get $mix $kind]}] ", "]
+  result ${level}_spare_count [expr {[dict size $islands] && $share >= $::spare_share_min && $share <= $::spare_share_max && !$incomplete}] \
+    [format "%d spare cells in %d islands, %.2f %% of %d logic cells (%.0f to %.0f %%); islands without the whole mix: %d; mix: %s" \
+      $spare_count [dict size $islands] $share $logic_count $::spare_share_min $::spare_share_max $incomplete $mix_text]
+
+  set farthest 0
+  set farthest_at {}
+  foreach x $logic_x y $logic_y {
+    set nearest -1
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest < 0 || $nearest > $farthest} {
+      set farthest [expr {$nearest < 0 ? 1 << 40 : $nearest}]
+      set farthest_at [format "%.1f %.1f" [um $x] [um $y]]
+    }
+  }
+  result ${level}_spare_reach [expr {[llength $centres] && [um $farthest] <= $reach}] \
+    [format "farthest logic cell %.1f um from an island (at most %.1f), at %s" [um $farthest] $reach \
+      [expr {[llength $farthest_at] ? $farthest_at : "-"}]]
+  result ${level}_spare_ties [expr {$spare_count && ![llength $faults]}] \
+    "inputs tied and outputs open; faults: [llength $faults][expr {[llength $faults] ? " ([join [lrange $faults 0 2] {; }])" : ""}]"
+}
+
+check_spares lane $lane_block [dict get $spare_reach lane]
+check_spares top $block [dict get $spare_reach top]
 
 # LANE PLACEMENT
 set lanes {}

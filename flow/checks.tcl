@@ -5,13 +5,20 @@ proc fail_stage {report message} {
   error "$message (see $report)"
 }
 
-# Unclocked registers, unconstrained endpoints and ports without delays
+# Unclocked registers, unconstrained endpoints and ports without delays. The
+# spare flip-flops have their clock pins tied low, so they alone may be
+# listed as unclocked.
 proc check_constraints {stage args} {
   set report $::reports/${stage}_check_setup.rpt
   check_setup -verbose {*}$args > $report
   set text [string trim [read [set channel [open $report]]][close $channel]]
-  if {$text ne ""} {
-    fail_stage $report "constraints leave paths untimed"
+  set heading ""
+  foreach line [split $text \n] {
+    if {[string match "Warning: There are * unclocked register/latch pins." $line]} {
+      set heading $line
+    } elseif {![string match "*unclocked register/latch pins*" $heading] || ![regexp {^\s*spare_\S+/CLK$} $line]} {
+      fail_stage $report "constraints leave paths untimed"
+    }
   }
 }
 

@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {!$buffered} {
-    set name [string map {. _ [ _ ] _ $ _} [$inst getName]]
+    set name [string map {\\ "" . _ [ _ ] _ $ _} [$inst getName]]
     insert_buffer -net [$net getName] -buffer_cell $::env(CTS_GATE_BUFFER) \
       -buffer_name ${name}_clock_buffer -net_name ${name}_clock_net
     incr gate_buffers
@@ -63,6 +63,7 @@ proc clock_arrival {pin corner} {
   error "no clock arrival at [get_full_name $pin]"
 }
 
+source flow/skew_balance.tcl
 source flow/scan_reorder.tcl
 
 # SRAM CLOCK REPORT

@@ -27,6 +27,17 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
 
+# SPARE CELLS
+# Placed once the port and repair buffers stand, so that the islands reach
+# them too
+set spare_mix $::env(SPARE_MIX)
+set spare_vt $::env(PRIMARY_VT)
+set spare_reach $::env(SPARE_REACH)
+set spare_dense $::env(SPARE_DENSE)
+set spare_dense_reach $::env(SPARE_DENSE_REACH)
+set spare_tie_fanout $::env(SPARE_TIE_FANOUT)
+source flow/spares.tcl
+
 # LEGALISATION
 detailed_placement
 global_connect

@@ -60,6 +60,7 @@ check_antennas -report_file $reports/5_route_antennas_detailed.rpt
 
 set route_hold_cell $::env(ROUTE_HOLD_CELL)
 set route_hold_margin $::env(ROUTE_HOLD_MARGIN)
+set route_hold_setup_floor $::env(ROUTE_HOLD_SETUP_FLOOR)
 set route_hold_modes {shift func}
 set route_hold_rules $::env(RCX_RULES)
 set route_hold_top_layer $::env(TOP_SIGNAL_LAYER)

@@ -4,7 +4,7 @@
 # extraction puts under the routed hold margin gets one delay cell ahead of
 # its pin. Only the new cells are legalised, and only the nets that they
 # split are routed again. The level's route script sets the delay cell, the
-# margin, the modes, the extraction rules, the top routing layer and the fill
+# margin, the setup floor, the modes, the extraction rules, the top routing layer and the fill
 # cells (none where it fills afterwards), and gives load_hold_mode, which
 # reads a mode's constraints.
 set block [ord::get_db_block]
@@ -23,7 +23,19 @@ foreach mode $route_hold_modes {
   }
 }
 set hold_pins [lsort -unique $hold_pins]
-puts "hold after routing: [llength $hold_pins] endpoints under $route_hold_margin ps"
+
+# A delay cell would break setup where the endpoint has less setup slack
+# than the floor (the cell's delay at SS with the setup margin), so such an
+# endpoint keeps the hold that the repairs before routing gave it.
+set setup_bound {}
+foreach name $hold_pins {
+  set setup [get_property [get_pins $name] slack_max]
+  if {[string is double -strict $setup] && $setup < $route_hold_setup_floor} {
+    lappend setup_bound $name
+  }
+}
+set hold_pins [lmap name $hold_pins { expr {$name in $setup_bound ? [continue] : $name} }]
+puts "hold after routing: [llength $hold_pins] endpoints under $route_hold_margin ps, [llength $setup_bound] more left for their setup"
 
 if {[llength $hold_pins] > 0} {
   set start_cells {}

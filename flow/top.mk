@@ -111,7 +111,7 @@ $(eval $(call top_stage_rules,2_3_scan,scan_swap,$(TOP_BUILD)/2_2_pdn.def,,TOP_S
 $(eval $(call top_stage_rules,3_1_global_place,global_place,$(TOP_BUILD)/2_3_scan.def,$(TOP_SDC_FUNC),TOP_STAGE_ENV))
 $(eval $(call top_stage_rules,3_2_scan_stitch,scan_stitch,$(TOP_BUILD)/3_1_global_place.def,,TOP_STAGE_ENV))
 $(eval $(call top_stage_rules,3_3_repair,repair,$(TOP_BUILD)/3_2_scan_stitch.def,$(TOP_SDC_FUNC),TOP_STAGE_ENV))
-$(eval $(call top_stage_rules,3_place,detail_place,$(TOP_BUILD)/3_3_repair.def,,TOP_STAGE_ENV,$(TOP_REPORTS)/3_place_summary.rpt))
+$(eval $(call top_stage_rules,3_place,detail_place,$(TOP_BUILD)/3_3_repair.def,flow/spares.tcl,TOP_STAGE_ENV,$(TOP_REPORTS)/3_place_summary.rpt))
 $(eval $(call top_stage_rules,4_1_cts,cts,$(TOP_BUILD)/3_place.def,$(TOP_SDC_FUNC) $(LANE_FAST_LIB),TOP_LATE_ENV,$(TOP_REPORTS)/4_cts_insertion.rpt $(TOP_REPORTS)/4_cts_slack.rpt))
 $(eval $(call top_stage_rules,5_route,route,$(TOP_BUILD)/4_cts.def,$(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) flow/route_hold.tcl,TOP_LATE_ENV,$(TOP_REPORTS)/5_route_slack.rpt))
 $(eval $(call top_stage_rules,6_final,final,$(TOP_BUILD)/5_route.def,,TOP_LATE_ENV))
@@ -166,23 +166,26 @@ top-early: $(TOP_BUILD)/3_place.def
 # FLOORPLAN AND SCAN CHECK
 # The placed top, the routed lane and the flow's settings against the
 # floorplan and scan targets. The deliberately bad floorplan in tests/cases,
-# checked with the placed lane, whose utilisation is a point below the routed
-# one, must fail it on the items named below, and a crash there counts as a
-# failure of the test.
+# which has no spare cells, checked with the placed lane, whose utilisation is
+# a point below the routed one and whose spare cells are renamed out of the
+# islands, must fail it on the items named below, and a crash there counts as
+# a failure of the test.
 TOP_CHECK_ENV = CHECK_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS) $(LANE_LEF)" \
   CHECK_LANE_DEF=$(LANE_BUILD)/6_final.def CHECK_TOP_SETTINGS=flow/top/settings.tcl \
   CHECK_LANE_CONFIG=flow/lane/config.mk CHECK_PENDING=signoff/pending \
   CHECK_LANE_PIN_TABLE=doc/pin_order_rdr_lane.rst CHECK_TOP_PIN_TABLE=doc/pin_order_$(TOP).rst
 TOP_CHECK = $(OPENROAD_CHECK) -no_init -no_splash -exit checks/floorplan.tcl
 OPENROAD_CHECK ?= openroad
-BAD_CASE_FAILS = lane_utilisation lane_orientation channels keepout top_pin_sides top_scan_chains routing_layers top_pin_table
+BAD_CASE_FAILS = lane_utilisation lane_orientation channels keepout top_pin_sides top_scan_chains routing_layers top_pin_table \
+  top_spare_count top_spare_reach lane_spare_count lane_spare_reach
 
 top-check: $(TOP_BUILD)/3_place.def $(LANE_BUILD)/6_final.def $(LANE_LEF)
 	@$(TOP_CHECK_ENV) CHECK_TOP_DEF=$(TOP_BUILD)/3_place.def $(TOP_CHECK) > $(TOP_REPORTS)/floorplan_check.rpt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN) |open on the pending|floorplan check:|Error' $(TOP_REPORTS)/floorplan_check.rpt; exit $$status
 
 top-check-bad: $(LANE_BUILD)/3_place.def $(LANE_LEF) | $(TOP_REPORTS)
-	@$(TOP_CHECK_ENV) CHECK_LANE_DEF=$(LANE_BUILD)/3_place.def CHECK_TOP_DEF=tests/cases/floorplan_bad.def $(TOP_CHECK) > $(TOP_REPORTS)/floorplan_check_bad.rpt 2>&1; \
+	@sed 's/spare_/extra_/g' $(LANE_BUILD)/3_place.def > $(TOP_REPORTS)/lane_without_spares.def
+	@$(TOP_CHECK_ENV) CHECK_LANE_DEF=$(TOP_REPORTS)/lane_without_spares.def CHECK_TOP_DEF=tests/cases/floorplan_bad.def $(TOP_CHECK) > $(TOP_REPORTS)/floorplan_check_bad.rpt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN) |floorplan check:' $(TOP_REPORTS)/floorplan_check_bad.rpt; \
 	  test $$status -ne 0 || { echo "the bad floorplan passed the check"; exit 1; }; \
 	  for item in $(BAD_CASE_FAILS); do \
@@ -222,7 +225,8 @@ $(TOP_LOGS) $(TOP_REPORTS) $(LANE_VIEWS):
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 6
 SIGNOFF_CONFIGS = rdr_lane $(TOP) $(TOP)_eco
-SIGNOFF_CHECKS = top-check flat-timing eco-check eco-check-bad hierarchy-checks liberty-check \
+SIGNOFF_CHECKS = top-check top-check-bad flat-timing \
+  eco-check eco-check-bad hierarchy-checks liberty-check \
   hold-margin hold-margin-bad power-table power-table-bad \
   handoff-gds-check scan-shift four-state
 

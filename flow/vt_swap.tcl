@@ -79,12 +79,14 @@ annotate_parasitics
 set setup_before [worst_setup]
 set slacks [mode_slacks]
 
-# Candidates, each with its master before the swap
+# Candidates, each with its master before the swap. Spare cells keep the
+# flavour that they were placed with.
 set swapped [dict create]
 foreach inst [get_cells *] {
   set name [get_property $inst ref_name]
   set db_inst [sta::sta_to_db_inst $inst]
-  if {[[$db_inst getMaster] isBlock] || [string match SDF* $name] || [string match DFF* $name] || [is_clock_cell $db_inst]} {
+  if {[[$db_inst getMaster] isBlock] || [string match SDF* $name] || [string match DFF* $name] || [is_clock_cell $db_inst]
+      || [string match spare_* [$db_inst getName]]} {
     continue
   }
   set target [slower_flavour $name]

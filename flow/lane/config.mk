@@ -2,9 +2,6 @@
 DESIGN_TOP = rdr_lane
 SDC_FUNC = constraints/rdr_lane.func.sdc
 SDC_SHIFT = constraints/rdr_lane.shift.sdc
-# The source latency that the flow reads in place of the set's own, in ps:
-# the figure that the lane was closed with (see flow/common.tcl)
-FLOW_SOURCE_LATENCY = 194
 
 VT_LIST = LVT RVT SLVT
 MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x28
@@ -29,6 +26,17 @@ SCAN_CHAINS = 2
 # Tiles of the scan order, in um: a quarter of the lane's width
 SCAN_TILE = 34
 
+# SPARE CELLS
+# Islands of spare gates over the placed logic, each able to make a small
+# comparator, enable or multiplexer, with one flip-flop: every logic cell
+# within SPARE_REACH um of an island, and the detection pass, candidate
+# queue and stack update within SPARE_DENSE_REACH um.
+SPARE_MIX = INVx2 NAND2x1 NAND2x1 NOR2x1 AND2x2 AND2x2 OR2x2 NAND3x1 NOR3x1 AO22x1 XNOR2x1 DFFHQNx1
+SPARE_REACH = 25
+SPARE_DENSE = u_detect.* u_stack_update.*
+SPARE_DENSE_REACH = 18
+SPARE_TIE_FANOUT = 16
+
 # CLOCK TREE
 # The tree takes LVT buffers of x8 and up, built against the M5 wire values,
 # with clusters of 48 sinks. SLVT buffers of the same sizes reached the
@@ -49,6 +57,16 @@ CTS_CLUSTER_SIZE = 48
 # x12 drivers keep them whole at 53 ps of slew at SS (run record lane_power).
 CTS_SINK_BUFFER = BUFx12_ASAP7_75t_$(CTS_VT)
 
+# Useful skew at the estimator's window: each clock gate of the intake's
+# sums gets up to SKEW_MAX_BUFFERS delay buffers, until its registers trail
+# the window registers that they load by 15 ps at FF, a lead of -15 ps
+# (flow/skew_balance.tcl).
+SKEW_CAPTURE = u_shift_est.window*
+SKEW_LAUNCH_GATES = u_intake.g_row*.u_gate* u_intake.g_column_group*.u_gate*
+SKEW_LEAD = -15
+SKEW_BUFFER = BUFx2_ASAP7_75t_$(CTS_VT)
+SKEW_MAX_BUFFERS = 3
+
 # TIMING REPAIR
 # Margins in ps over the clock uncertainty. The setup margin covers the
 # difference between the flow's estimates and the sign-off extraction. The
@@ -56,15 +74,19 @@ CTS_SINK_BUFFER = BUFx12_ASAP7_75t_$(CTS_VT)
 # endpoint inside the lane read worse in flat timing of the assembled top
 # than in the lane alone, which was 0.01 ps (run record lane_power), so
 # 5 ps. After routing, endpoints that the extracted wires put under the
-# routed margin get a delay cell. That margin is 1 ps higher, for the wires
-# that the step routes again and because the sign-off extraction read the
-# lane's hold up to 0.6 ps lower than the flow's.
+# routed margin get a delay cell. That margin is 3 ps higher, because the
+# sign-off extraction read the lane's worst hold 1.5 ps lower than the
+# flow's in release 1.3 (+4.7 against +6.2 ps in flat timing), and for the
+# wires that the step routes again.
 SETUP_MARGIN = 10
 HOLD_MARGIN = 5
-ROUTE_HOLD_MARGIN = 6
+ROUTE_HOLD_MARGIN = 8
 HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*
-# One delay cell ahead of each endpoint that misses the margin once routed
+# One delay cell ahead of each endpoint that misses the margin once routed,
+# where the endpoint's setup slack (ps) is at least the floor: the cell's
+# 32 ps at SS and the setup margin
 ROUTE_HOLD_CELL = HB1xp67_ASAP7_75t_R
+ROUTE_HOLD_SETUP_FLOOR = 45
 # SRAM clock pins lead the registers by up to this, in ps at the slow corner.
 MACRO_CLOCK_LEAD = 40
 

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] load.tcl]
 
+# SPARE CELLS
+# Placed once the port and repair buffers stand, so that the islands reach
+# them too, and joined to the fences that they stand in
+source $flow_dir/../spares.tcl
+
 # LEGALISATION
 adopt_free_cells
 detailed_placement

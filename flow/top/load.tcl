@@ -38,6 +38,13 @@ proc free_scan_enable {} {
 
 read_sdc $::env(TOP_SDC)
 free_scan_enable
+
+# The spare cells and their ties stay as placed through every repair. The
+# stages pass DEF, which does not carry the setting, so each sets it again.
+if {[llength [get_cells -quiet spare_*]]} {
+  set_dont_touch [get_cells spare_*]
+  set_dont_touch [get_nets spare_*]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # LANE CLOCK LATENCY BEFORE THE TREE

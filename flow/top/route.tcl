@@ -59,6 +59,7 @@ check_antennas -report_file $reports/5_route_antennas.rpt
 # that the extraction puts under the routed margin get one delay cell each.
 define_process_corner -ext_model_index 0 X
 set route_hold_cell $route_hold_delay_cell
+set route_hold_setup_floor $route_hold_setup_floor
 set route_hold_modes {func}
 set route_hold_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set route_hold_top_layer M7

@@ -88,6 +88,19 @@ set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set port_buffer BUFx4_ASAP7_75t_L
 
+# SPARE CELLS
+# One of each of the lane's island cells, every top cell within the reach
+# (um) of an island, and the register block, stations and candidate merge
+# within the dense reach (flow/spares.tcl). The top's cells lie along some
+# 700 um of narrow channels, so at the lane's reach of 25 um the islands
+# would make 9% of its cells.
+set spare_mix {INVx2 NAND2x1 NOR2x1 AND2x2 OR2x2 NAND3x1 NOR3x1 AO22x1 XNOR2x1 DFFHQNx1}
+set spare_vt L
+set spare_reach 50
+set spare_dense {u_regs.* u_axil.* u_station*.* u_merge.*}
+set spare_dense_reach 35
+set spare_tie_fanout 16
+
 # SCAN
 # Plain flops and their scan twins, which keep the inverted output QN.
 set scan_pairs {
@@ -140,9 +153,11 @@ set slew_margin 10
 
 # HOLD AFTER ROUTING
 # The flat hold target at FF, 5 ps, plus 1 ps for the wires that the step
-# routes again, in the kit's smallest delay cell of the top's logic flavour
+# routes again, in the kit's smallest delay cell of the top's logic flavour,
+# at endpoints with at least the setup floor (ps) to spare
 set route_hold_margin 6
 set route_hold_delay_cell HB1xp67_ASAP7_75t_R
+set route_hold_setup_floor 45
 
 # ROUTING AND FILL
 set fill_cells {}
