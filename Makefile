@@ -208,6 +208,7 @@ ci-flow: place early equiv
 -include flow/top.mk
 # The ECO of both levels after their release, and the hand-off from it
 include eco/eco.mk
+include eco/lane_change.mk
 include flow/handoff.mk
 
 # The project's own checks: flat timing, hierarchy figures, four-state and scan shift simulation

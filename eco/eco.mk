@@ -57,7 +57,7 @@ $(ECO_TARGETS): $(ECO_RELEASE_FLAT)/flat_ff_port_times.tsv $(ECO_RELEASE_FLAT)/f
 
 # The ECO stage: delay cells, legalisation of the new cells only, routing of
 # the split nets, fill, and extracted timing
-ECO_TOP_INPUTS = $(TOP_BUILD)/6_final.def $(ECO_TARGETS) eco/top_hold.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(LANE_FAST_LIB)
+ECO_TOP_INPUTS = $(TOP_BUILD)/6_final.def $(ECO_TARGETS) eco/top_hold.tcl eco/pins.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(LANE_FAST_LIB)
 $(FINAL_TOP)/6_final.stamp: $(ECO_TOP_INPUTS) FORCE
 	@mkdir -p $(FINAL_TOP)/logs $(FINAL_TOP)/reports
 	$(call stamp,$(ECO_TOP_INPUTS),PLATFORM_DIR ECO_DELAY_CELL ECO_CELL_DELAY)

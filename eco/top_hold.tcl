@@ -77,21 +77,7 @@ proc sta_pin {iterm} {
   return $pin
 }
 
-# Mean place of a set of pins, in database units
-proc pins_centre {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found px py
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] px py
-    }
-    incr x $px
-    incr y $py
-  }
-  set count [llength $iterms]
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
+source [file join [file dirname [file normalize [info script]]] pins.tcl]
 
 # The fence that holds a point, or the nearest one; new cells join it, so
 # that legalisation keeps them beside the loads that they serve.

@@ -1,7 +1,9 @@
 # HAND-OFF
 # Both levels' views as handed over, gathered in one folder with a manifest:
 # the routed lane with its views, and the top after its hold ECO
-# (eco/eco.mk), whose views are written against those lane views.
+# (eco/eco.mk), whose views are written against those lane views. A second
+# folder, change/, holds both levels with the detection change
+# (eco/lane_change.mk).
 HANDOFF_DIR = build/handoff
 TOP_VIEW_DIR = $(FINAL_TOP)/views
 TOP_SPEF = $(FINAL_TOP)/6_final.spef
@@ -13,6 +15,7 @@ LANE_VIEW_LEF = $(FINAL_LANE_HANDOFF)/rdr_lane.lef
 handoff: top
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory handoff-files
+	@$(MAKE) --no-print-directory handoff-change
 
 # TOP VIEWS
 top-views: $(TOP_SPEF) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_VIEW_DIR)/$(TOP)_ss.lib $(TOP_VIEW_DIR)/$(TOP)_tt.lib \

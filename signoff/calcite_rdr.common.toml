@@ -1,7 +1,7 @@
 # The top's sign-off settings that every build of it shares: modes, ports,
 # memories, scan, crossings, power sources, coverage and structure. Each
-# configuration that includes this file names its own files and its lane.
-design = "designs/calcite_rdr.json"
+# configuration that includes this file names its own design description,
+# files and lane.
 related_clocks = [["clk", "axi_clk"]]
 
 [[mode]]

@@ -1,5 +1,6 @@
 # The top as released, from the flow's build
 include = ["signoff/calcite_rdr.limits.toml", "signoff/calcite_rdr.common.toml"]
+design = "designs/calcite_rdr.json"
 
 [vars]
 lane = "build/rdr_lane"

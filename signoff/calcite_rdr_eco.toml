@@ -1,6 +1,7 @@
 # The top as handed over: the top as its flow builds it, after its hold ECO
 # (eco/top_hold.tcl), with the routed lane.
 include = ["signoff/calcite_rdr.limits.toml", "signoff/calcite_rdr.common.toml"]
+design = "designs/calcite_rdr.json"
 
 [vars]
 lane = "build/rdr_lane"

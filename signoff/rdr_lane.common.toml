@@ -1,7 +1,6 @@
 # The lane's sign-off settings that every build of it shares: port budgets,
 # memories, scan and coverage. Each configuration that includes this file
-# names its own files and constraint sets.
-design = "designs/rdr_lane.json"
+# names its own design description, files and constraint sets.
 
 # Lane port budgets, rebudgeted once from flat timing of the assembled top
 # (run record rebudget). The first entry holds the least that any group

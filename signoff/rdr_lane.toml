@@ -1,5 +1,6 @@
 # The lane as released, from the flow's build
 include = ["signoff/rdr_lane.limits.toml", "signoff/rdr_lane.common.toml"]
+design = "designs/rdr_lane.json"
 
 [files]
 synth = "build/rdr_lane/1_synth.v"

@@ -1,0 +1,73 @@
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index e3dce61..b863c54 100644
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -827,6 +827,60 @@ def case_thresholds():
+     return case
+ 
+ 
++def case_zero():
++    case = Case("zero", 22)
++
++    # A die-count threshold of 0 gives no candidate, and 1 to 63 work as
++    # before. Sites of one die use entry 1, of two dies entry 2 and of three
++    # dies entry 3, so that consecutive sites change the threshold with no
++    # register write between them while the earlier one is still in the lanes.
++    case.set_threshold(1, 40, 0)
++    case.set_threshold(2, 40, 1)
++    case.set_threshold(3, 40, 0)
++    full = [[1] * 32 for _ in range(32)]
++    partial = [[[int((32 * row + column + 5 * lane) % 16 == 0) for column in range(32)] for row in range(32)]
++               for lane in range(model.LANES)]
++    flat_set = case.add_tile_set([hot_blocks(full, 0)] * model.LANES)
++    flood_set = case.add_tile_set([hot_blocks(full, 1)] * model.LANES)
++    partial_set = case.add_tile_set([hot_blocks(partial[lane], 1) for lane in range(model.LANES)])
++
++    # thresholds 0, 1, 0 on a single die, and 1 again, back to back
++    case.run_site(0xE00, 3, drain=False)
++    case.run_site(0xE01, 2, drain=False)
++    case.new_site(0xE02)
++    case.tile(case.site_tiles(0xE02, 0, [(0, 0)] * model.LANES), 0xE02, 0, True)
++    case.tile(flat_set, 0xE03, 0, False)
++    case.tile(partial_set, 0xE03, 1, True)
++    case.drain(100)
++    case.check_counters()
++
++    # A flood at threshold 1, every pixel over it, with egress throttled. The
++    # sites behind it wait in the lanes, and change the threshold to 0, back
++    # to 1, and to 1 on a discarded last die, while the flood drains.
++    case.throttle(50)
++    case.tile(flat_set, 0xE04, 0, False)
++    case.tile(flood_set, 0xE04, 1, True)
++    case.run_site(0xE05, 3, drain=False)
++    case.tile(flat_set, 0xE06, 0, False)
++    case.tile(partial_set, 0xE06, 1, True)
++    case.tile(flat_set, 0xE07, 0, False)
++    case.tile(flood_set, 0xE07, 1, True, count=600)
++    case.tile(flat_set, 0xE08, 0, False)
++    case.tile(partial_set, 0xE08, 1, True)
++
++    # the threshold of entry 2 written to 0 and back while tiles are in the lanes
++    case.set_threshold(2, 40, 0)
++    case.tile(flat_set, 0xE09, 0, False)
++    case.tile(flood_set, 0xE09, 1, True)
++    case.set_threshold(2, 40, 1)
++    case.tile(flat_set, 0xE0A, 0, False)
++    case.tile(partial_set, 0xE0A, 1, True)
++    case.throttle(20)
++    case.drain(400)
++    case.check_counters()
++    return case
++
++
+ CASES = {
+     "workload": case_workload,
+     "bubbles": case_bubbles,
+@@ -839,6 +893,7 @@ CASES = {
+     "saturation": case_saturation,
+     "testmode": case_testmode,
+     "thresholds": case_thresholds,
++    "zero": case_zero,
+ }
+ 
+ 
