@@ -400,6 +400,7 @@ foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*" *] {
 set register_arrivals {}
 set sram_arrivals {}
 set unclocked {}
+set spares 0
 set other_arrivals {}
 set seen [dict create]
 foreach pin $clock_pins {
@@ -408,6 +409,11 @@ foreach pin $clock_pins {
     continue
   }
   dict set seen $name 1
+  # Spare flip-flops have their clock tied low, and are counted apart.
+  if {[regexp {(^|/)spare_\d+_[^/]*/CLK$} $name]} {
+    incr spares
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
     lappend unclocked $name
@@ -437,6 +443,7 @@ dict for {clock_name values} $other_arrivals {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
 }
 figure clock_pins_without_clock [llength $unclocked]
+figure spare_flops_tied_low $spares
 if {[llength $unclocked] == 0} {
   verdict 1 "a clock reaches every register and SRAM clock pin"
 } else {

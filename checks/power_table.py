@@ -260,7 +260,10 @@ def read_instance_power(path):
             values = [float(field) for field in fields[2:]]
         except ValueError:
             raise CannotRun(f"{path}:{number}: unparsed row '{line[:100]}'")
-        if not all(math.isfinite(value) and value >= 0 for value in values):
+        # Liberty's internal energy may fall below zero on some arcs, so an
+        # instance's internal power may be slightly negative; the rest may not.
+        internal, switching, leakage, total = values
+        if not (all(math.isfinite(value) for value in values) and min(switching, leakage, total) >= 0):
             raise CannotRun(f"{path}:{number}: power out of range '{line[:100]}'")
         if not math.isclose(sum(values[:3]), values[3], rel_tol=1e-6, abs_tol=1e-15):
             raise CannotRun(f"{path}:{number}: total is not internal + switching + leakage '{line[:100]}'")
@@ -473,7 +476,9 @@ def trace_clock(netlist, kinds, sequential, clock_port):
                 srams[instance] = gate
             else:
                 raise CannotRun(f"clock net {net} reaches {instance}.{pin} ({cell}), no buffer, gate or clock pin")
-    missing = [name for name, kind in kinds.items() if kind in ("flop", "gate") and name not in flops and name not in gates]
+    # Spare flip-flops have their clock tied low and stay outside the tree.
+    missing = [name for name, kind in kinds.items()
+               if kind in ("flop", "gate") and name not in flops and name not in gates and not name.startswith("spare_")]
     if missing:
         raise CannotRun(f"{len(missing)} flops or gates are not clocked from {clock_port}, for example {missing[0]}")
     return tree, gates, flops, srams
