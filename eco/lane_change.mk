@@ -165,3 +165,10 @@ $(CHANGE_BUILD)/reports/rdr_lane_change.png: $(CHANGE_BUILD)/picture.stamp
 	  --picture $(CHANGE_BUILD)/reports/cells.png --resolution 0.1 --out $@
 
 change-lane: $(CHANGE_BUILD)/reports/rdr_lane_change.png
+
+# RUN RECORD
+# The spares used, the pins rewired and the paths before and after, for
+# runs/lane_change.rst (committed with its generator)
+.PHONY: change-record
+change-record: $(CHANGE_BUILD)/6_final.odb
+	python3 eco/change_record.py --reports $(CHANGE_BUILD)/reports --out runs/lane_change.rst
