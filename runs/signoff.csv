@@ -44,17 +44,3 @@ rdr_lane,setup_slack_ns,0.017754
 rdr_lane,synth_cells,23108
 rdr_lane,timed_endpoints,34148
 rdr_lane,wire_length_um,247319
-rdr_lane_eco,bench_cycles,11967
-rdr_lane_eco,bench_pixels_per_kcycle,16001
-rdr_lane_eco,cell_area_um2,4896.18
-rdr_lane_eco,core_area_um2,25551.9
-rdr_lane_eco,die_area_um2,25568
-rdr_lane_eco,excepted_endpoints,0
-rdr_lane_eco,exceptions,4
-rdr_lane_eco,hold_slack_ns,0.006013
-rdr_lane_eco,period_ns,0.943
-rdr_lane_eco,power_mw,62.7373
-rdr_lane_eco,setup_slack_ns,0.016039
-rdr_lane_eco,synth_cells,22995
-rdr_lane_eco,timed_endpoints,34022
-rdr_lane_eco,wire_length_um,247232
