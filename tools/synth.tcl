@@ -29,7 +29,21 @@ read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 if {$::env(DESIGN_TOP) eq "calcite_rdr"} {
   set_keep_hierarchy rdr_reset_sync
 }
-read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+# The lane's source latency is read as the flow's fixed figure (see the
+# flow's read_constraints), so that a new figure from the top leaves the
+# netlist as it is.
+set channel [open $::env(SDC_FUNC)]
+set constraints [read $channel]
+close $channel
+if {[regexp -line {^[ \t]*set_clock_latency[ \t]+-source} $constraints]} {
+  regsub -all -line {^([ \t]*set_clock_latency[ \t]+-source[ \t]+)[-0-9.]+} $constraints \
+    "\\1$::env(FLOW_SOURCE_LATENCY)" constraints
+}
+set flow_sdc $::env(BUILD_DIR)/flow_[file tail $::env(SDC_FUNC)]
+set channel [open $flow_sdc w]
+puts -nonewline $channel $constraints
+close $channel
+read_sdc -read_dir /opt/signoff $flow_sdc
 
 synthesize -stages $::env(BUILD_DIR)/1_synth_stages
 
