@@ -19,7 +19,7 @@ include tools/tools.mk
 # The design's description lists the RTL in compile order.
 RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(DESIGN).json)
 
-export DESIGN DESIGN_TOP THREADS LEVEL_DIR BUILD_DIR RTL_FILES SDC_FUNC SDC_SHIFT
+export DESIGN DESIGN_TOP THREADS LEVEL_DIR BUILD_DIR RTL_FILES SDC_FUNC SDC_SHIFT FLOW_SOURCE_LATENCY
 export PLATFORM_DIR PRIMARY_VT LIBS_SLOW LIBS_TYPICAL LIBS_FAST MACROS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS
 export SITE TAP_CELL TRACKS_TCL RC_TCL RCX_RULES DONT_USE
 export DIE_AREA CORE_AREA TOP_SIGNAL_LAYER TOP_SUPPLY_LAYER PLACE_DENSITY SCAN_CHAINS SCAN_TILE LANE_PIN_TABLE LANE_PIN_SIZES
@@ -63,7 +63,7 @@ synth: $(BUILD_DIR)/1_synth.v
 
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 $(BUILD_DIR)/1_synth.stamp: $(SYNTH_INPUTS) FORCE | $(LOG_DIR)
-	$(call stamp,$(SYNTH_INPUTS),DESIGN_TOP RTL_FILES SYNTHESIZE $(PLATFORM_SETTINGS))
+	$(call stamp,$(SYNTH_INPUTS),DESIGN_TOP RTL_FILES SYNTHESIZE $(PLATFORM_SETTINGS) FLOW_SOURCE_LATENCY)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp | $(LOG_DIR) $(REPORT_DIR)
 	rm -rf $(BUILD_DIR)/1_synth_stages
@@ -76,7 +76,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/common.tcl flow/checks.tcl flow/scan_replace.tcl \
   $(wildcard $(LEVEL_DIR)/*.tcl) $(SDC_FUNC) $(LANE_PIN_TABLE)
 $(BUILD_DIR)/2_floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),DIE_AREA CORE_AREA TOP_SUPPLY_LAYER LANE_PIN_SIZES $(PLATFORM_SETTINGS))
+	$(call stamp,$(FLOORPLAN_INPUTS),DIE_AREA CORE_AREA TOP_SUPPLY_LAYER LANE_PIN_SIZES $(PLATFORM_SETTINGS) FLOW_SOURCE_LATENCY)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 	$(call run_stage,flow/floorplan.tcl,2_floorplan)
@@ -86,7 +86,7 @@ place: $(BUILD_DIR)/3_place.odb
 
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC)
 $(BUILD_DIR)/3_place.stamp: $(PLACE_INPUTS) FORCE
-	$(call stamp,$(PLACE_INPUTS),PLACE_DENSITY SPARE_MIX SPARE_REACH SPARE_DENSE SPARE_DENSE_REACH SPARE_TIE_FANOUT SCAN_CHAINS TOP_SIGNAL_LAYER $(PLATFORM_SETTINGS))
+	$(call stamp,$(PLACE_INPUTS),PLACE_DENSITY SPARE_MIX SPARE_REACH SPARE_DENSE SPARE_DENSE_REACH SPARE_TIE_FANOUT SCAN_CHAINS TOP_SIGNAL_LAYER $(PLATFORM_SETTINGS) FLOW_SOURCE_LATENCY)
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 	$(call run_stage,flow/place.tcl,3_place)
@@ -97,7 +97,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/gate_clones.tcl flow/skew_balance.tcl flow/scan_reorder.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
 $(BUILD_DIR)/4_cts.stamp: $(CTS_INPUTS) FORCE
-	$(call stamp,$(CTS_INPUTS),SKEW_CAPTURE SKEW_LAUNCH_GATES SKEW_LEAD SKEW_BUFFER SKEW_MAX_BUFFERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_SINK_BUFFER SCAN_TILE CTS_GATE_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN HOLD_CELLS $(PLATFORM_SETTINGS))
+	$(call stamp,$(CTS_INPUTS),SKEW_CAPTURE SKEW_LAUNCH_GATES SKEW_LEAD SKEW_BUFFER SKEW_MAX_BUFFERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_SINK_BUFFER SCAN_TILE CTS_GATE_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN HOLD_CELLS $(PLATFORM_SETTINGS) FLOW_SOURCE_LATENCY)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 	$(call run_stage,flow/cts.tcl,4_cts)
@@ -108,7 +108,7 @@ route: $(BUILD_DIR)/5_route.odb
 
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/route_hold.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
 $(BUILD_DIR)/5_route.stamp: $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_INPUTS),FILL_CELLS TOP_SIGNAL_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_HOLD_CELL ROUTE_HOLD_MARGIN ROUTE_HOLD_SETUP_FLOOR $(PLATFORM_SETTINGS))
+	$(call stamp,$(ROUTE_INPUTS),FILL_CELLS TOP_SIGNAL_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_HOLD_CELL ROUTE_HOLD_MARGIN ROUTE_HOLD_SETUP_FLOOR $(PLATFORM_SETTINGS) FLOW_SOURCE_LATENCY)
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 	$(call run_stage,flow/route.tcl,5_route)
@@ -119,7 +119,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 # database, which the final stage applies.
 VT_SWAP_INPUTS = $(BUILD_DIR)/5_route.odb flow/vt_swap.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
 $(BUILD_DIR)/5_3_vt_swap.stamp: $(VT_SWAP_INPUTS) FORCE
-	$(call stamp,$(VT_SWAP_INPUTS),VT_SWAP_SLACK SETUP_MARGIN $(PLATFORM_SETTINGS))
+	$(call stamp,$(VT_SWAP_INPUTS),VT_SWAP_SLACK SETUP_MARGIN $(PLATFORM_SETTINGS) FLOW_SOURCE_LATENCY)
 
 $(BUILD_DIR)/5_3_vt_swap.tsv: $(BUILD_DIR)/5_3_vt_swap.stamp
 	$(call run_stage,flow/vt_swap.tcl,5_3_vt_swap)
@@ -132,7 +132,7 @@ final: $(BUILD_DIR)/6_final.gds
 
 FINAL_INPUTS = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_3_vt_swap.tsv flow/final.tcl flow/common.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
 $(BUILD_DIR)/6_final.stamp: $(FINAL_INPUTS) FORCE
-	$(call stamp,$(FINAL_INPUTS),$(PLATFORM_SETTINGS))
+	$(call stamp,$(FINAL_INPUTS),$(PLATFORM_SETTINGS) FLOW_SOURCE_LATENCY)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
 	$(call run_stage,flow/final.tcl,6_final)

@@ -31,9 +31,30 @@ proc read_corner_libraries {} {
 }
 
 # CONSTRAINTS
+# The lane's source latency is what the top delivers at its clock pin. It
+# moves no path, since the port delays count from the registers' mean clock
+# arrival, but the tools' results still shift with its value. The flow reads
+# it as the fixed figure that the lane was closed with, so that a new figure
+# from the top leaves the layout as it is; sign-off reads the set's own.
+proc with_flow_source_latency {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^[ \t]*set_clock_latency[ \t]+-source} $text]} {
+    regsub -all -line {^([ \t]*set_clock_latency[ \t]+-source[ \t]+)[-0-9.]+} $text \
+      "\\1$::env(FLOW_SOURCE_LATENCY)" text
+  }
+  set copy $::build/flow_[file tail $file]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}
+
 # Object queries fail while the constraints are read, so a constraint that
 # matches nothing stops the stage instead of leaving a warning.
 proc read_constraints {file} {
+  set file [with_flow_source_latency $file]
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::unchecked_$query

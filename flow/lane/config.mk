@@ -2,6 +2,13 @@
 DESIGN_TOP = rdr_lane
 SDC_FUNC = constraints/rdr_lane.func.sdc
 SDC_SHIFT = constraints/rdr_lane.shift.sdc
+# The source latency that the flow reads in place of the set's own, in ps:
+# the figure that the base lane of release 1.4 was closed with (see
+# flow/common.tcl). The set gives what the top delivers, 212 ps. With the
+# set's figure read by the flow, the lane's tree moved, the top then
+# delivered 164 to 182 ps and missed flat setup by 75 ps (run record
+# Release 1.4).
+FLOW_SOURCE_LATENCY = 178
 
 VT_LIST = LVT RVT SLVT
 MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x28
