@@ -1,13 +1,13 @@
 # CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
 
-# The top's trunk delivers clk to the lane's clock pins 161.4 to 177.9 ps
+# The top's trunk delivers clk to the lane's clock pins 201.8 to 211.7 ps
 # after the chip's clock port at the slow corner, with the late derate (flat
-# timing of the assembled top), so the source latency is the latest of the
-# four, and lane reports show the whole insertion delay against its 600 ps
-# limit. Port delays count from the mean clock arrival at the lane's
-# registers, so the source latency moves no path's slack.
-set_clock_latency -source 178 [get_clocks clk]
+# timing of the assembled top of release 1.4), so the source latency is the
+# latest of the four, and lane reports show the whole insertion delay
+# against its 600 ps limit. Port delays count from the mean clock arrival at
+# the lane's registers, so the source latency moves no path's slack.
+set_clock_latency -source 212 [get_clocks clk]
 
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
