@@ -1,9 +1,9 @@
 Pin order of rdr_lane
 =====================
 
-This table is generated from the routed layout (build/rdr_lane_eco/6_final.def)
-by ``make pin-order``, and it is not edited by hand. The floorplan check holds
-the placed pins to it, so the layout and this table cannot drift apart.
+This table is generated from the routed layout (build/rdr_lane/6_final.def) by
+``make pin-order``, and it is not edited by hand. The floorplan check holds the
+placed pins to it, so the layout and this table cannot drift apart.
 
 The outline is 136 x 188 um. Positions are the centres of the pin shapes in um
 from the lower left corner. The edges follow in the order south, east, north and
