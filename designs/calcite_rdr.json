@@ -66,7 +66,8 @@
       "+test=registers",
       "+test=lanes",
       "+test=saturation",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=thresholds"
     ],
     "timescale": "1ns/1ps"
   },

@@ -51,7 +51,8 @@
       "+test=registers",
       "+test=lanes",
       "+test=saturation",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=thresholds"
     ],
     "data": [
       "tests/cases"

@@ -21,7 +21,7 @@ R = 4 and at R = 2, including the edge rules and the clamp of the fit.
 
 A stack bank check (``tb/rdr_stack_bank_check.sv``) is bound into every
 ``fakeram_256x128`` in the project's own runs of the top bench in the
-simulator (``make bench-sim``, all ten runs, in CI), so each of the 16 stack
+simulator (``make bench-sim``, every run, in CI), so each of the 16 stack
 banks carries one there. The sign-off command's design check refuses a bench
 that reaches inside the design, so the check is not in the sign-off's bench,
 gate-level and mutant runs, and a mutant that only it would catch survives
@@ -44,7 +44,7 @@ before the first reset release.
 Bench runs
 ==========
 
-All ten runs pass in the sign-off bench.
+All eleven runs pass in the sign-off bench.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +108,12 @@ All ten runs pass in the sign-off bench.
        AXI4-Lite reset alone while the lanes work, the reset sweep over a
        register transfer, and sites checked against the model. ``in_ready``
        must rise two cycles after each ``rst_n`` release instead of four.
+   * - thresholds
+     - Die-count thresholds with bits 2 to 5 set, over counts just below
+       them. A site of 13 dies on flat tiles with 2x2 checker blocks, each
+       hot on the dies up to its level, gives counts of 0 to 12 in every lane
+       under a threshold of 12. Two sites of two dies follow with thresholds
+       of 17 and 33, which leave no candidate.
 
 Unit testbenches
 ================
@@ -187,6 +193,11 @@ logic) and 28 of 30 at the top (18 of 20 in control logic), one fewer than
 before at the top. The bench is locked from that release on, so a new
 survivor is listed rather than answered with a better test.
 
+A new case beside the locked ones, the thresholds run, answers top 0. With
+it both levels keep 100% of lines and branches over the eleven runs, and the
+top's mutants run gives 29 of 30 (18 of 20 in control logic), with top 25, 94
+and 107 left.
+
 Mutants
 =======
 
@@ -207,10 +218,12 @@ and we have not proved them either.
      - change
      - why the bench does not catch it
    * - top 0 (release 1.3)
-     - bit 3 of a six-bit field of ``u_lane0``'s job record stuck at 0,
-       where the estimator's new clock gate loads it
-     - Not analysed. The draw at this line is new with the gate, and no
-       bench run shows the change.
+     - bit 3 of ``u_lane0``'s job record stuck at 0 where the estimator's
+       new clock gate loads it, which is bit 3 of the die-count threshold
+     - Caught by the thresholds run. Before it, the only detecting tile with
+       bit 3 of its threshold set had a threshold of 63 and counts of 1 at
+       most, so 55 in its place changed nothing. The model showed the same
+       of bits 2, 4 and 5 stuck at 0.
    * - top 25 (release 1.3)
      - a full flag of counter 4's segments stuck at 1 in the carry into the
        segment above
@@ -259,6 +272,60 @@ and we have not proved them either.
      - Not shown. That word is fetched ahead, and under the tile buffer's
        schedule it is always there before the issue needs it, so no run
        meets the wait.
+
+Detection change
+================
+
+Release 1.4 takes a die-count threshold of 0 as no detection for the tile.
+The RTL, model and bench changes are patches in ``eco/change``, and ``make
+change-sources`` applies them to a copy of the tracked files of ``rtl``,
+``model``, ``tb``, ``tests/cases`` and ``designs`` under ``build/change``. A
+patch that does not apply exactly stops the make. The patched model then writes every
+case again in the copy, and the copy's design descriptions name the copy's
+files and add the run ``zero`` to the released ones, twelve runs in all. The
+bench patch changes only the folder that the bench reads its cases from, and
+the message that names it.
+
+The new rule changes only the flood and bubbles runs, whose tiles at
+threshold 0 no longer give candidates. The flood run then no longer holds
+the ingress, so the zero run takes over its purpose:
+
+- sites at thresholds 0, 1, 0 (a single die) and 1 follow each other with no
+  register write between them, so every lane takes a site at 1 right behind
+  one at 0;
+- a flood at threshold 1 with every pixel over it, with egress throttled to
+  half, and behind it sites at 0 and 1 and a discarded last die, which wait
+  in the lanes while the flood drains;
+- the threshold of one table entry written to 0 and back to 1 while tiles
+  are in the lanes;
+- thresholds of one bit, 2 to 32, each on a site whose blocks reach counts
+  of exactly the threshold and of one less, so that a test for a threshold
+  of 0 that leaves out a bit shows.
+
+The bubbles run's check of lost write-backs through the sums of every pixel
+has no stand-in in the patched bench, because its last dies are at threshold
+0 and now give no candidates.
+
+The patched bench on the released RTL fails the zero, flood and bubbles runs,
+at the first candidate of a tile at threshold 0. A copy of the patched RTL
+whose test for a threshold of 0 leaves out bit 3 fails the zero run at the
+site with a threshold of 8, and passes the thresholds run.
+
+The sign-off command's function checks on the patched copy, with the
+change's RTL patch that names the flag ``threshold_set``, gave these figures:
+
+=================================  ==========  ==========  ==================
+figure                             lane        top         target (lane, top)
+=================================  ==========  ==========  ==================
+bench runs passed                  12 of 12    12 of 12    all
+simulation time, all runs (s)      15.8        13.5        under 40
+lines and branches covered         100%        100%        100%
+mutants caught                     28 of 30    29 of 30    28, 28
+mutants caught in control logic    15 of 20    18 of 20    15, 18
+=================================  ==========  ==========  ==================
+
+The survivors are the released ones listed under Mutants. Neither draw
+holds a mutant in the changed line.
 
 Own checks
 ==========

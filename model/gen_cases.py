@@ -786,6 +786,47 @@ def case_testmode():
     return case
 
 
+def hot_blocks(levels, die, low=40, high=160, background=100):
+    """Flat tile whose 2x2 blocks with a level of at least die hold a checker of low and high.
+
+    A block keeps the sums of its rows and columns, so the estimate is a zero
+    shift. The checker's phase follows the die, so the median stays near the
+    background and every die after die 0 on which a block is hot adds one to
+    its count. Die 0 is flat.
+    """
+    tile = [[background] * model.TILE_SIZE for _ in range(model.TILE_SIZE)]
+    for y in range(model.TILE_SIZE):
+        for x in range(model.TILE_SIZE):
+            if die > 0 and levels[y // 2][x // 2] >= die:
+                tile[y][x] = high if (x + y + die) % 2 else low
+    return tile
+
+
+def case_thresholds():
+    case = Case("thresholds", 21)
+
+    # Die-count thresholds with bits 2 to 5 set, over counts that the
+    # threshold less one of those bits would take. Over 13 dies each block is
+    # hot on the dies up to its level, so the counts run from 0 to 12 in every
+    # lane and the last die's threshold of 12 takes the blocks at level 12
+    # alone. The two sites after it have counts of 0 and 1 under thresholds of
+    # 17 and 33, and make no candidate.
+    levels = []
+    for lane in range(model.LANES):
+        levels.append([[(32 * row + column + 3 * lane) % 13 for column in range(32)] for row in range(32)])
+    tile_sets = [case.add_tile_set([hot_blocks(levels[lane], die) for lane in range(model.LANES)])
+                 for die in range(13)]
+    case.set_threshold(13, 40, 12)
+    for site, dies, threshold in ((0xD00, 13, None), (0xD01, 2, 17), (0xD02, 2, 33)):
+        if threshold is not None:
+            case.set_threshold(2, 40, threshold)
+        for die in range(dies):
+            case.tile(tile_sets[die], site, die, die == dies - 1)
+        case.drain(100)
+    case.check_counters()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "bubbles": case_bubbles,
@@ -797,6 +838,7 @@ CASES = {
     "lanes": case_lanes,
     "saturation": case_saturation,
     "testmode": case_testmode,
+    "thresholds": case_thresholds,
 }
 
 

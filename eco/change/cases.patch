@@ -1,8 +1,8 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index e3dce61..b863c54 100644
+index e3dce61..cead6e1 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -827,6 +827,60 @@ def case_thresholds():
+@@ -827,6 +827,89 @@ def case_thresholds():
      return case
  
  
@@ -57,13 +57,42 @@ index e3dce61..b863c54 100644
 +    case.throttle(20)
 +    case.drain(400)
 +    case.check_counters()
++
++    # Thresholds of one bit, 2 to 32, each on a site whose blocks reach
++    # counts of exactly the threshold and of one less. The dies between the
++    # first and the last are sent as die 1.
++    def blocks(phase, boundary):
++        tiles = []
++        for lane in range(model.LANES):
++            levels = [[0] * 32 for _ in range(32)]
++            for index in range(32 * 32):
++                key = (index + 7 * lane) % 61
++                if key == 0 or (boundary and key == 30):
++                    levels[index // 32][index % 32] = 2
++            tiles.append(hot_blocks(levels, 1 + phase))
++        return case.add_tile_set(tiles)
++
++    both_sets = [blocks(0, True), blocks(1, True)]
++    top_sets = [blocks(0, False), blocks(1, False)]
++    thresholds = (2, 4, 8, 16, 32)
++    for number, threshold in enumerate(thresholds):
++        case.set_threshold(20 + number, 40, threshold)
++    for number, threshold in enumerate(thresholds):
++        site = 0xE10 + number
++        case.tile(flat_set, site, 0, False)
++        for die in range(1, threshold + 1):
++            tile_set = both_sets[die % 2] if die < threshold else top_sets[die % 2]
++            last = die == threshold
++            case.tile(tile_set, site, 19 + number if last else 1, last)
++    case.drain(200)
++    case.check_counters()
 +    return case
 +
 +
  CASES = {
      "workload": case_workload,
      "bubbles": case_bubbles,
-@@ -839,6 +893,7 @@ CASES = {
+@@ -839,6 +922,7 @@ CASES = {
      "saturation": case_saturation,
      "testmode": case_testmode,
      "thresholds": case_thresholds,

@@ -9,6 +9,9 @@ def main():
     for name in ("rdr_lane.json", "calcite_rdr.json"):
         design = json.load(open("designs/" + name))
         design["files"] = [folder + "/" + path for path in design["files"]]
+        design["model"] = folder + "/" + design["model"]
+        for macro in design.get("macros") or []:
+            macro["model"] = [folder + "/" + path for path in macro["model"]]
         bench = design["bench"]
         bench["files"] = [folder + "/" + path for path in bench["files"]]
         bench["data"] = [folder + "/" + path for path in bench["data"]]
