@@ -26,11 +26,12 @@ start = "build/calcite_rdr_eco/6_final.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "the detection change is inside the lanes, so the top as handed over is kept whole"
 
-# The targets of the top as handed over
+# The targets of the top as handed over: hold at FF at least 5 ps, and setup
+# at SS no more than 5 ps below the top as built (+129.7 ps)
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.114
+min = 0.124

@@ -30,14 +30,14 @@ reason = "hold ECO on the released top: delay cells at the cause of its thinnest
 
 # THE ECO'S TARGETS
 # Hold at FF at least 5 ps, and setup at SS no more than 5 ps below the top
-# as its flow builds it on the release's lanes (+119.3 ps in this sign-off's
-# slack check of the work build of commit 832fa1a), as this sign-off times
-# the top against the lane's views. The same targets in flat timing, through
-# every lane copy and port, are judged by make eco-check.
+# as its flow builds it on the release's lanes (+129.7 ps in the sign-off's
+# slack check of the top as built, work build of release 1.4), as this
+# sign-off times the top against the lane's views. The same targets in flat
+# timing, through every lane copy and port, are judged by make eco-check.
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.114
+min = 0.124
