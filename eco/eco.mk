@@ -100,7 +100,7 @@ eco-check: $(ECO_RELEASE_TABLES)
 # copy of the lane's set with release 1.2's source latency (221 ps) must
 # fail the source latency.
 ECO_BAD_SDC = $(ECO_CHECK_DIR)/rdr_lane.func.late.sdc
-ECO_BAD_ITEMS = "cand_ outputs of u_lane0, output -min" "source latency of the set"
+ECO_BAD_ITEMS = "cand_ outputs of u_lane2, output -min" "source latency of the set"
 
 eco-check-bad: $(ECO_RELEASE_TABLES)
 	@mkdir -p $(ECO_CHECK_DIR)
