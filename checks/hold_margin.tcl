@@ -104,9 +104,14 @@ proc slack_text {value} {
   return [format %.2f $value]
 }
 
+# The spare flip-flops' open outputs count as endpoints in the flat session
+# only; with their clocks tied low they have no hold path in either.
 set endpoints {}
 foreach pin [sta::endpoints] {
   set name [get_full_name $pin]
+  if {[regexp {(^|/)spare_\d+_[^/]*/QN$} $name]} {
+    continue
+  }
   if {$context eq "lane"} {
     if {[string first / $name] < 0 && [get_property $pin direction] eq "input"} {
       continue
@@ -124,8 +129,11 @@ foreach pin [sta::endpoints] {
 if {$context eq "flat"} {
   foreach lane $lanes {
     foreach pin [get_pins $lane/*] {
-      if {[get_property $pin direction] eq "output"} {
-        lappend endpoints [list $lane [string range [get_full_name $pin] [string length $lane/] end] $pin port]
+      # The pattern also meets the open outputs of leaf cells (the spare
+      # flip-flops), which are no ports of the lane.
+      set port [string range [get_full_name $pin] [string length $lane/] end]
+      if {[get_property $pin direction] eq "output" && [string first / $port] < 0} {
+        lappend endpoints [list $lane $port $pin port]
       }
     }
   }
