@@ -22,6 +22,9 @@ simulate = $(SIMULATE) --top $(1) -nospecify --seed 1 --threads $(THREADS) --bui
 # some values open (x), which the netlist may fill as it likes.
 EQUIV_DIR = $(BUILD_DIR)/equiv
 EQUIV_NETLIST = $(BUILD_DIR)/3_place.v
+# Synthesis's record of the netlist's register names, from the synthesis run
+# that the netlist descends from
+EQUIV_STAGES ?= $(BUILD_DIR)/1_synth_stages
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -33,7 +36,7 @@ equiv: $(BUILD_DIR)/3_place.odb
 # The job alone, on the netlist and RTL given
 equiv-run:
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp -r $(BUILD_DIR)/1_synth_stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	$(EQUIV_REFERENCE) --top $(DESIGN_TOP) $(foreach lib,$(LIBS_SLOW) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(LOG_DIR)/equiv_reference.log 2>&1
 	python3 tools/drop_ports.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
