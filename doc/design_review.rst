@@ -175,3 +175,201 @@ run covers a fix only in part, the entry says so.
        delays are referenced the same way.
      - constraint sets, and the flat timing check, which reports each lane
        port's slack in every context
+
+Release 1.4: die-count threshold of 0
+=====================================
+
+Release 1.4 gives a die-count threshold of 0 a new meaning, no detection for
+the tile, as a metal-only ECO of the lane. The RTL patch adds a zero test of
+``update_threshold`` to the four hit terms of ``rdr_detect``, and the model
+patch asks for a nonzero threshold before a candidate. The change was reviewed
+by a reviewer who had no part in it, by working the cases below through the
+patched RTL and model.
+
+Several cases were also simulated on a copy of the repository with both
+patches applied, with the released testbench and case files written by the
+patched model. The ten released runs, regenerated from the patched model, pass
+on the patched RTL. The released case files of the flood and bubbles runs fail
+on it, as the new rule requires, and the other eight pass. A directed case
+with thresholds of 0 and 1 alternating on one entry, single-die sites,
+discarded last dies and throttled egress passes on the patched RTL and fails
+on the released ``rdr_detect`` at the first threshold-0 site.
+
+Rows E1 to E7 are findings. Rows E8 to E13 are cases that were worked without
+a fault, with the run of the patched bench that must cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO has no cells to wire. The zero test needs a few gates and each
+       hit term a third input, but the lane of release 1.3 was built without
+       spare gates. Its flow places none, and fill, decap and tap cells cannot
+       be made into logic by metal.
+     - high
+     - Spare gates must be placed in the lane's base layers of 1.4, near the
+       detection pass, so that the ECO wires the new terms from them. The 1.4
+       base then differs from the 1.3 layout while its RTL stays the same.
+       Done: 47 islands a lane, denser over the detection pass and stack
+       update (specification, section Spare cells).
+     - the floorplan check's spare items; the sign-off of ``rdr_lane_change``
+       (frozen, equiv, rtl and slack, which times the hit path into the
+       capture registers) and the project's equivalence step on the changed
+       netlist
+   * - E2
+     - The flood run and the second half of the bubbles run make every pixel
+       a candidate by a threshold of 0. Regenerated from the patched model,
+       the flood run gives 121 candidates instead of 32,889, and ``in_ready``
+       is never low (30,487 cycles before). The bubbles run gives 568 instead
+       of 33,336. The patched bench therefore loses the stimulus that covers
+       R1, R3 and S2 (queue admission, position rule, tag wait with queued
+       candidates) and the write-back check that covers R2.
+     - medium
+     - A run of the patched bench takes over the flood run. It must flood at threshold 1
+       with ``out_ready`` throttled over the following tiles, and repeat three
+       detecting tiles in a row with egress held. The third of these must be
+       a site of two or more dies, since a single-die site no longer floods.
+       The bubbles check needs a run that the patched bench lacks: gaps of 0 to
+       24 cycles between tiles and a last die at threshold 1 in which every
+       pixel has exceeded at least once (for example exceedance threshold 0
+       and a die 0 that differs from the later dies at every pixel).
+     - zero (a flood at threshold 1 with egress at half, and sites queued
+       behind it). The bubbles write-back check has no stand-in: the patched
+       bench is at its twelve runs, and the verification notes list the loss
+   * - E3
+     - A last die at threshold 0 is still a detecting tile in
+       ``rdr_stack_update``. It takes a tag, needs ``queue_free`` >= 4 (1 +
+       words in flight) and waits for its tag. Site X's last die at threshold
+       1 leaves 32 candidates queued with ``out_ready`` low. The single die of
+       site Y follows at threshold 0, finds ``queue_free`` at 0 and is
+       refused, so Y's stack update waits although Y cannot make a candidate,
+       and with egress held it waits without bound. A later detecting tile
+       with X's tag waits until X's last candidate has left. The patch also
+       names its zero test ``detecting``, which the stack update uses for last
+       die and not discarded.
+     - low
+     - Wording. Function and rate are as for a tile that finds no candidate.
+       The specification must say that a threshold of 0 removes the
+       candidates only, and that such a tile still takes a tag, queue
+       admission and the tag wait. Renaming the new term (for example
+       ``threshold_set``) keeps the two names apart. Taking such tiles out of
+       the tag sequence would change a second file and is not proposed.
+     - zero (sites at thresholds 0 and 1 behind the flood, with egress
+       throttled); the flag is named ``threshold_set`` in the patch
+   * - E4
+     - With the table at its reset values the new rule does not act, and
+       detection is not off. With no table write since reset, a site whose
+       die 1 is sent 63 times before its last die gives 128 candidates a lane,
+       all with count 63, in the patched model and RTL alike.
+     - low
+     - Wording. The specification must say that after a reset every entry
+       holds 63, so only a pixel that exceeded on 63 dies is a candidate and
+       an in-order site of up to 63 dies gives none. It must not say that a
+       reset table gives no candidates. The framer's trailer register resets
+       to 0, but the lookup result replaces it about 1,017 cycles before the
+       tile's last beat, so it never reaches a lane.
+     - No run gives it. It needs a site that reaches count 63 (die 1 sent 63
+       times) after a core reset, with no table write. The specification
+       states the rule; the run is not made.
+   * - E5
+     - Software cannot tell the ECO from the block. ID reads 0x52445231 on the
+       1.4 base and on the ECO alike. A threshold of 0 written for a left-out
+       site makes no candidate on the ECO, and 4,096 a tile in every lane on
+       the base, with ``in_ready`` held while they drain.
+     - low
+     - Wording in the interface. The block does not show whether the ECO is
+       present, so software must take it from the chip's revision. A
+       threshold of 63 gives no candidate on both for an in-order site of up
+       to 63 dies.
+     - no run, wording only
+   * - E6
+     - The model takes a tile's thresholds when its header is accepted at
+       ``in_``, and the RTL when the header leaves the framer's port slice.
+       While a short tile is padded, the next header waits there for up to
+       1,023 cycles. If that header is a last die whose entry is 0, a write of
+       1 to the entry that reaches ``rdr_regs`` in that time gives the RTL 1
+       and the model 0, so the RTL reports candidates that the model does
+       not. The bench cannot show it, because it writes the table only with
+       the ingress idle.
+     - low
+     - None in the design, which follows the interface's ordering rule. The
+       patched bench must keep the table writes at idle ingress, as the
+       released bench does, and the verification notes must state this rule.
+     - zero, whose table writes land after the headers of the tiles in
+       flight have passed the framer, as the interface's ordering rule
+       allows
+   * - E7
+     - A single-die site gives count' = 0, so with the ECO it gives no
+       candidate at any threshold. Under the old rule a threshold of 0 was
+       the only way to get candidates from it. The specification says only
+       that such a tile gives count' = 0 and sum' = 0.
+     - low
+     - Wording. The specification must say that a die-0 tile that is also
+       the last die gives no candidate, and that it still takes a tag and
+       queue admission.
+     - zero, with a single-die site at threshold 0 (none at threshold 1)
+   * - E8
+     - Worked without a fault: one entry changes from 0 to 1 and back from 1
+       to 0 between consecutive sites, with each write made while the last
+       die before it is still in the lanes. Each tile carries the value of its
+       own header in its trailer. The stack update keeps it in the tile's own
+       slot record, and the detection pass takes it with the word at stage 5,
+       so the last words of one site and the first of the next never mix.
+       The site before the write keeps its value and the next site takes the
+       new one, in the RTL and the model. A site's detection follows the value
+       in force when its last die's header passed the framer.
+     - none
+     - none needed
+     - zero (consecutive sites at 0, 1, 0 and 1 with no write between them,
+       and one entry written to 0 and back to 1 while tiles are in the
+       lanes)
+   * - E9
+     - Worked without a fault: an orphan, a short and a long last die at
+       thresholds 0 and 1. An orphan or short tile is discarded, so it is not
+       a detecting tile and the threshold never acts. A long tile keeps its
+       first 1024 beats and gives candidates at 1 and none at 0. STATUS and
+       DISCARDS are the same at both thresholds.
+     - none
+     - none needed
+     - zero, in part: one discarded last die, behind the flood. Orphan,
+       short and long last dies at both thresholds are not all run.
+   * - E10
+     - Worked without a fault: tiles at threshold 0 and 1 interleaved under
+       back-pressure. A threshold-0 word reserves four entries at take and
+       returns all four in the next cycle. Its tag clears three cycles after
+       its last word, so no entry leaks and no tag stays busy. Near-floods of
+       about 13,600 candidates a site at threshold 1, between sites at
+       threshold 0, passed at 85% egress throttling with the stack bank check.
+     - none
+     - none needed
+     - zero (see E3)
+   * - E11
+     - Worked without a fault: counters and status. TILES and DISCARDS do not
+       depend on the threshold, and CANDIDATES counts only accepted
+       candidates, so a threshold-0 tile adds none. STATUS is unchanged.
+     - none
+     - none needed
+     - counter checks at the end of zero and of the released runs
+   * - E12
+     - Worked without a fault: all four lanes take one trailer, so a
+       threshold of 0 acts on every lane at once and the merge gets nothing.
+       One lane at 0 and another at 1 in the same tile cannot occur.
+     - none
+     - none needed
+     - zero
+   * - E13
+     - Worked without a fault: throughput. With every entry at threshold 0,
+       a flood of every pixel under the old rule, two five-die and two
+       single-die sites ran at 16,001 pixels per kcycle, without a cycle of
+       ``in_ready`` low. The regenerated workload run also gives 16,001. The
+       timing of the added zero test was not checked.
+     - none
+     - none needed
+     - the workload run on the patched design (16,001 pixels per kcycle in
+       the sign-off of ``rdr_lane_change``), and that sign-off for timing

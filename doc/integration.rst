@@ -80,13 +80,13 @@ least +6.2 ps (+9.9 ps in the top's own logic).
 
 The lanes' ports are internal. Their constraint set, rebudgeted once from
 flat timing, is part of the hand-off as ``constraints/rdr_lane.*.sdc`` (run
-record *Lane port rebudget from flat timing*). Its source latency, 178 ps,
+record *Lane port rebudget from flat timing*). Its source latency, 212 ps,
 is the latest arrival of the top's ``clk`` at a lane's clock pin at SS
-(165.4 to 175.9 ps), so that a lane's own report of its clock latency counts
-the whole insertion. The lane's flow reads the set with the fixed figure of
-194 ps that the lane was closed with, which moves no path. Every port of
-every lane copy lies within the set in flat timing of the assembly (``make
-eco-check``).
+(201.8 to 211.7 ps in release 1.4), so that a lane's own report of its clock
+latency counts the whole insertion. The lane's flow reads the set with the
+fixed figure of 178 ps that the base lane was closed with, which moves no
+path. Every port of every lane copy lies within the set in flat timing of
+the assembly (``make eco-check``).
 
 Pins and floorplan
 ==================
@@ -192,6 +192,37 @@ pin order                ``doc/pin_order_rdr_lane.rst``         ``doc/pin_order_
   leaves the process monitor's keep-out free on M1 to M7 and on the threshold
   layers, so the chip can place the monitor there. The M8 and M9 mesh crosses
   the keep-out.
+
+Detection change of release 1.4
+===============================
+
+Release 1.4 is handed over twice. The base (``build/handoff/``) is the
+design as built, with spare cells in both levels' base layers and the old
+meaning of a die-count threshold of 0. The changed design
+(``build/handoff/change/``) gives a threshold of 0 the meaning of no
+detection for the tile (interface specification, section Registers). It is a
+metal-only ECO of the lane, built from the base lane's spare cells, and the
+top is the base top with the changed lanes.
+
+What an integrator does differently for the changed design:
+
+- Take the lane's GDS, netlists, Liberty views and SPEF from ``change/``.
+  Every cell of the lane keeps its master, place and orientation, so the
+  base layers, the lane's LEF abstract, pins and outline are the base's.
+  Only the metal and via layers that the ECO rerouted differ, which the
+  release record lists.
+- Take the top's GDS from ``change/``: it is the base top's layout with the
+  changed lane's GDS at the four places. The top's netlist, LEF and SPEF are
+  the base's, and its Liberty views are written again against the changed
+  lane's views.
+- The lane's ports, port timing budgets, clocks, resets and scan chains do
+  not change, so the chip's constraints and scan patterns stay as they are.
+  Scan patterns must be generated from the changed netlists, because the
+  ECO's gates join the capture logic of the detection pass.
+- Software must take the threshold rule from the chip's revision, since the
+  ID register reads the same in both.
+- The spare cells that the ECO did not use stay in both levels for later
+  metal-only fixes.
 
 Estimates
 =========

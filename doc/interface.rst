@@ -145,6 +145,14 @@ address        name        access  content
 
 - Every register resets to 0, except ID and THRESH_i, whose reset value is
   0x003F0028 (exceedance threshold 40, die-count threshold 63).
+- A die-count threshold of 0 has two meanings. In release 1.4 as built, and
+  in every earlier release, it makes every pixel of a last-die tile a
+  candidate, 4,096 a lane, and ``in_ready`` is held while they drain. With the
+  detection change of release 1.4 it means no detection for the tile: the
+  stack is updated as before and no candidate is made (specification,
+  section Stack update and detection). ID reads 0x52445231 with either rule,
+  so software takes the rule from the chip's revision. The reset value, 63,
+  gives no candidate with either rule for an in-order site of up to 63 dies.
 - The three counters are 32 bits wide and wrap. TILES counts every accepted
   beat with ``in_first``. DISCARDS counts every tile marked discard once, even
   when it is both short and orphaned. SHIFT_k is loaded at each ``est_valid`` of

@@ -131,8 +131,26 @@ Each stack entry holds a median m (10 bits, unsigned 8.2 grey levels), a sum
 
 A last-die tile that is not discarded gives a candidate for every pixel with
 count' >= count_threshold, carrying count' and sum'. A die-0 tile that is also
-the last die gives count' = 0 and sum' = 0. A die-count threshold of 0 makes
-every pixel of the tile a candidate.
+the last die gives count' = 0 and sum' = 0.
+
+The meaning of a die-count threshold of 0 depends on the release:
+
+- Up to release 1.4 as built (the base layers), a threshold of 0 makes every
+  pixel of the tile a candidate, 4,096 a lane, which fill the candidate stream
+  and hold the ingress while they drain.
+- From release 1.4 with the detection change (the metal-only ECO of the lane,
+  which the hand-off's ``change`` views carry), a threshold of 0 means no
+  detection for the tile. The stack is updated exactly as before and no
+  candidate is made. Thresholds 1 to 63 work as before.
+
+With the change, a tile at threshold 0 is still a detecting tile for the tile
+records and the queue: it takes a tag, needs ``queue_free`` >= 4 and waits for
+its tag like a tile that finds no candidate. A single-die site gives count'
+= 0, so with the change it gives no candidate at any threshold. After a reset
+every entry of the threshold table holds 63, so only a pixel that exceeded on
+63 dies is a candidate and an in-order site of up to 63 dies gives none, in
+both releases. The rule is the patch ``eco/change/rtl.patch`` of
+``rdr_detect``, whose four hit terms take ``count_threshold != 0``.
 
 A site adds at most 62 residuals of at most 1020 to a sum (63,240), so the sum
 saturates only on corrupt input.
@@ -407,11 +425,17 @@ Clock tree budgets
   record *Clock trees of SLVT buffers*). For power, the lane's tree is LVT
   again, with x12 drivers at the sink clusters, and clock gates with more
   than four clusters of registers are cloned, one clone a cluster, before
-  the tree is built (run record *Lane power recovery*). The top's LVT trunk
-  reaches the lane pins 165.4 to 175.9 ps after the clock port at SS, and the
-  lane's constraint set gives 178 ps as source latency. The lane's flow
-  reads the set with the fixed figure of 194 ps that the lane was closed
-  with, since the figure moves no path but the tools' results moved with it.
+  the tree is built (run record *Lane power recovery*). In release 1.4 the
+  top's LVT trunk reaches the lane pins 201.8 to 211.7 ps after the clock
+  port at SS, and the lane's constraint set gives 212 ps as source latency.
+  The lane's flow reads the set with the fixed figure of 178 ps that the
+  base lane was closed with, since the figure moves no path but the tools'
+  results moved with it (run record *Release 1.4*).
+- The clock gates of the intake's sums take delay buffers after the tree,
+  until the sums trail the window registers that they load by 15 ps at FF.
+  The two hang from different branches of the tree, and without it the OCV
+  derate on the rest of their clock paths cost the window's inputs 100 to
+  400 hold buffers, depending on the placement.
 - SRAM clock pins were planned up to 50 ps ahead of the registers that feed
   them. The clock tree builds the lead as skew, and on the routed lane it comes
   to at most 40 ps at SS. That covers most of the macros' input hold without
@@ -587,6 +611,62 @@ lane   M5/M6 at 2.7 um  0.5%   0.474%
 top    M8 at 50/7 um    1.5%   1.20%
 sum                     2%     1.67%
 =====  ===============  =====  ========
+
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a functional fix
+found after the base layers are frozen needs new metal only. They are placed
+in islands spread over the standard-cell area, denser where a late fix is
+most likely: the detection pass, candidate queue and stack update in the
+lane, and the register block, AXI4-Lite slave, stations and candidate merge
+at the top.
+
+An island of the lane holds 12 gates and the ties for their inputs. The top
+takes one of each kind, because its 14,000 cells lie along some 700 um of
+narrow channels and islands there are many for the cells they serve.
+
+==============  ====  ===  ==================================================
+cell            lane  top  serves
+==============  ====  ===  ==================================================
+``INVx2``       1     1    inversion, a buffer with a second gate, a mux select
+``NAND2x1``     2     1    enables, comparator terms, OR of inverted inputs
+``NOR2x1``      1     1    enables, AND of inverted inputs
+``AND2x2``      2     1    gating a signal by an enable
+``OR2x2``       1     1    joining terms
+``NAND3x1``     1     1    three-input terms, OR of three inverted bits
+``NOR3x1``      1     1    zero tests of three bits
+``AO22x1``      1     1    a 2:1 multiplexer with ``INVx2``
+``XNOR2x1``     1     1    equality bits of a comparator
+``DFFHQNx1``    1     1    one register stage
+``TIELOx1``     2     2    low ties, 16 inputs each at most
+==============  ====  ===  ==================================================
+
+- Islands are placed after global placement (``flow/spares.tcl``). One is
+  seeded at the centre of the logic in each square of 1.25 times the reach,
+  and more are added at the logic cell farthest from every island until every
+  logic cell lies within 0.9 of the reach and every cell of the dense groups
+  within 0.9 of the dense reach, Manhattan, from cell centre to island
+  centre. Legalisation then moves the islands' cells by a row or two.
+- The limits, which the floorplan check holds both levels to: spare cells 1%
+  to 3% of the level's logic cells, every island with the whole mix, every
+  logic cell within 25 um of an island in the lane (18 um for the dense
+  groups in the flow) and within 50 um at the top (35 um for the dense
+  groups in the flow), every spare input tied low and every output open.
+- Spares and their tie nets are kept out of repair and resizing (dont_touch)
+  and out of the threshold swap. The spare flip-flops are plain ``DFFHQNx1``
+  cells with clock and data tied low, so they join no scan chain and no clock
+  tree. The sign-off's checks accept them: an early run of the constraint
+  checks on a lane with such a register, and the whole runs of release 1.4,
+  passed with them.
+- Scan coverage: a spare has constant inputs and no load, so none of its
+  stuck-at faults can be detected, and a fault list that counts them loses
+  about 2.5% of the lane's cells and 2% of the top's in coverage. Their
+  faults are left out of the testable list as redundant. A spare that an ECO
+  uses becomes part of the logic that it joins and is tested through it,
+  except a spare flip-flop, which an ECO would use outside the chains.
+- The cost is about 0.2 points of the lane's utilisation and a little
+  leakage.
 
 Sizing parameter
 ================
