@@ -16,7 +16,7 @@ change: change-lane change-top
 
 # PATCHED SYNTHESIS
 CHANGE_LANE_RTL = $(addprefix $(CHANGE_SOURCES)/,$(RTL_FILES))
-CHANGE_SYNTH_INPUTS = $(CHANGE_SOURCES)/sources.stamp $(SDC_FUNC) tools/synth.tcl
+CHANGE_SYNTH_INPUTS = $(CHANGE_SOURCES)/designs/rdr_lane.json $(SDC_FUNC) tools/synth.tcl
 change-synth: $(CHANGE_BUILD)/1_synth.v
 
 $(CHANGE_BUILD)/1_synth.stamp: $(CHANGE_SYNTH_INPUTS) FORCE
