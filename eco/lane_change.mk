@@ -173,3 +173,36 @@ change-lane: $(CHANGE_BUILD)/reports/rdr_lane_change.png
 .PHONY: change-record
 change-record: $(CHANGE_BUILD)/6_final.odb
 	python3 eco/change_record.py --reports $(CHANGE_BUILD)/reports --out runs/lane_change.rst
+
+# THE TOP WITH THE CHANGED LANES AGAINST THE TOP AS HANDED OVER
+# The sign-off's frozen check refuses a start that is the final layout
+# itself, and the top with the changed lanes is the handed-over top's own
+# layout. This check stands in: the top's netlists, abstract, parasitics and
+# constraint sets in the change's hand-off folder are the same bytes as in
+# the base's, and handoff-change holds the changed top's GDS to the changed
+# lane's GDS at the four places. The bad input is a copy of the change's
+# folder with one line of the top's netlist altered.
+CHANGE_TOP_SAME = $(TOP).v $(TOP)_pg.v $(TOP).lef $(TOP).spef $(TOP).func.sdc $(TOP).shift.sdc
+CHANGE_HANDOFF ?= $(HANDOFF_DIR)/change
+
+define change_top_compare
+	status=0; for file in $(CHANGE_TOP_SAME); do \
+	  if cmp -s $(HANDOFF_DIR)/$(TOP)/$$file $(1)/$(TOP)/$$file; then echo "PASS  $$file is the handed-over top's"; \
+	  else echo "FAIL  $$file differs from the handed-over top's"; status=1; fi; \
+	done; exit $$status
+endef
+
+.PHONY: change-top-compare change-top-compare-bad
+change-top-compare:
+	@$(call change_top_compare,$(CHANGE_HANDOFF))
+
+CHANGE_TOP_BAD = $(CHECKS_DIR)/change_top_bad
+change-top-compare-bad:
+	@rm -rf $(CHANGE_TOP_BAD) && mkdir -p $(CHANGE_TOP_BAD)/$(TOP)
+	@cp $(addprefix $(CHANGE_HANDOFF)/$(TOP)/,$(CHANGE_TOP_SAME)) $(CHANGE_TOP_BAD)/$(TOP)/
+	@sed '2s/^/\/\/ altered /' $(CHANGE_HANDOFF)/$(TOP)/$(TOP).v > $(CHANGE_TOP_BAD)/$(TOP)/$(TOP).v
+	@! cmp -s $(CHANGE_HANDOFF)/$(TOP)/$(TOP).v $(CHANGE_TOP_BAD)/$(TOP)/$(TOP).v || { echo "change-top-compare-bad: the netlist was not altered"; exit 1; }
+	@( $(call change_top_compare,$(CHANGE_TOP_BAD)) ) > $(CHANGE_TOP_BAD).log 2>&1 \
+	  && { cat $(CHANGE_TOP_BAD).log; echo "an altered top netlist passed"; exit 1; }; \
+	  grep -q "^FAIL  $(TOP).v differs" $(CHANGE_TOP_BAD).log || { cat $(CHANGE_TOP_BAD).log; exit 1; }; \
+	  echo "an altered top netlist fails the comparison as expected"
