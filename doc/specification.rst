@@ -661,12 +661,13 @@ cell            lane  top  serves
   passed with them.
 - Scan coverage: a spare has constant inputs and no load, so none of its
   stuck-at faults can be detected, and a fault list that counts them loses
-  about 2.5% of the lane's cells and 2% of the top's in coverage. Their
+  coverage in proportion, about 2.6% in the lane and 1.8% at the top when
+  counted by cells. Their
   faults are left out of the testable list as redundant. A spare that an ECO
   uses becomes part of the logic that it joins and is tested through it,
   except a spare flip-flop, which an ECO would use outside the chains.
-- The cost is about 0.2 points of the lane's utilisation and a little
-  leakage.
+- The cost is 74.7 um2 in the lane, 0.29 points of its utilisation, and
+  0.7 uW at the workload.
 
 Sizing parameter
 ================
@@ -704,31 +705,36 @@ Implementation state
 ====================
 
 Both levels are built from RTL to GDS by ``make all``, with the lane at
-136 x 188 um and the top at 314.01 x 386.37 um. The top then takes its hold
-ECO: delay cells against its thinnest hold paths in flat timing (run record
-*Hold ECO of the released top*), 48 in release 1.3. The hand-off views come
-from the lane as routed and the top after the ECO. The figures below are
-from the release build of commit 87597a0: the flow's reports, the project's
-own checks and the sign-off runs of the release record, for the levels as
-handed over.
+136 x 188 um and the top at 314.01 x 386.37 um, spare-cell islands in both.
+The top then takes its hold ECO: delay cells against its thinnest hold
+paths in flat timing (run record *Hold ECO of the released top*), 275 in
+release 1.4. The detection change is a metal-only ECO of the routed lane
+from 13 of its spares (run records *Release 1.4* and *Detection change:
+spares and rewiring*), and the top with the changed lanes is the top as
+handed over. The figures below are from the release build of commit 98de55f:
+the flow's reports, the project's own checks and the sign-off runs of the
+release record.
 
-=====================================  ===============  ===============
-figure                                 ``rdr_lane``     ``calcite_rdr``
-=====================================  ===============  ===============
-cells after synthesis                  23,117           12,804
-cells placed                           24,727           14,081
-cells routed                           25,591           16,286
-cells after the ECO                    -                16,334
-routed utilisation                     52.88%           -
-setup at SS, sign-off                  +17.8 ps         +119.3 ps
-hold at FF, sign-off                   +4.6 ps          +9.2 ps
-static IR drop, worst rail             0.474%           1.14%
-flat setup / hold, worst instance      +10.4 / +6.2 ps  +108.9 / +9.9 ps
-logic power at the workload            7.726 mW         -
-=====================================  ===============  ===============
+=====================================  =================  =================  =================
+figure                                 ``rdr_lane``       ``calcite_rdr``    changed lane
+=====================================  =================  =================  =================
+cells after synthesis                  23,136             12,758             23,136
+cells placed, spares included          25,314             14,357             25,314
+cells routed                           26,405             17,150             26,405
+cells after the ECO                    -                  17,425             26,405 (13 spares
+                                                                             rewired)
+spare cells                            658 (2.56%)        252 (1.79%)        645 unused
+routed utilisation                     53.24%             -                  53.24%
+setup at SS, sign-off                  +19.0 ps           +129.7 ps          +19.1 ps
+hold at FF, sign-off                   +7.1 ps            +10.0 ps           +7.1 ps
+flat setup / hold, worst instance      +21.5 / +7.1 ps    +126.4 / +9.1 ps   +21.4 / +7.1 ps
+logic power at the workload            7.738 mW           -                  7.739 mW
+=====================================  =================  =================  =================
 
-Flat timing gives 476.2 ps of insertion delay at SS and 39.6 ps of skew
-through the hierarchy.
+The top's sign-off setup is the top's as built, and its hold the top's as
+handed over. Flat timing reads each lane's parasitics as its sign-off run
+extracted them, and gives 509.7 ps of insertion delay at SS and 67.0 ps of
+skew through the hierarchy (509.8 and 66.9 ps with the changed lanes).
 
 Estimates
 =========

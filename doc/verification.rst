@@ -379,8 +379,20 @@ seen to fail on a bad input.
    * - floorplan
      - Holds the placed and routed design to the outline, utilisation,
        keep-out, channels, pin sides, lane pin order, macro orientation,
-       chains and routing layers.
-     - a placed design that breaks these rules
+       chains and routing layers, and each level's spare cells to their
+       share, mix, reach and ties.
+     - a placed design that breaks these rules and has no spares, with a
+       lane whose spares are renamed out of their islands
+   * - equivalence
+     - ``make equiv`` proves the placed lane's netlist equal to the RTL (CI);
+       ``make equiv-change`` runs the same job on the changed lane's routed
+       netlist against the patched RTL.
+     - none of its own: the job's verdict is the tool's
+   * - the change's netlists
+     - ``make flat-timing-change`` times the top as handed over with four
+       copies of the changed lane, and ``make scan-shift-change`` shifts every
+       chain of the changed netlists.
+     - as for flat timing and scan shift
    * - stack update unit
      - ``make unit-stack``, as in section Unit testbenches.
      - ``make unit-stack-bad``: a copy whose write buffer writes the data of
@@ -407,3 +419,15 @@ Known gaps
 - Scan shift is not exercised by the bench. The scan shift check does that on
   netlists. The testmode run holds ``scan_en`` low.
 - The mutants listed in section Mutants as not caught by the bench.
+- The equivalence job gives no answer on routed netlists, the base lane's
+  and the changed lane's alike: after its 1,200 s search 6,240 registers find
+  no partner, about as many as hang under the clock gates that the flow
+  clones before the tree. It was tried with the base synthesis's register
+  names, with the reset named and with clock gates taken as enables. The
+  placed netlist is proved in CI, and the sign-off's equiv and rtl checks
+  prove the changed lane against the resynthesised patched RTL.
+- The patched bench has no stand-in for the bubbles run's check of lost
+  write-backs, and no run takes a site to count 63 after a reset with the
+  threshold table at its reset values (design review, rows E2 and E4).
+- A second mutant draw of the lane (``--seed 2``) catches 27 of 30, with 18
+  of 20 in control logic; its survivors are not tied to the change.

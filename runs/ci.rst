@@ -123,3 +123,37 @@ total                                             916      100%
 
 The shell's own count was 15 min 17.5 s, which includes the package check
 ahead of ``make ci``.
+
+Release 1.4
+-----------
+
+A clean clone of commit dea727f beside the specification's lock ran
+``.ci/run`` once, without interruption, with ``HOME`` unset, at the default
+6 threads and at a lower scheduling priority (``nice -n 10``), beside the
+first release build of the same commit (``make signoff THREADS=6``). The
+commits after dea727f change only the build of the detection change, a
+picture rule and documents, none of which CI runs. The run passed in 921 s
+(15.4 minutes), of which its parts took 920 s::
+
+    ci: top-signoff-ci took 633 s
+    ci: ci-flow took 88 s
+    ci: top-early took 127 s
+    ...
+    ci: bench-sim took 17 s
+
+================================================  =======  ======
+part                                              seconds  share
+================================================  =======  ======
+sign-off lock, design, bench, coverage, mutants   633      69%
+lane flow to placement, early run, equivalence    88       10%
+top flow to placement, lane's routed views,       127      14%
+top early run
+floorplan check and its two bad inputs            27       3%
+four-state and scan shift checks, bad inputs      13       1%
+unit testbenches and their bad inputs             15       2%
+top bench in the simulator with the bank check    17       2%
+total                                             920      100%
+================================================  =======  ======
+
+The bench now has eleven runs, with the thresholds run, and the floorplan
+check's bad input also fails the spare-cell items.

@@ -58,6 +58,22 @@ record links to it.
 47  lane     87597a0                   release    +17.8     0        +4.6     -         0      4,896      Release 1.3
 48  top      87597a0                   release    +119.3    0        +4.5     -         0      2,486      Release 1.3
 49  top      87597a0, ECO              release    +119.3    0        +9.2     -         0      2,488      Release 1.3
+50  lane     work, spares placed at    routed     +10.0     0        +8.0     -         -      5,113      Release 1.4
+             global placement
+51  lane     work, as 50, flow at      routed     +11.6     0        +8.0     -         -      -          Release 1.4
+             194 ps
+52  lane     work, as 50, max skew     routed     +10.0     0        +8.0     -         -      5,113      Release 1.4
+             10 ps
+53  lane     work, routed hold margin  routed     -10.2     -        +8.0     -         -      -          Release 1.4
+             8 ps
+54  lane     work, useful skew at the  routed     +11.0     0        +8.0     -         -      -          Release 1.4
+             window
+55  lane     work, spares after        sign-off   +19.0     0        +7.1     -         0      4,988      Release 1.4
+             repair
+56  top      work, set at 212 ps read  flat       -75.3     -        +9.6     -         -      -          Release 1.4
+             by the flow
+57  top      work, flow at 178 ps      sign-off   +129.7    0        +7.4     -         0      2,577      Release 1.4
+58  lane     work, detection change    sign-off   +19.1     0        +7.1     -         0      4,988      Release 1.4
 ==  =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
@@ -88,3 +104,14 @@ against 7.843) and its record check, which had no row yet for that figure.
 Run 41 ran the power and goals checks alone: 7.750 mW. Run 42's figures are
 the flow's own, before the hold step after routing; run 43 ran the slack
 check alone.
+
+Runs 50 to 58 were work builds of release 1.4 (run record *Release 1.4*).
+Runs 50 to 52 placed the spares at global placement; they took 751, 538 and
+751 hold buffers, and run 52's tree was the same as run 50's. Run 53's setup
+miss came from a delay cell of the hold step after routing on a port path.
+Run 54 took 270 hold buffers. Run 55 is the base lane as released, in the
+work build. Run 56 is the flat timing of the assembly when the lane's flow
+read the set's new 212 ps; the figures are flat timing's, at SS and FF. Run
+57 failed only its record check, whose figures had moved from release 1.3's
+(cell area and wire length). Run 58 failed only its record check, which had no row yet, and its mutants
+check, whose case files were written again during the run.

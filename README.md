@@ -12,77 +12,110 @@ holding nine SRAM macros.
 
 <img src="doc/images/calcite_rdr.png" width="320" alt="Routed top: four lanes around the spine, the process-monitor keep-out beside the north pair">
 
-**Release 1.3 (tag `v1.3`).** The lanes rebuilt for power: clock gates on
-registers that loaded a few cycles a tile, an LVT clock tree with its large
-clock gates cloned by cluster, a hold margin set from measurement with a
-hold step after routing, and a threshold swap by slack after routing (run
-record *Lane power recovery*). The lane's logic draws 7.726 mW at the
-workload against release 1.2's 8.715 mW (-11.3%), with 362 hold buffers
-against 1,026. The top is built on the new lanes and handed over after its
-hold ECO (48 delay cells). Both levels give SIGNOFF PASS as released and as
-handed over in one `make signoff` of the release commit in a clean checkout,
-and in the `--release` runs (`runs/release_1.3.rst`).
+**Release 1.4 (tag `v1.4`, design files of commit 98de55f).** Both levels
+carry spare-cell islands in their base layers, and a change of function is
+built from the lane's spares as a metal-only ECO: with the change, a
+die-count threshold of 0 means no detection for the tile (specification,
+section Stack update and detection). The release is handed over as built
+(`build/handoff/`) and with the change (`build/handoff/change/`). One
+`make signoff` of the release commit in a clean checkout built both levels,
+the top's hold ECO and the lane's ECO, and ran the sign-off of five
+configurations: the lane (`rdr_lane`), the changed lane (`rdr_lane_change`),
+the top as built (`calcite_rdr`), the top as handed over (`calcite_rdr_eco`)
+and the top with the changed lanes (`calcite_rdr_change`), then `--release`
+on each on the same build (`runs/release_1.4.rst`).
 
-| target | specification | lane | top | source |
+Verdicts of that run: SIGNOFF PASS for `rdr_lane`, `rdr_lane_change`,
+`calcite_rdr` and `calcite_rdr_eco`, with `--record` and with `--release`.
+`calcite_rdr_change` passed 29 of 30 checks and fails only `frozen`: the
+command refuses a start that is the final layout itself, and this top is the
+handed-over top's own layout (pending row, reason `tool:`); a byte compare of
+the top's hand-off views stands in (`make change-top-compare`). The
+`make signoff` exited non-zero for that run and for two own checks listed
+as open below, so the release is **not signed off in full**.
+
+| target | specification | base | with the change | source |
 |---|---|---|---|---|
-| clock, SS, 5% OCV, 28 ps uncertainty | 943 ps | setup +17.8 ps | setup +119.3 ps | sign-off slack |
-| hold at FF, 8 ps uncertainty | no negative slack | +4.6 ps | +9.2 ps | sign-off slack |
-| flat timing, both corners, every instance | setup at least +5 ps, hold at FF at least +5 ps | +10.4 ps setup, +6.2 ps hold | +108.9 ps, +9.9 ps | `make flat-timing` |
-| lane logic power at the workload (TT) | at least 10% under release 1.2's 8.715 mW | 7.726 mW (-11.3%) | | sign-off power, `make power-table` |
-| hold buffers in a lane | at most 400 | 362 | | `make power-table` |
-| ECO: setup at SS against the top as built | at most 5 ps worse | | unchanged | `make eco-check`, sign-off |
-| ECO: lane ports in every copy | within the lane's constraint set | all groups inside | | `make eco-check` |
-| core-clock insertion through the hierarchy | at most 600 ps | | 476.2 ps | `make flat-timing` |
-| skew through the hierarchy | at most 100 ps | | 39.6 ps | `make flat-timing` |
-| throughput | at least 15,940 pixels per kcycle | | 16,001 | bench workload run |
-| partition utilisation | 53% (52.5% to 53.5%) | 52.88% | | `make top-check` |
-| die area | lane at most 25,650 um2, top 122,200 um2 | 25,568 um2 | 121,324 um2 | sign-off goals |
-| channels between partitions | at most 12 um | | 12.00 um | `make top-check` |
-| SLVT share | at most 35% | 3.3% | 1.3% | `make hierarchy-checks` |
-| static IR drop, per rail | 2% (0.5% lane, 1.5% top) | 0.474% | 1.14% VDD, 1.09% VSS; 1.61% with the lane | sign-off ir, `make hierarchy-checks` |
-| routing layers | lane M6, top M7, power M8/M9 | M6 | M7, M9 | `make top-check` |
+| clock, SS, 5% OCV, 28 ps uncertainty | 943 ps | lane +19.0 ps, top +129.7 ps as built, +131.4 ps handed over | lane +19.1 ps, top +131.4 ps | sign-off slack |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +7.1 ps, top +10.0 ps | lane +7.1 ps, top +10.0 ps | sign-off slack |
+| flat timing, both corners, every instance, on the lanes' sign-off parasitics | setup at least +5 ps, hold at FF at least +5 ps | lanes +21.5 / +7.1 ps, top +126.4 / +9.1 ps | lanes +21.4 / +7.1 ps, top +126.4 / +9.3 ps | `make flat-timing`, `make flat-timing-change` |
+| metal-only ECO of the lane | no cell added, removed, moved or resized | | 0, 0, 0, 0; 13 spares used, 43 nets rerouted | sign-off frozen and goals |
+| spare cells | 1% to 3% of each level's cells, every cell within 25 um (lane) or 50 um (top) of an island | lane 658 (2.56%), 22.0 um; top 252 (1.79%), 39.4 um | | `make top-check` |
+| lane logic power at the workload (TT) | at least 10% under release 1.2's 8.715 mW | 7.738 mW (-11.2%) | 7.739 mW | sign-off power, `make power-table` |
+| hold buffers in a lane | at most 400 | 296 | 296 | `make power-table` |
+| core-clock insertion through the hierarchy | at most 600 ps | 509.7 ps | 509.8 ps | `make flat-timing` |
+| skew through the hierarchy | at most 100 ps | 67.0 ps | 66.9 ps | `make flat-timing` |
+| throughput | at least 15,940 pixels per kcycle | 16,001 | 16,001 | bench workload run |
+| partition utilisation | 53% (52.5% to 53.5%) | 53.24% | 53.24% | `make top-check` |
+| die area | lane at most 25,650 um2, top 122,200 um2 | 25,568 um2, 121,324 um2 | same | sign-off goals |
+| channels between partitions | at most 12 um | 12.00 um | same | `make top-check` |
+| SLVT share | at most 35% | 3.0% lane, 1.1% top | same | `make hierarchy-checks` |
+| static IR drop, per rail | 2% (0.5% lane, 1.5% top) | lane 0.474%; top 1.178% VDD, 1.089% VSS; 1.652% / 1.563% added | same | sign-off ir, `make hierarchy-checks` |
+| routing layers | lane M6, top M7, power M8/M9 | M6, M7, M9 | same | `make top-check` |
 | router and DRC violations | none | 0 | 0 | sign-off routing, drc |
 
-All figures are from the release runs of commit 737aef8, at the default 6
-threads: its `make signoff` in a clean checkout (the sign-off of the lane, of
-the top as built and of the top as handed over, with `--record`, then the
-project's own checks) and the `--release` runs on the build of commit 87597a0,
-which has the same design files and gave the same layouts. The top column is
-the top as handed over (`calcite_rdr_eco`). The runs, with report excerpts,
-are in `runs/release_1.3.rst`, `runs/signoff.csv` and `signoff/reports/`.
-Release 1.2 stays buildable from its tag.
+All figures are from the release runs of commit 98de55f at the default 6
+threads: its `make signoff` in a clean checkout and the `--release` runs on
+that build. The top's base figures are the top as handed over
+(`calcite_rdr_eco`) but for setup, which is the top as built; the change
+column is the changed lane and the top with the changed lanes. Slack and
+power are the sign-off's, in ps and mW. The runs, with report excerpts, are
+in `runs/release_1.4.rst`, the ECO's spares and rewiring in
+`runs/lane_change.rst`, and the figures in `runs/signoff.csv` and
+`signoff/reports/`. Releases 1.2 and 1.3 stay buildable from their tags.
 
-Closed: function (ten bench runs, 100% of lines and branches, mutants 28 of
-30 in the lane with 15 of 20 in its control logic, and 18 of 20 in the top's
-control logic),
-equivalence, timing at both levels and flat with at least 6.2 ps of hold at
-FF everywhere, clock insertion and skew, the lane's constraint set against
-the assembly, the lane's power and hold-buffer targets, throughput, lane
-utilisation, die areas, channels, keep-out, pin sides and the released pin
-order, scan chains on the final netlists, routing layers, static IR drop at
-both levels and through the hierarchy, DRC and LVS, and the hand-off views
-(`make handoff`).
+<img src="doc/images/rdr_lane_change.png" width="240" alt="Changed lane: spare islands in yellow, the spares that the change used in red">
+
+Closed: function on the base (eleven bench runs, 100% of lines and
+branches, mutants 28 of 30 in the lane with 15 of 20 in its control logic,
+and 29 of 30 at the top with 18 of 20) and on the changed design (twelve
+runs, 100% of lines and branches, lane 28 of 30 with 15 of 20, top 29 of 30
+with 18 of 20); equivalence and RTL checks of both lanes in the sign-off;
+timing at both levels and flat at both corners on every instance, base and
+changed; clock insertion and skew; the lane's constraint set against the
+assembly; the lane's power and hold-buffer targets; spare cells at both
+levels; the metal-only ECO with no cell added, removed, moved or resized;
+throughput, lane utilisation, die areas, channels, keep-out, pin sides and
+the released pin order; scan chains on the final netlists, base and
+changed; routing layers; static IR drop at both levels and through the
+hierarchy; DRC and LVS; and the hand-off views of both levels, as built and
+with the change (`make handoff`).
 
 Open:
 
-- the sign-off judges static drop with the specification's macro power added
+- `make eco-check` fails one of its items in the release build: setup at SS
+  through the `est_` outputs of `u_lane2` reads +429.5 ps against +458.5 ps
+  before the top's hold ECO (275 delay cells), more than its 5 ps; the
+  work build's run of the same check passed, and the cause is not analysed.
+  Every other item, flat hold at FF at least +5 ps included, passes.
+- `calcite_rdr_change` fails the sign-off's frozen check, which refuses a
+  start equal to the final layout (pending row, reason `tool:`).
+- The project's own equivalence step gives no answer on routed netlists,
+  the base lane's and the changed lane's alike (`make equiv-change`): after
+  its 1,200 s search, 6,240 registers find no partner, about as many as hang
+  under the clock gates that the flow clones before the tree. Three settings
+  were tried (the base synthesis's register names, the reset named, clock
+  gates as enables). The placed netlist is proved in CI, and the sign-off's
+  equiv and rtl checks prove the changed lane against the resynthesised
+  patched RTL.
+- The patched bench has twelve runs, the most the bench may have, and has no
+  stand-in for the bubbles run's check of lost write-backs, whose tiles now
+  sit at a threshold of 0; no run takes a site to count 63 after a reset
+  with the threshold table at its reset values; orphan, short and long last
+  dies are not all run at thresholds 0 and 1 (design review, rows E2, E4
+  and E9).
+- The sign-off judges static drop with the specification's macro power added
   to each SRAM's own Liberty power (about 3 mW a macro), which is listed in
-  `signoff/pending`; the drops above are on that higher power;
-- the mutant survivors listed in `doc/verification.rst`; at the top 28 of 30
-  mutants are caught against release 1.2's 29: the new clock gate's line in
-  the estimator drew a mutant of its own (bit 3 of a six-bit field of
-  `u_lane0`'s job record stuck at 0), which no bench run shows, and the
-  testbench is locked;
-- the window of the shift estimator is still clocked 32 ps after the sums
-  that load it, although both now hang one level under their gates: the tree
-  builder placed the window's gate clones deeper in the trunk, and 85 of the
-  362 hold buffers stand at the window (run record *Lane power recovery*);
-- the lane's own sign-off reads its hold at FF at +4.6 ps, 1.5 ps under the
-  flow's extraction, so flat timing's +6.2 ps with the flow's parasitics
-  would be about +4.7 ps with the sign-off's;
-- the lane's pins are held as released by the pin order table and the
-  floorplan check, not by the sign-off's frozen check, which would need
-  release 1.2's layout in the same build.
+  `signoff/pending`; the drops above are on that higher power.
+- The mutant survivors listed in `doc/verification.rst`.
+- The lane's flow reads its source latency as a fixed 178 ps, the figure the
+  base was built with, while the set carries the 212 ps that the top
+  delivers: read by the flow, the new figure moved the lane's tree and the
+  top then missed flat setup by 75 ps (run record *Release 1.4*).
+- The top's hold ECO puts delay cells on hold paths without a setup floor;
+  in the build whose flow read 212 ps, two of them cost a setup path 75 ps.
+  The release build's ECO (275 cells) keeps setup within the targets.
+- A second rebudget of the lane's constraint set was not run.
 
 ## Test
 
@@ -95,15 +128,16 @@ views, the top's flow through placement with its early sign-off, the
 floorplan and pin order checks, the four-state and scan shift checks, the
 unit testbenches and the top bench in the simulator, each check also on its
 bad input. `.ci/run` installs what it needs and calls it. A clean run of
-release 1.3 is recorded in `runs/ci.rst`.
+release 1.4 is recorded in `runs/ci.rst`.
 
-    make all                  # both levels to GDS, the top's ECO and hand-off views (make lane, make top, make eco)
-    make handoff              # the views of both levels as handed over in build/handoff/, with a manifest
+    make all                  # both levels to GDS, the top's ECO, the lane's metal-only ECO and the hand-off views
+    make handoff              # the views of both levels in build/handoff/ and, with the change, in build/handoff/change/
+    make change               # the detection change: patched sources, the lane's spare-cell ECO, the top with the changed lanes
     make flat-timing          # flat timing of the assembly as handed over, at SS and FF
     make eco-check            # the ECO against its targets in flat timing
     make power-table          # the lane's power by group against release 1.2, and its power targets
     make hold-margin          # each lane endpoint's hold at FF alone and in flat timing, compared
-    make signoff              # all of the above, the sign-off of the lane and of the top as built and handed over, the own checks
+    make signoff              # all of the above, the sign-off of all five configurations, the own checks
 
 Every command runs 6 threads unless `THREADS` says otherwise; the release
 figures repeat exactly at that count.
@@ -123,7 +157,7 @@ and equivalence tools, whose versions and use are given in `tools/README.rst`.
 | `tb/`, `model/`, `tests/cases/` | the self-checking testbench, the reference model and the cases it generates |
 | `constraints/` | SDC by level and mode |
 | `flow/` | stage scripts: floorplan, power grid, scan, placement, clock tree, routing, GDS, views |
-| `eco/` | the top's hold ECO script and its target selection |
+| `eco/` | the top's hold ECO, the lane's metal-only ECO, and the change's patches to the RTL, model and bench |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, verification and integration notes |
