@@ -60,12 +60,12 @@ $(ECO_TARGETS): $(ECO_RELEASE_FLAT)/flat_ff_port_times.tsv $(ECO_RELEASE_FLAT)/f
 ECO_TOP_INPUTS = $(TOP_BUILD)/6_final.def $(ECO_TARGETS) eco/top_hold.tcl eco/pins.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(LANE_FAST_LIB)
 $(FINAL_TOP)/6_final.stamp: $(ECO_TOP_INPUTS) FORCE
 	@mkdir -p $(FINAL_TOP)/logs $(FINAL_TOP)/reports
-	$(call stamp,$(ECO_TOP_INPUTS),PLATFORM_DIR ECO_DELAY_CELL ECO_CELL_DELAY)
+	$(call stamp,$(ECO_TOP_INPUTS),PLATFORM_DIR ECO_DELAY_CELL ECO_CELL_DELAY ECO_MARGIN ECO_SETUP_LOSS)
 
 $(FINAL_TOP)/6_final.def: $(FINAL_TOP)/6_final.stamp
 	@echo "top ECO: delay cells -> $@"
 	@$(TOP_LATE_ENV) STAGE_REPORT_DIR=$(FINAL_TOP)/reports ECO_TARGETS=$(ECO_TARGETS) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
-	  ECO_CELL_DELAY=$(ECO_CELL_DELAY) STAGE_INPUT=$(TOP_BUILD)/6_final.def STAGE_OUTPUT=$@ $(PNR) eco/top_hold.tcl > $(FINAL_TOP)/logs/6_eco.log 2>&1 \
+	  ECO_CELL_DELAY=$(ECO_CELL_DELAY) ECO_MARGIN=$(ECO_MARGIN) ECO_SETUP_LOSS=$(ECO_SETUP_LOSS) STAGE_INPUT=$(TOP_BUILD)/6_final.def STAGE_OUTPUT=$@ $(PNR) eco/top_hold.tcl > $(FINAL_TOP)/logs/6_eco.log 2>&1 \
 	  || (tail -20 $(FINAL_TOP)/logs/6_eco.log; exit 1)
 	@cat $(FINAL_TOP)/reports/eco_slack.rpt
 

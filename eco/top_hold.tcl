@@ -145,9 +145,59 @@ proc port_endpoints {iterm short} {
   return $endpoints
 }
 
+# SETUP AT SS BEFORE THE CELLS
+# The ECO check holds setup at SS, in the top and through each port group of
+# each lane copy, to within a few ps of the start. A cell that only adds
+# margin above a pin's hold target is taken out again where it costs more.
+# The groups are those of the port budgets.
+set port_groups {
+  {pix_ inputs} {pix_(valid|data|first|last|header|trailer)}
+  pix_ready pix_ready
+  {cand_ outputs} {cand_(valid|data)}
+  cand_ready cand_ready
+  {est_ outputs} {est_(valid|shift_x|shift_y)}
+  rst_n rst_n
+  {scan and test} {scan_en|test_mode|scan_in|scan_out}
+}
+
+proc group_slacks {} {
+  set worst [dict create top [sta::time_sta_ui [sta::worst_slack_scene [sta::find_corner slow] max]]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set port [regsub {\[\d+\]$} [[$iterm getMTerm] getName] {}]
+      foreach {group pattern} $::port_groups {
+        if {![regexp "^($pattern)\$" $port]} {
+          continue
+        }
+        # in the constraints' unit, ps
+        set slack [get_property [sta_pin $iterm] slack_max]
+        if {![string is double -strict $slack] || $slack > 1e6} {
+          continue
+        }
+        set key [list $group [$inst getName]]
+        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+          dict set worst $key $slack
+        }
+      }
+    }
+  }
+  return $worst
+}
+set start_setup [group_slacks]
+# The session times the top against the lane's views and the check times it
+# flat, so the session keeps 2 ps of the check's allowance in hand.
+set setup_loss [expr {$::env(ECO_SETUP_LOSS) - 2.0}]
+
 set added {}
 set changed_nets {}
 set done {}
+set chains [dict create]
 foreach row [target_rows $::env(ECO_TARGETS)] {
   lassign $row kind name reason short
   set iterm [find_iterm $name]
@@ -168,8 +218,11 @@ foreach row [target_rows $::env(ECO_TARGETS)] {
     }
     lappend done $pin
     lassign [pins_centre [list $endpoint]] x y
-    # One cell for each step of the cell's least delay in the shortfall
+    # One cell for each step of the cell's least delay in the shortfall. A
+    # shortfall within the margin means that the pin meets its target.
     set cells [expr {max(1, int(ceil($short / $::env(ECO_CELL_DELAY))))}]
+    set margin_only [expr {$short <= $::env(ECO_MARGIN)}]
+    set chain {}
     for {set cell 0} {$cell < $cells} {incr cell} {
       insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $endpoint] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -190,6 +243,7 @@ foreach row [target_rows $::env(ECO_TARGETS)] {
         $fence addInst $inst
       }
       lappend added $inst
+      lappend chain $inst
       foreach other [$inst getITerms] {
         if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
           lappend changed_nets [[$other getNet] getName]
@@ -197,8 +251,84 @@ foreach row [target_rows $::env(ECO_TARGETS)] {
       }
       puts [format "eco: %-12s %-44s %s" [$inst getName] $pin "$name: $reason"]
     }
+    dict set chains [string map {\\ {}} $pin] [list $endpoint $margin_only $chain]
   }
 }
+
+# SETUP FLOOR
+# Where a group has lost more than its allowance, the cells ahead of the
+# endpoint of its worst path come out if they only add margin, and the
+# endpoint goes back on its own net. A loss that a needed cell causes stays,
+# and the check shows it.
+proc remove_chain {pin} {
+  lassign [dict get $::chains $pin] endpoint margin_only chain
+  set source [[[lindex $chain 0] findITerm A] getNet]
+  $endpoint disconnect
+  $endpoint connect $source
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    set ::added [lsearch -all -inline -not -exact $::added $inst]
+    puts [format "eco: %-12s %-44s removed, margin only" [$inst getName] $pin]
+    odb::dbInst_destroy $inst
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  dict unset ::chains $pin
+}
+
+proc worst_endpoint {group} {
+  if {$group eq "top"} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1]
+  } else {
+    lassign $group name inst
+    set pattern [dict get $::port_groups $name]
+    set pins {}
+    foreach iterm [[[ord::get_db_block] findInst $inst] getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [regexp "^($pattern)\$" [regsub {\[\d+\]$} [[$iterm getMTerm] getName] {}]]} {
+        lappend pins [sta_pin $iterm]
+      }
+    }
+    set paths [find_timing_paths -path_delay max -corner slow -through $pins -group_path_count 1]
+  }
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [string map {\\ {}} [get_full_name [get_property [lindex $paths 0] endpoint]]]
+}
+
+set kept_losses {}
+while {1} {
+  set removed 0
+  set now_setup [group_slacks]
+  dict for {group before} $start_setup {
+    if {$group in $kept_losses || ![dict exists $now_setup $group]} {
+      continue
+    }
+    set now [dict get $now_setup $group]
+    if {$now >= $before - $setup_loss} {
+      continue
+    }
+    set endpoint [worst_endpoint $group]
+    if {[dict exists $chains $endpoint] && [lindex [dict get $chains $endpoint] 1]} {
+      remove_chain $endpoint
+      set removed 1
+      break
+    }
+    puts [format "eco: setup through %s %.1f ps against %.1f ps at the start, worst path to %s, kept" \
+      $group $now $before $endpoint]
+    lappend kept_losses $group
+  }
+  if {!$removed} {
+    break
+  }
+}
+set channel [open $reports/eco_setup.rpt w]
+set now_setup [group_slacks]
+dict for {group before} $start_setup {
+  puts $channel [format "%-32s start %8.1f ps  with the cells %8.1f ps" [join $group " of "] $before [dict get $now_setup $group]]
+}
+close $channel
 set count [llength $added]
 puts "eco: $count delay cells added"
 
@@ -223,9 +353,10 @@ check_placement -verbose
 
 # ROUTING
 # The split nets lose their wires and are routed again with the new ones.
+# A net of a removed cell is gone.
 foreach name [lsort -unique $changed_nets] {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
