@@ -114,7 +114,8 @@ flat-timing-change:
 
 equiv-change: $(CHANGE_BUILD)/6_final.odb $(CHANGE_BUILD)/1_synth.v
 	@$(MAKE) --no-print-directory equiv-run BUILD_DIR=$(CHANGE_BUILD) LOG_DIR=$(CHANGE_BUILD)/logs \
-	  RTL_FILES="$(CHANGE_LANE_RTL)" EQUIV_NETLIST=$(CHANGE_BUILD)/6_final.v EQUIV_STAGES=$(BUILD_DIR)/1_synth_stages
+	  RTL_FILES="$(CHANGE_LANE_RTL)" EQUIV_NETLIST=$(CHANGE_BUILD)/6_final.v EQUIV_STAGES=$(BUILD_DIR)/1_synth_stages \
+	  EQUIV_FOLD_CLONES=1
 
 scan-shift-change: $(CHANGE_BUILD)/6_final.odb
 	@$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_change SCAN_SHIFT_LANE=$(CHANGE_BUILD)/6_final.v

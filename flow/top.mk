@@ -225,7 +225,8 @@ $(TOP_LOGS) $(TOP_REPORTS) $(LANE_VIEWS):
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 6
 SIGNOFF_CONFIGS = rdr_lane rdr_lane_change $(TOP) $(TOP)_eco $(TOP)_change
-SIGNOFF_CHECKS = top-check top-check-bad flat-timing flat-timing-change equiv-change scan-shift-change \
+SIGNOFF_CHECKS = top-check top-check-bad flat-timing flat-timing-change equiv-final equiv-change equiv-fold-bad \
+  scan-shift-change \
   eco-check eco-check-bad hierarchy-checks liberty-check \
   hold-margin hold-margin-bad power-table power-table-bad \
   handoff-gds-check scan-shift four-state
