@@ -235,13 +235,17 @@ a fault, with the run of the patched bench that must cover them.
        with ``out_ready`` throttled over the following tiles, and repeat three
        detecting tiles in a row with egress held. The third of these must be
        a site of two or more dies, since a single-die site no longer floods.
-       The bubbles check needs a run that the patched bench lacks: gaps of 0 to
-       24 cycles between tiles and a last die at threshold 1 in which every
-       pixel has exceeded at least once (for example exceedance threshold 0
-       and a die 0 that differs from the later dies at every pixel).
+       The bubbles check needs gaps of 0 to 24 cycles between tiles and a
+       last die at threshold 1 in which every pixel has exceeded at least
+       once (for example exceedance threshold 0 and a die 0 that differs from
+       the later dies at every pixel). Both are in zero, since the patched
+       bench is at its twelve runs.
      - zero (a flood at threshold 1 with egress at half, and sites queued
-       behind it). The bubbles write-back check has no stand-in: the patched
-       bench is at its twelve runs, and the verification notes list the loss
+       behind it; a site of 26 dies with every gap from 0 to 24 cycles, whose
+       last die at threshold 1 makes all 4,096 pixels of each lane
+       candidates). In every run the write buffer holds a write-back only
+       in detecting tiles, whose words are not read again, so a fault in it
+       is left to the stack bank check (verification notes, Known gaps)
    * - E3
      - A last die at threshold 0 is still a detecting tile in
        ``rdr_stack_update``. It takes a tag, needs ``queue_free`` >= 4 (1 +
@@ -274,9 +278,10 @@ a fault, with the run of the patched bench that must cover them.
        reset table gives no candidates. The framer's trailer register resets
        to 0, but the lookup result replaces it about 1,017 cycles before the
        tile's last beat, so it never reaches a lane.
-     - No run gives it. It needs a site that reaches count 63 (die 1 sent 63
-       times) after a core reset, with no table write. The specification
-       states the rule; the run is not made.
+     - zero, at its start: after the bench's reset of both domains and
+       before any table write, a site whose die 1 is sent 63 times before its
+       last die gives 128 candidates a lane, all with count 63, as in the
+       model
    * - E5
      - Software cannot tell the ECO from the block. ID reads 0x52445231 on the
        1.4 base and on the ECO alike. A threshold of 0 written for a left-out
@@ -337,8 +342,9 @@ a fault, with the run of the patched bench that must cover them.
        DISCARDS are the same at both thresholds.
      - none
      - none needed
-     - zero, in part: one discarded last die, behind the flood. Orphan,
-       short and long last dies at both thresholds are not all run.
+     - zero: an orphan, a short and a long last die at threshold 0 and
+       again at 1, with STATUS and the counters read after each group, and a
+       discarded last die behind the flood
    * - E10
      - Worked without a fault: tiles at threshold 0 and 1 interleaved under
        back-pressure. A threshold-0 word reserves four entries at take and

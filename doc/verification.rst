@@ -288,8 +288,19 @@ the message that names it.
 
 The new rule changes only the flood and bubbles runs, whose tiles at
 threshold 0 no longer give candidates. The flood run then no longer holds
-the ingress, so the zero run takes over its purpose:
+the ingress, and the second half of the bubbles run no longer shows the sum
+of every pixel, so the zero run takes over both. In run order it holds:
 
+- right after the bench's reset, with every table entry at its reset value
+  of 63 and before any table write, a site whose die 1 comes 63 times before
+  its last die. Rows 0 and 63 swap their checkerboard phase after die 0, so
+  they reach count 63 and give 128 candidates a lane;
+- a site of 26 dies with gaps of 0 to 24 cycles between its tiles, each gap
+  once (the gaps start with the site before it). Die 0 and the later dies
+  add a checkerboard of 16 levels to one texture in opposite phases, so they
+  differ at every pixel, and with an exceedance threshold of 0 the last die
+  at threshold 1 makes every pixel a candidate. Every row and column of the
+  texture has the same sum, so the shift estimate is zero;
 - sites at thresholds 0, 1, 0 (a single die) and 1 follow each other with no
   register write between them, so every lane takes a site at 1 right behind
   one at 0;
@@ -300,32 +311,103 @@ the ingress, so the zero run takes over its purpose:
   are in the lanes;
 - thresholds of one bit, 2 to 32, each on a site whose blocks reach counts
   of exactly the threshold and of one less, so that a test for a threshold
-  of 0 that leaves out a bit shows.
+  of 0 that leaves out a bit shows;
+- an orphan, a short and a long last die at threshold 0 and again at 1. The
+  orphan and the short one carry a flood and must be discarded, the long
+  one keeps its first 1024 beats, and STATUS and the counters are read after
+  each group.
 
-The bubbles run's check of lost write-backs through the sums of every pixel
-has no stand-in in the patched bench, because its last dies are at threshold
-0 and now give no candidates.
+The model writes the case only if the site after the reset gives 128
+candidates of count 63 in every lane, the gap site 4,096 in every lane, and
+the last two groups the same STATUS and DISCARDS with candidates at
+threshold 1 alone. We also dropped, in the model, each write-back of an
+earlier die in turn, at every pixel of the gap site and of rows 0 and 63 of
+the site after the reset (425,472 cases), and every one changed that pixel's
+candidate. The zero run takes 254,521 cycles, against 129,969 before these
+three parts, and the bench's watchdog stops a run at 300,000 cycles.
 
-The patched bench on the released RTL fails the zero, flood and bubbles runs,
-at the first candidate of a tile at threshold 0. A copy of the patched RTL
+The patched bench on the released RTL, in a copy with the model, bench and
+case patches and without the RTL patch, fails the zero, flood and bubbles
+runs at the first candidate of a tile at threshold 0 (in zero, site 0xE00
+at cycle 115,826), and passes the other nine. A copy of the patched RTL
 whose test for a threshold of 0 leaves out bit 3 fails the zero run at the
 site with a threshold of 8, and passes the thresholds run.
 
-The sign-off command's function checks on the patched copy, with the
-change's RTL patch that names the flag ``threshold_set``, gave these figures:
+Each of the three new parts of zero was also run alone, as a case of its
+own, on copies of the patched RTL with one fault each, and the whole patched
+bench was run on the same copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - fault
+     - site after reset
+     - gap site
+     - last dies at 0 and 1
+     - whole bench
+   * - a threshold of 63 also taken as no detection
+     - fails
+     - passes
+     - passes
+     - zero fails, the other eleven pass
+   * - a write-back dropped in the cycle that the next tile's first word is
+       taken
+     - fails
+     - fails
+     - passes
+     - zero, flood, resets, lanes and testmode fail
+   * - the write-back of a tile's last word dropped
+     - fails
+     - fails
+     - fails
+     - all but workload and saturation fail
+   * - a discarded last die taken as detecting
+     - passes
+     - passes
+     - fails
+     - zero, framing and resets fail
+   * - the RTL as released
+     - passes
+     - passes
+     - fails
+     - zero, flood and bubbles fail
+   * - the write buffer never written, or written with the word behind it
+     - passes
+     - passes
+     - passes
+     - every run passes
+
+Every fault but the first also fails the zero run as it was before these
+parts, so those rows show what the new parts check rather than a catch that
+they add. The first is caught by the site after the reset alone.
+
+The sign-off command's function checks on the patched copy gave these
+figures (``signoff run signoff/rdr_lane_change.toml --only bench,coverage``
+with ``--out build/so_lane``, the same for the top with ``--out
+build/so_top``, and ``--only mutants -j 4`` on each with ``--out
+build/so_lane_mutants`` and ``--out build/so_top_mutants``):
 
 =================================  ==========  ==========  ==================
 figure                             lane        top         target (lane, top)
 =================================  ==========  ==========  ==================
 bench runs passed                  12 of 12    12 of 12    all
-simulation time, all runs (s)      15.8        13.5        under 40
+simulation time, all runs (s)      24.4        24.1        under 40
 lines and branches covered         100%        100%        100%
 mutants caught                     28 of 30    29 of 30    28, 28
 mutants caught in control logic    15 of 20    18 of 20    15, 18
 =================================  ==========  ==========  ==================
 
-The survivors are the released ones listed under Mutants. Neither draw
-holds a mutant in the changed line.
+The machine was shared with other jobs, and the simulation time moved with
+its load by more than the change. The same two sign-off runs with the zero
+case as it was before these parts gave 28.9 s (lane) and 26.3 s (top),
+shortly before. Run one at a time on one build, twice each, the twelve runs
+took 14.9 and 16.4 s before and 18.6 and 18.8 s after, of which the zero run
+took 3.4 and 4.7 s before and 7.8 and 8.6 s after.
+
+The survivors are the released ones listed under Mutants (lane 4, 25, 90,
+94, 98, 102 and 107, top 25, 94 and 107). Neither draw holds a mutant in the
+changed lines.
 
 Own checks
 ==========
@@ -411,11 +493,21 @@ Known gaps
 
 - The stack's write buffer acts after any gap in the stack update's input, as
   the unit testbench shows in every kind of tile. In the lane the resampler
-  sends a tile without gaps, so the buffer acts only where a detecting tile's
-  read is held, or where a gap between two resampler jobs meets the last
-  write-backs of a tile (the aim of the bubbles run's gaps between tiles). The
-  write-backs of a detecting tile are never read again, so a buffer fault
-  there reaches no port, and only the bank check sees it.
+  sends a tile without gaps, and it starts an output pair only in a phase-0
+  cycle, so the gap between two of its jobs is an even number of cycles. A
+  write-back meets a read of the next tile on its bank only after a gap of
+  exactly one cycle, because it comes 5 cycles after its read and the words
+  go round the four banks in turn. A copy of the patched RTL that counted
+  the buffer's loads found every one in a detecting tile, whose read was
+  held, in all twelve runs of the patched bench, and so did a copy of the
+  released RTL in the released bubbles run. Ahead of tiles that read the
+  stack the zero run gave gaps of 0 to 26 cycles, all even, and odd gaps came
+  only ahead of a die-0 tile, which reads nothing. The write-backs of a
+  detecting tile are never read again, so a buffer fault reaches no port and
+  only the bank check sees it. Copies whose buffer never writes, or writes
+  the data of the word behind it, pass all twelve runs. The gaps between
+  tiles in the bubbles and zero runs check write-backs lost in other ways at
+  the edges of a tile.
 - Scan shift is not exercised by the bench. The scan shift check does that on
   netlists. The testmode run holds ``scan_en`` low.
 - The mutants listed in section Mutants as not caught by the bench.
@@ -426,8 +518,5 @@ Known gaps
   names, with the reset named and with clock gates taken as enables. The
   placed netlist is proved in CI, and the sign-off's equiv and rtl checks
   prove the changed lane against the resynthesised patched RTL.
-- The patched bench has no stand-in for the bubbles run's check of lost
-  write-backs, and no run takes a site to count 63 after a reset with the
-  threshold table at its reset values (design review, rows E2 and E4).
 - A second mutant draw of the lane (``--seed 2``) catches 27 of 30, with 18
   of 20 in control logic; its survivors are not tied to the change.

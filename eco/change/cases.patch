@@ -1,13 +1,75 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index e3dce61..cead6e1 100644
+index e3dce61..b4111b1 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -827,6 +827,89 @@ def case_thresholds():
+@@ -827,6 +827,174 @@ def case_thresholds():
      return case
  
  
++def balanced_tile(levels, step, phase, depth):
++    """Textured tile whose rows and columns all have one sum, so its estimate is a zero shift.
++
++    Pixel (x, y) takes levels[(x + step * y) % 64] for an odd step, with depth
++    added or taken away in a checkerboard of the given phase.
++    """
++    tile = []
++    for y in range(model.TILE_SIZE):
++        row = []
++        for x in range(model.TILE_SIZE):
++            sign = 1 if (x + y + phase) % 2 else -1
++            row.append(levels[(x + step * y) % model.TILE_SIZE] + sign * depth)
++        tile.append(row)
++    return tile
++
++
 +def case_zero():
 +    case = Case("zero", 22)
++
++    def found_since(start):
++        return [found[count:] for found, count in zip(case.top.expected, start)]
++
++    # Every entry holds 63 after a reset, and 63 still detects. No table
++    # write comes before this site. Rows 0 and 63 swap their checkerboard
++    # phase after die 0 and die 1 comes 63 times before the last die, so the
++    # pixels of those rows reach count 63 and are candidates. Gaps of 0 to 24
++    # cycles between tiles start here, and the sums of rows 0 and 63 show a
++    # write-back lost at either end of a tile.
++    case.bubbles(0, 0, gap_modulus=25)
++    case.read(model.ADDRESS_THRESH + 12)
++    reference = case.add_tile_set([checkered_rows((0, 63), 0)] * model.LANES)
++    swapped = case.add_tile_set([checkered_rows((0, 63), 1)] * model.LANES)
++    start = [len(found) for found in case.top.expected]
++    case.tile(reference, 0xE20, 0, False)
++    for _ in range(63):
++        case.tile(swapped, 0xE20, 1, False)
++    case.tile(swapped, 0xE20, 2, True)
++    case.drain(100)
++    case.check_counters()
++    for found in found_since(start):
++        if len(found) != 128 or any((word >> 22) & 63 != 63 for word in found):
++            raise RuntimeError("the site after reset does not give 128 candidates of count 63 a lane")
++
++    # Lost write-backs, as in the bubbles run, at threshold 1. Die 0 differs
++    # from the later dies at every pixel and the exceedance threshold is 0,
++    # so every pixel is a candidate of the last die, and a write-back of an
++    # earlier die that was lost shows in its sum and count. The 25 tiles
++    # after die 0 take every gap once.
++    for index in (2, 26):
++        case.set_threshold(index, 0, 1)
++    levels = [[case.rng.randint(16, 239) for _ in range(model.TILE_SIZE)] for _ in range(model.LANES)]
++    steps = (5, 13, 27, 45)
++    first = case.add_tile_set([balanced_tile(levels[lane], steps[lane], 0, 16) for lane in range(model.LANES)])
++    later = case.add_tile_set([balanced_tile(levels[lane], steps[lane], 1, 16) for lane in range(model.LANES)])
++    start = [len(found) for found in case.top.expected]
++    case.tile(first, 0xE21, 0, False)
++    for _ in range(24):
++        case.tile(later, 0xE21, 1, False)
++    case.tile(later, 0xE21, 25, True)
++    case.drain(100)
++    case.check_counters()
++    case.bubbles(0, 0)
++    if any(len(found) != model.TILE_SIZE * model.TILE_SIZE for found in found_since(start)):
++        raise RuntimeError("the last die of the gap site does not make every pixel a candidate")
 +
 +    # A die-count threshold of 0 gives no candidate, and 1 to 63 work as
 +    # before. Sites of one die use entry 1, of two dies entry 2 and of three
@@ -86,13 +148,36 @@ index e3dce61..cead6e1 100644
 +            case.tile(tile_set, site, 19 + number if last else 1, last)
 +    case.drain(200)
 +    case.check_counters()
++
++    # Orphan, short and long last dies at thresholds 0 and 1. The orphan and
++    # the short one carry a flood, which shows if either is not discarded,
++    # and the long one keeps its first 1024 beats. STATUS and DISCARDS must
++    # come out the same at both thresholds.
++    case.write(model.ADDRESS_STATUS, 7)
++    outcomes = []
++    for threshold, site in ((0, 0xE30), (1, 0xE33)):
++        case.set_threshold(2, 40, threshold)
++        start = [len(found) for found in case.top.expected]
++        discards = case.top.discards
++        case.tile(flood_set, site, 1, True)
++        case.tile(flat_set, site + 1, 0, False)
++        case.tile(flood_set, site + 1, 1, True, count=700)
++        case.tile(flat_set, site + 2, 0, False)
++        case.tile(partial_set, site + 2, 1, True, count=model.BEATS_PER_TILE + 37)
++        case.drain(100)
++        case.check_counters()
++        outcomes.append((case.top.status, case.top.discards - discards, sum(map(len, found_since(start)))))
++        case.write(model.ADDRESS_STATUS, 7)
++    if outcomes[0][:2] != outcomes[1][:2] or outcomes[0][2] != 0 or outcomes[1][2] == 0:
++        raise RuntimeError("framing events at thresholds 0 and 1 differ: %s" % outcomes)
++    case.read(model.ADDRESS_STATUS)
 +    return case
 +
 +
  CASES = {
      "workload": case_workload,
      "bubbles": case_bubbles,
-@@ -839,6 +922,7 @@ CASES = {
+@@ -839,6 +1007,7 @@ CASES = {
      "saturation": case_saturation,
      "testmode": case_testmode,
      "thresholds": case_thresholds,
