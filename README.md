@@ -98,12 +98,13 @@ Open:
   gates as enables). The placed netlist is proved in CI, and the sign-off's
   equiv and rtl checks prove the changed lane against the resynthesised
   patched RTL.
-- The patched bench has twelve runs, the most the bench may have, and has no
-  stand-in for the bubbles run's check of lost write-backs, whose tiles now
-  sit at a threshold of 0; no run takes a site to count 63 after a reset
-  with the threshold table at its reset values; orphan, short and long last
-  dies are not all run at thresholds 0 and 1 (design review, rows E2, E4
-  and E9).
+- The patched bench has twelve runs, the most the bench may have, so its
+  zero run also carries the bubbles run's check of lost write-backs, a site
+  at the table's reset values and the orphan, short and long last dies at
+  thresholds 0 and 1 (design review, rows E2, E4 and E9). In every run the
+  stack's write buffer acts only in detecting tiles, whose words are not read
+  again, so a fault in it reaches no port and only the stack bank check sees
+  it.
 - The sign-off judges static drop with the specification's macro power added
   to each SRAM's own Liberty power (about 3 mW a macro), which is listed in
   `signoff/pending`; the drops above are on that higher power.
