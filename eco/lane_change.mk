@@ -101,9 +101,9 @@ change-top: $(CHANGE_TOP_BUILD)/6_final.gds
 
 # CHECKS ON THE CHANGED DESIGN
 # Flat timing of the top as handed over with four copies of the changed lane,
-# the changed lane's netlist proved equal to the patched RTL (with the base
-# synthesis's register names, which the changed netlist keeps), and scan
-# shift through the changed netlists
+# the changed lane's netlist proved equal to the patched RTL (guided by the
+# patched synthesis, whose register names are the base's, and with the clock
+# gate clones folded), and scan shift through the changed netlists
 .PHONY: flat-timing-change equiv-change scan-shift-change
 
 flat-timing-change:
@@ -114,7 +114,7 @@ flat-timing-change:
 
 equiv-change: $(CHANGE_BUILD)/6_final.odb $(CHANGE_BUILD)/1_synth.v
 	@$(MAKE) --no-print-directory equiv-run BUILD_DIR=$(CHANGE_BUILD) LOG_DIR=$(CHANGE_BUILD)/logs \
-	  RTL_FILES="$(CHANGE_LANE_RTL)" EQUIV_NETLIST=$(CHANGE_BUILD)/6_final.v EQUIV_STAGES=$(BUILD_DIR)/1_synth_stages \
+	  RTL_FILES="$(CHANGE_LANE_RTL)" EQUIV_NETLIST=$(CHANGE_BUILD)/6_final.v EQUIV_STAGES=$(CHANGE_BUILD)/1_synth_stages \
 	  EQUIV_FOLD_CLONES=1
 
 scan-shift-change: $(CHANGE_BUILD)/6_final.odb
