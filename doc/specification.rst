@@ -707,11 +707,13 @@ Implementation state
 Both levels are built from RTL to GDS by ``make all``, with the lane at
 136 x 188 um and the top at 314.01 x 386.37 um, spare-cell islands in both.
 The top then takes its hold ECO: delay cells against its thinnest hold
-paths in flat timing (run record *Hold ECO of the released top*), 275 in
-release 1.4. The detection change is a metal-only ECO of the routed lane
+paths in flat timing (run record *Hold ECO of the released top*), 271 in
+release 1.4. Cells that only add margin above a pin's hold target are taken
+out again where they cost a lane port group or the top more than 3 ps of
+setup at SS. The detection change is a metal-only ECO of the routed lane
 from 13 of its spares (run records *Release 1.4* and *Detection change:
 spares and rewiring*), and the top with the changed lanes is the top as
-handed over. The figures below are from the release build of commit 98de55f:
+handed over. The figures below are from the release build of commit 7062328:
 the flow's reports, the project's own checks and the sign-off runs of the
 release record.
 
@@ -721,13 +723,13 @@ figure                                 ``rdr_lane``       ``calcite_rdr``    cha
 cells after synthesis                  23,136             12,758             23,136
 cells placed, spares included          25,314             14,357             25,314
 cells routed                           26,405             17,150             26,405
-cells after the ECO                    -                  17,425             26,405 (13 spares
+cells after the ECO                    -                  17,421             26,405 (13 spares
                                                                              rewired)
 spare cells                            658 (2.56%)        252 (1.79%)        645 unused
 routed utilisation                     53.24%             -                  53.24%
 setup at SS, sign-off                  +19.0 ps           +129.7 ps          +19.1 ps
 hold at FF, sign-off                   +7.1 ps            +10.0 ps           +7.1 ps
-flat setup / hold, worst instance      +21.5 / +7.1 ps    +126.4 / +9.1 ps   +21.4 / +7.1 ps
+flat setup / hold, worst instance      +21.5 / +7.1 ps    +126.4 / +9.9 ps   +21.4 / +7.1 ps
 logic power at the workload            7.738 mW           -                  7.739 mW
 =====================================  =================  =================  =================
 

@@ -466,10 +466,17 @@ seen to fail on a bad input.
      - a placed design that breaks these rules and has no spares, with a
        lane whose spares are renamed out of their islands
    * - equivalence
-     - ``make equiv`` proves the placed lane's netlist equal to the RTL (CI);
-       ``make equiv-change`` runs the same job on the changed lane's routed
-       netlist against the patched RTL.
-     - none of its own: the job's verdict is the tool's
+     - ``make equiv`` proves the placed lane's netlist equal to the RTL (CI),
+       ``make equiv-final`` the routed lane's and ``make equiv-change`` the
+       changed lane's routed netlist against the patched RTL. In a routed
+       netlist each clock gate clone that the flow makes before the tree is
+       first folded back into its gate, since the checker pairs no register
+       under a clone. A clone is folded only where it is the same cell and
+       its clock, enable and test enable reach its gate's sources through
+       buffers and inverters alone.
+     - the verdict is the checker's; ``make equiv-fold-bad``: a copy of the
+       routed lane whose clones' enables come from ``rst_n``, which the fold
+       must refuse
    * - the change's netlists
      - ``make flat-timing-change`` times the top as handed over with four
        copies of the changed lane, and ``make scan-shift-change`` shifts every
@@ -511,12 +518,8 @@ Known gaps
 - Scan shift is not exercised by the bench. The scan shift check does that on
   netlists. The testmode run holds ``scan_en`` low.
 - The mutants listed in section Mutants as not caught by the bench.
-- The equivalence job gives no answer on routed netlists, the base lane's
-  and the changed lane's alike: after its 1,200 s search 6,240 registers find
-  no partner, about as many as hang under the clock gates that the flow
-  clones before the tree. It was tried with the base synthesis's register
-  names, with the reset named and with clock gates taken as enables. The
-  placed netlist is proved in CI, and the sign-off's equiv and rtl checks
-  prove the changed lane against the resynthesised patched RTL.
+- The equivalence job on a routed netlist proves the copy with the clock
+  gate clones folded, so the clones' own wiring is held only by the fold's
+  test of their inputs, not by the proof.
 - A second mutant draw of the lane (``--seed 2``) catches 27 of 30, with 18
   of 20 in control logic; its survivors are not tied to the change.

@@ -157,3 +157,35 @@ total                                             920      100%
 
 The bench now has eleven runs, with the thresholds run, and the floorplan
 check's bad input also fails the spare-cell items.
+
+Release 1.4, second release run
+-------------------------------
+
+A clean clone of commit 7062328 beside the specification's lock ran
+``.ci/run`` once, without interruption, with ``HOME`` unset and at the
+default 6 threads, beside the release build of the same commit (``make
+signoff THREADS=6``), whose flow and first sign-off run took the other
+cores. The run passed in 1,113 s (18.6 minutes)::
+
+    ci: top-signoff-ci took 525 s
+    ci: ci-flow took 189 s
+    ci: top-early took 265 s
+    ...
+    ci: bench-sim took 25 s
+
+================================================  =======  ======
+part                                              seconds  share
+================================================  =======  ======
+sign-off lock, design, bench, coverage, mutants   525      47%
+lane flow to placement, early run, equivalence    189      17%
+top flow to placement, lane's routed views,       265      24%
+top early run
+floorplan check and its two bad inputs            57       5%
+four-state and scan shift checks, bad inputs      23       2%
+unit testbenches and their bad inputs             28       3%
+top bench in the simulator with the bank check    25       2%
+total                                             1,112    100%
+================================================  =======  ======
+
+The flow parts took about twice as long as in the first release run's CI,
+because they shared the machine with the release build's flow.

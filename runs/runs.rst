@@ -74,6 +74,25 @@ record links to it.
              by the flow
 57  top      work, flow at 178 ps      sign-off   +129.7    0        +7.4     -         0      2,577      Release 1.4
 58  lane     work, detection change    sign-off   +19.1     0        +7.1     -         0      4,988      Release 1.4
+59  lane     98de55f                   sign-off   +19.0     0        +7.1     -         0      4,988      Release 1.4
+60  lane     98de55f, ECO              sign-off   +19.1     0        +7.1     -         0      4,988      Release 1.4
+61  top      98de55f                   sign-off   +129.7    0        +7.4     -         0      2,577      Release 1.4
+62  top      98de55f, ECO              sign-off   +131.4    0        +10.0    -         0      2,593      Release 1.4
+63  top      98de55f, change           sign-off   +131.4    0        +10.0    -         0      2,593      Release 1.4
+64  top      work, ECO of 275 cells    flat       +126.4    0        +9.1     -         -      -          Release 1.4
+65  top      cd8866a, ECO of 271       flat       +126.4    0        +9.1     -         -      -          Release 1.4
+             cells
+66  lane     work of 54cd0d6           sign-off   +19.0     0        +7.1     -         0      4,988      Release 1.4
+67  lane     7062328                   sign-off   +19.0     0        +7.1     -         0      4,988      Release 1.4
+68  lane     7062328, ECO              sign-off   +19.1     0        +7.1     -         0      4,988      Release 1.4
+69  top      7062328                   sign-off   +129.7    0        +7.4     -         0      2,577      Release 1.4
+70  top      7062328, ECO              sign-off   +131.4    0        +10.0    -         0      2,592      Release 1.4
+71  top      7062328, change           sign-off   +131.4    0        +10.0    -         0      2,592      Release 1.4
+72  lane     7062328                   release    +19.0     0        +7.1     -         0      4,988      Release 1.4
+73  lane     7062328, ECO              release    +19.1     0        +7.1     -         0      4,988      Release 1.4
+74  top      7062328                   release    +129.7    0        +7.4     -         0      2,577      Release 1.4
+75  top      7062328, ECO              release    +131.4    0        +10.0    -         0      2,592      Release 1.4
+76  top      7062328, change           release    +131.4    0        +10.0    -         0      2,592      Release 1.4
 ==  =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
@@ -115,3 +134,11 @@ read the set's new 212 ps; the figures are flat timing's, at SS and FF. Run
 57 failed only its record check, whose figures had moved from release 1.3's
 (cell area and wire length). Run 58 failed only its record check, which had no row yet, and its mutants
 check, whose case files were written again during the run.
+
+Runs 59 to 63 are the first release run of release 1.4 (run record
+*Release 1.4*); its ``--release`` runs gave the same figures, and runs 63
+and 71 failed only the frozen check that the command refuses. Runs 64 and
+65 are flat timing of the top's hold ECO in the work build on the flow's
+lane parasitics: run 64 failed ``make eco-check`` on the ``est_`` group of
+``u_lane2`` (+427.2 ps against +458.5 ps), and run 65, with the ECO's setup
+floor, passed. Runs 67 to 76 are the release run of commit 7062328.

@@ -16,7 +16,7 @@ calcite_rdr,timed_endpoints,15626
 calcite_rdr,wire_length_um,192969
 calcite_rdr_change,bench_cycles,11967
 calcite_rdr_change,bench_pixels_per_kcycle,16001
-calcite_rdr_change,cell_area_um2,2592.62
+calcite_rdr_change,cell_area_um2,2592.38
 calcite_rdr_change,core_area_um2,121324
 calcite_rdr_change,die_area_um2,121324
 calcite_rdr_change,excepted_endpoints,20
@@ -28,10 +28,10 @@ calcite_rdr_change,power_mw,255.677
 calcite_rdr_change,setup_slack_ns,0.131367
 calcite_rdr_change,synth_cells,12754
 calcite_rdr_change,timed_endpoints,15626
-calcite_rdr_change,wire_length_um,193365
+calcite_rdr_change,wire_length_um,193362
 calcite_rdr_eco,bench_cycles,11967
 calcite_rdr_eco,bench_pixels_per_kcycle,16001
-calcite_rdr_eco,cell_area_um2,2592.62
+calcite_rdr_eco,cell_area_um2,2592.38
 calcite_rdr_eco,core_area_um2,121324
 calcite_rdr_eco,die_area_um2,121324
 calcite_rdr_eco,excepted_endpoints,20
@@ -43,7 +43,7 @@ calcite_rdr_eco,power_mw,255.673
 calcite_rdr_eco,setup_slack_ns,0.131367
 calcite_rdr_eco,synth_cells,12754
 calcite_rdr_eco,timed_endpoints,15626
-calcite_rdr_eco,wire_length_um,193365
+calcite_rdr_eco,wire_length_um,193362
 rdr_lane,bench_cycles,11967
 rdr_lane,bench_pixels_per_kcycle,16001
 rdr_lane,cell_area_um2,4987.5

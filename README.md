@@ -12,7 +12,7 @@ holding nine SRAM macros.
 
 <img src="doc/images/calcite_rdr.png" width="320" alt="Routed top: four lanes around the spine, the process-monitor keep-out beside the north pair">
 
-**Release 1.4 (tag `v1.4`, design files of commit 98de55f).** Both levels
+**Release 1.4 (tag `v1.4`, design files of commit 7062328).** Both levels
 carry spare-cell islands in their base layers, and a change of function is
 built from the lane's spares as a metal-only ECO: with the change, a
 die-count threshold of 0 means no detection for the tile (specification,
@@ -26,19 +26,21 @@ and the top with the changed lanes (`calcite_rdr_change`), then `--release`
 on each on the same build (`runs/release_1.4.rst`).
 
 Verdicts of that run: SIGNOFF PASS for `rdr_lane`, `rdr_lane_change`,
-`calcite_rdr` and `calcite_rdr_eco`, with `--record` and with `--release`.
-`calcite_rdr_change` passed 29 of 30 checks and fails only `frozen`: the
-command refuses a start that is the final layout itself, and this top is the
-handed-over top's own layout (pending row, reason `tool:`); a byte compare of
-the top's hand-off views stands in (`make change-top-compare`). The
-`make signoff` exited non-zero for that run and for two own checks listed
-as open below, so the release is **not signed off in full**.
+`calcite_rdr` and `calcite_rdr_eco`, with `--record` and with `--release`. `calcite_rdr_change` passed 29 of 30
+checks with `--record` (SIGNOFF OPEN) and 30 of 31 with `--release`, and
+fails only `frozen`: the command refuses a start that is the final layout
+itself, and this top is the handed-over top's own layout (pending row,
+reason `tool:`); a byte compare of the top's hand-off views stands in
+(`make change-top-compare`, passed). Every own check of the make passed,
+the top's ECO check and the equivalence proofs of the routed lanes among
+them. The release is therefore signed off but for that one frozen check,
+and **not signed off in full**.
 
 | target | specification | base | with the change | source |
 |---|---|---|---|---|
 | clock, SS, 5% OCV, 28 ps uncertainty | 943 ps | lane +19.0 ps, top +129.7 ps as built, +131.4 ps handed over | lane +19.1 ps, top +131.4 ps | sign-off slack |
 | hold at FF, 8 ps uncertainty | no negative slack | lane +7.1 ps, top +10.0 ps | lane +7.1 ps, top +10.0 ps | sign-off slack |
-| flat timing, both corners, every instance, on the lanes' sign-off parasitics | setup at least +5 ps, hold at FF at least +5 ps | lanes +21.5 / +7.1 ps, top +126.4 / +9.1 ps | lanes +21.4 / +7.1 ps, top +126.4 / +9.3 ps | `make flat-timing`, `make flat-timing-change` |
+| flat timing, both corners, every instance, on the lanes' sign-off parasitics | setup at least +5 ps, hold at FF at least +5 ps | lanes +21.5 / +7.1 ps, top +126.4 / +9.9 ps | lanes +21.4 / +7.1 ps, top +126.4 / +10.0 ps | `make flat-timing`, `make flat-timing-change` |
 | metal-only ECO of the lane | no cell added, removed, moved or resized | | 0, 0, 0, 0; 13 spares used, 43 nets rerouted | sign-off frozen and goals |
 | spare cells | 1% to 3% of each level's cells, every cell within 25 um (lane) or 50 um (top) of an island | lane 658 (2.56%), 22.0 um; top 252 (1.79%), 39.4 um | | `make top-check` |
 | lane logic power at the workload (TT) | at least 10% under release 1.2's 8.715 mW | 7.738 mW (-11.2%) | 7.739 mW | sign-off power, `make power-table` |
@@ -54,7 +56,7 @@ as open below, so the release is **not signed off in full**.
 | routing layers | lane M6, top M7, power M8/M9 | M6, M7, M9 | same | `make top-check` |
 | router and DRC violations | none | 0 | 0 | sign-off routing, drc |
 
-All figures are from the release runs of commit 98de55f at the default 6
+All figures are from the release runs of commit 7062328 at the default 6
 threads: its `make signoff` in a clean checkout and the `--release` runs on
 that build. The top's base figures are the top as handed over
 (`calcite_rdr_eco`) but for setup, which is the top as built; the change
@@ -62,7 +64,8 @@ column is the changed lane and the top with the changed lanes. Slack and
 power are the sign-off's, in ps and mW. The runs, with report excerpts, are
 in `runs/release_1.4.rst`, the ECO's spares and rewiring in
 `runs/lane_change.rst`, and the figures in `runs/signoff.csv` and
-`signoff/reports/`. Releases 1.2 and 1.3 stay buildable from their tags.
+`signoff/reports/`. Releases 1.2 and 1.3 stay buildable from their tags
+(`make all` of `v1.3` in a clean clone passed on 2026-12-24).
 
 <img src="doc/images/rdr_lane_change.png" width="240" alt="Changed lane: spare islands in yellow, the spares that the change used in red">
 
@@ -70,10 +73,12 @@ Closed: function on the base (eleven bench runs, 100% of lines and
 branches, mutants 28 of 30 in the lane with 15 of 20 in its control logic,
 and 29 of 30 at the top with 18 of 20) and on the changed design (twelve
 runs, 100% of lines and branches, lane 28 of 30 with 15 of 20, top 29 of 30
-with 18 of 20); equivalence and RTL checks of both lanes in the sign-off;
-timing at both levels and flat at both corners on every instance, base and
-changed; clock insertion and skew; the lane's constraint set against the
-assembly; the lane's power and hold-buffer targets; spare cells at both
+with 18 of 20); equivalence and RTL checks of both lanes in the sign-off,
+and the project's own equivalence proofs of the placed, routed and changed
+lanes; timing at both levels and flat at both corners on every instance,
+base and changed; the top's hold ECO against its own targets (`make
+eco-check`); clock insertion and skew; the lane's constraint set against
+the assembly; the lane's power and hold-buffer targets; spare cells at both
 levels; the metal-only ECO with no cell added, removed, moved or resized;
 throughput, lane utilisation, die areas, channels, keep-out, pin sides and
 the released pin order; scan chains on the final netlists, base and
@@ -83,40 +88,31 @@ with the change (`make handoff`).
 
 Open:
 
-- `make eco-check` fails one of its items in the release build: setup at SS
-  through the `est_` outputs of `u_lane2` reads +429.5 ps against +458.5 ps
-  before the top's hold ECO (275 delay cells), more than its 5 ps; the
-  work build's run of the same check passed, and the cause is not analysed.
-  Every other item, flat hold at FF at least +5 ps included, passes.
 - `calcite_rdr_change` fails the sign-off's frozen check, which refuses a
-  start equal to the final layout (pending row, reason `tool:`).
-- The project's own equivalence step gives no answer on routed netlists,
-  the base lane's and the changed lane's alike (`make equiv-change`): after
-  its 1,200 s search, 6,240 registers find no partner, about as many as hang
-  under the clock gates that the flow clones before the tree. Three settings
-  were tried (the base synthesis's register names, the reset named, clock
-  gates as enables). The placed netlist is proved in CI, and the sign-off's
-  equiv and rtl checks prove the changed lane against the resynthesised
-  patched RTL.
-- The patched bench has twelve runs, the most the bench may have, so its
-  zero run also carries the bubbles run's check of lost write-backs, a site
-  at the table's reset values and the orphan, short and long last dies at
-  thresholds 0 and 1 (design review, rows E2, E4 and E9). In every run the
-  stack's write buffer acts only in detecting tiles, whose words are not read
-  again, so a fault in it reaches no port and only the stack bank check sees
-  it.
+  start equal to the final layout ("frozen.start is the final layout
+  itself"), and the top with the changed lanes is the handed-over top's own
+  layout (pending row, reason `tool:`). Tried again on the command's version
+  1.6d, with the same refusal. `make change-top-compare` stands in: the
+  top's netlists, abstract, parasitics and constraint sets in the change's
+  hand-off, byte for byte against the base's.
+- In every bench run the stack's write buffer acts only in detecting tiles,
+  whose words are not read again, so a fault in it reaches no port and only
+  the stack bank check sees it (verification notes, section Known gaps).
+- The equivalence proofs of routed lanes read a copy with the flow's clock
+  gate clones folded back into their gates, after a check of the clones'
+  inputs; the clones' own wiring is held by that check, not by the proof.
 - The sign-off judges static drop with the specification's macro power added
   to each SRAM's own Liberty power (about 3 mW a macro), which is listed in
   `signoff/pending`; the drops above are on that higher power.
-- The mutant survivors listed in `doc/verification.rst`.
-- The lane's flow reads its source latency as a fixed 178 ps, the figure the
-  base was built with, while the set carries the 212 ps that the top
-  delivers: read by the flow, the new figure moved the lane's tree and the
-  top then missed flat setup by 75 ps (run record *Release 1.4*).
-- The top's hold ECO puts delay cells on hold paths without a setup floor;
-  in the build whose flow read 212 ps, two of them cost a setup path 75 ps.
-  The release build's ECO (275 cells) keeps setup within the targets.
-- A second rebudget of the lane's constraint set was not run.
+- The mutant survivors listed in `doc/verification.rst`, and a second mutant
+  draw of the lane that catches 27 of 30.
+
+Decided, not open: the lane's flow reads its source latency as a fixed
+178 ps, the figure the base was built with, while the set carries the
+212 ps that the top delivers, because read by the flow the new figure moved
+the lane's tree and the top then missed flat setup by 75 ps (run record
+*Release 1.4*). The lane's constraint set was rebudgeted once from flat
+timing, as the specification asks, and not a second time.
 
 ## Test
 
