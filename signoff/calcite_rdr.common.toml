@@ -1,12 +1,12 @@
 # The top's sign-off settings that every build of it shares: modes, ports,
 # memories, scan, crossings, power sources, coverage and structure. Each
 # configuration that includes this file names its own design description,
-# files and lane.
+# files, lane and functional constraint set (func_sdc).
 related_clocks = [["clk", "axi_clk"]]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/calcite_rdr.func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

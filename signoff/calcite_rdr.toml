@@ -3,6 +3,7 @@ include = ["signoff/calcite_rdr.limits.toml", "signoff/calcite_rdr.common.toml"]
 design = "designs/calcite_rdr.json"
 
 [vars]
+func_sdc = "constraints/calcite_rdr.func.sdc"
 lane = "build/rdr_lane"
 
 [files]

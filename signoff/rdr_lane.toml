@@ -1,5 +1,5 @@
 # The lane as released, from the flow's build
-include = ["signoff/rdr_lane.limits.toml", "signoff/rdr_lane.common.toml"]
+include = ["signoff/rdr_lane.limits.toml", "signoff/rdr_lane.common.toml", "signoff/rdr_lane.budgets.toml"]
 design = "designs/rdr_lane.json"
 
 [files]

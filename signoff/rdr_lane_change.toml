@@ -1,6 +1,6 @@
 # The lane after the detection change, made as a metal-only ECO of the base
 # lane's spare cells (eco/lane_change.tcl), against the patched RTL and bench
-include = ["signoff/rdr_lane.limits.toml", "signoff/rdr_lane.common.toml"]
+include = ["signoff/rdr_lane.limits.toml", "signoff/rdr_lane.common.toml", "signoff/rdr_lane.budgets.toml"]
 design = "build/change/designs/rdr_lane.json"
 
 [files]

@@ -1,0 +1,42 @@
+# The 1.2 GHz grade's top as handed over: the top as its flow builds it,
+# after its hold ECO (eco/top_hold.tcl), with that grade's routed lane.
+include = ["signoff/calcite_rdr_1200.limits.toml", "signoff/calcite_rdr.common.toml"]
+design = "build/change/designs/calcite_rdr_1200.json"
+
+[vars]
+func_sdc = "constraints/calcite_rdr_1200.func.sdc"
+lane = "build/rdr_lane_1200"
+
+[files]
+synth = "build/calcite_rdr_1200/1_synth.v"
+def = "build/calcite_rdr_1200_eco/6_final.def"
+gds = "build/calcite_rdr_1200_eco/6_final.gds"
+
+# HARDENED LANE
+# The routed lane's views and its own sign-off run
+[[macro]]
+name = "rdr_lane"
+lef = "$lane/views/rdr_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/views/rdr_lane_ss.lib", typical = "$lane/views/rdr_lane_tt.lib", fast = "$lane/views/rdr_lane_ff.lib" }
+report = "build/signoff/rdr_lane_1200/report.json"
+
+# The ECO adds delay cells and nothing else: every cell of the released top
+# keeps its place and its connections but for the nets that the new cells
+# split, and the ports, pins, outline and clock tree are the release's.
+[frozen]
+start = "build/calcite_rdr_1200/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+reason = "hold ECO on the released top: delay cells at the cause of its thinnest hold paths in flat timing"
+
+# THE ECO'S TARGETS
+# Hold at FF and setup at SS at least 5 ps. Flat timing through every lane
+# copy and port, and the setup that the ECO may cost against the top as
+# built, are judged by make eco-check.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
