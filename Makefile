@@ -3,6 +3,15 @@ DESIGN ?= rdr_lane
 # figures are from builds at 6.
 THREADS ?= 6
 
+# SPEED GRADE
+# GRADE=1200 builds the 1.2 GHz grade: the patched sources of the detection
+# change, constraint sets of its own, and folders of its own beside the
+# 1.06 GHz grade's.
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+PATCHED_SOURCES = build/change
+GRADE_SOURCES = $(if $(GRADE),$(PATCHED_SOURCES)/)
+
 LEVEL = $(if $(filter rdr_lane,$(DESIGN)),lane,top)
 LEVEL_DIR = flow/$(LEVEL)
 
@@ -10,16 +19,16 @@ LEVEL_DIR = flow/$(LEVEL)
 include $(wildcard $(LEVEL_DIR)/config.mk)
 include flow/platform.mk
 
-BUILD_DIR = build/$(DESIGN)
+BUILD_DIR = build/$(DESIGN)$(GRADE_SUFFIX)
 LOG_DIR = $(BUILD_DIR)/logs
 REPORT_DIR = $(BUILD_DIR)/reports
 
 include tools/tools.mk
 
 # The design's description lists the RTL in compile order.
-RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(DESIGN).json)
+RTL_FILES ?= $(addprefix $(GRADE_SOURCES),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(DESIGN).json))
 
-export DESIGN DESIGN_TOP THREADS LEVEL_DIR BUILD_DIR RTL_FILES SDC_FUNC SDC_SHIFT FLOW_SOURCE_LATENCY
+export GRADE DESIGN DESIGN_TOP THREADS LEVEL_DIR BUILD_DIR RTL_FILES SDC_FUNC SDC_SHIFT FLOW_SOURCE_LATENCY
 export PLATFORM_DIR PRIMARY_VT LIBS_SLOW LIBS_TYPICAL LIBS_FAST MACROS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS
 export SITE TAP_CELL TRACKS_TCL RC_TCL RCX_RULES DONT_USE
 export DIE_AREA CORE_AREA TOP_SIGNAL_LAYER TOP_SUPPLY_LAYER PLACE_DENSITY SCAN_CHAINS SCAN_TILE LANE_PIN_TABLE LANE_PIN_SIZES
@@ -33,7 +42,11 @@ export CTS_ROOT_BUFFER CTS_BUFFERS CTS_SINK_BUFFER CTS_GATE_BUFFER CTS_MAX_SKEW 
 # Both levels to GDS, the ECO of both after their release, and the hand-off
 # views from it. The top is made by a make of its own once the lane is done,
 # so that it reads the routed lane's views.
-all: lane top handoff
+all: lane top handoff $(if $(GRADE),,all-1200)
+
+.PHONY: all-1200
+all-1200:
+	@$(MAKE) --no-print-directory GRADE=1200 all
 
 lane: final views picture
 
@@ -62,6 +75,9 @@ PLATFORM_SETTINGS = PLATFORM_DIR PRIMARY_VT LIBS_SLOW LIBS_FAST MACROS MACRO_LIB
 synth: $(BUILD_DIR)/1_synth.v
 
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+
+# The patched sources come from one rule of the change.
+$(PATCHED_SOURCES)/rtl/%: $(PATCHED_SOURCES)/designs/rdr_lane.json ;
 $(BUILD_DIR)/1_synth.stamp: $(SYNTH_INPUTS) FORCE | $(LOG_DIR)
 	$(call stamp,$(SYNTH_INPUTS),DESIGN_TOP RTL_FILES SYNTHESIZE $(PLATFORM_SETTINGS) FLOW_SOURCE_LATENCY)
 

@@ -4,7 +4,7 @@
 # (eco/eco.mk), whose views are written against those lane views. A second
 # folder, change/, holds both levels with the detection change
 # (eco/lane_change.mk).
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = build/handoff$(if $(GRADE),/$(GRADE))
 TOP_VIEW_DIR = $(FINAL_TOP)/views
 TOP_SPEF = $(FINAL_TOP)/6_final.spef
 FINAL_LANE_HANDOFF = $(FINAL_LANE)/views
@@ -15,7 +15,7 @@ LANE_VIEW_LEF = $(FINAL_LANE_HANDOFF)/rdr_lane.lef
 handoff: top
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory handoff-files
-	@$(MAKE) --no-print-directory handoff-change
+	$(if $(GRADE),,@$(MAKE) --no-print-directory handoff-change)
 
 # TOP VIEWS
 top-views: $(TOP_SPEF) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_VIEW_DIR)/$(TOP)_ss.lib $(TOP_VIEW_DIR)/$(TOP)_tt.lib \
@@ -106,7 +106,8 @@ HANDOFF_ROWS = \
   $(call handoff_row,$(TOP)/$(TOP).v,$(TOP),netlist,-,$(TOP_VIEW_DIR)/$(TOP).v,eco-top (eco/top_hold.tcl)) \
   $(call handoff_row,$(TOP)/$(TOP)_pg.v,$(TOP),netlist with supplies,-,$(TOP_VIEW_DIR)/$(TOP)_pg.v,top-views (flow/power_netlist.tcl)) \
   $(call handoff_row,$(TOP)/$(TOP).spef,$(TOP),SPEF,ss ff tt,$(TOP_SPEF),top-views (flow/top/views.tcl)) \
-  $(foreach mode,func shift,$(call handoff_row,$(TOP)/$(TOP).$(mode).sdc,$(TOP),SDC,-,constraints/$(TOP).$(mode).sdc,constraint set ($(mode) mode)))
+  $(call handoff_row,$(TOP)/$(TOP).func.sdc,$(TOP),SDC,-,$(TOP_SDC_FUNC),constraint set (func mode)) \
+  $(call handoff_row,$(TOP)/$(TOP).shift.sdc,$(TOP),SDC,-,$(TOP_SDC_SHIFT),constraint set (shift mode))
 
 handoff-files: top-views handoff-gds-check $(FINAL_LANE_HANDOFF)/rdr_lane_pg.v
 	@python3 flow/handoff.py manifest --out $(HANDOFF_DIR) $(foreach row,$(HANDOFF_ROWS),'$(row)')

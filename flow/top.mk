@@ -3,18 +3,20 @@
 # OpenROAD Tcl under flow/top/, each reading the last stage's DEF and writing
 # its own.
 TOP = calcite_rdr
-TOP_BUILD = build/$(TOP)
+TOP_BUILD = build/$(TOP)$(GRADE_SUFFIX)
 TOP_LOGS = $(TOP_BUILD)/logs
 TOP_REPORTS = $(TOP_BUILD)/reports
-TOP_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(TOP).json)
-TOP_SDC_FUNC = constraints/$(TOP).func.sdc
+TOP_RTL = $(addprefix $(GRADE_SOURCES),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(TOP).json))
+TOP_SDC_FUNC = constraints/$(TOP)$(GRADE_SUFFIX).func.sdc
 TOP_SDC_SHIFT = constraints/$(TOP).shift.sdc
-TOP_SCRIPTS = flow/top/load.tcl flow/top/settings.tcl
+TOP_SCRIPTS = flow/top/load.tcl flow/top/settings.tcl $(TOP_GRADE_SETTINGS)
+# The 1.2 GHz grade's settings, read after the common ones
+TOP_GRADE_SETTINGS = $(if $(GRADE),$(wildcard flow/top/settings_$(GRADE).tcl))
 
 # LANE VIEWS
 # Until the routed lane hands over its views, the top reads an abstract and a
 # slow timing model of the placed lane, written without driving cells.
-LANE_BUILD = build/rdr_lane
+LANE_BUILD = build/rdr_lane$(GRADE_SUFFIX)
 LANE_VIEWS = $(TOP_BUILD)/lane
 # Once the routed lane has handed over its views, the top reads those.
 LANE_HANDOFF = $(LANE_BUILD)/views
@@ -26,7 +28,7 @@ LANE_MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x28,
 
 .PHONY: signoff top-synth top-floorplan top-place top-early top-check top-check-bad top-signoff-ci ci
 
-$(LANE_VIEWS)/rdr_lane.views.sdc: constraints/rdr_lane.func.sdc | $(LANE_VIEWS)
+$(LANE_VIEWS)/rdr_lane.views.sdc: constraints/rdr_lane$(GRADE_SUFFIX).func.sdc | $(LANE_VIEWS)
 	grep -v set_driving_cell $< > $@
 
 # The lane's database with its clock tree gives views whose clock tree paths
@@ -76,7 +78,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 # STAGES
 # One stage a script: outline, lanes, keep-out, taps, pins and fences; power
 # grid; scan flops; global placement; scan chains; repair; legalisation.
-TOP_STAGE_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+TOP_STAGE_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(if $(TOP_GRADE_SETTINGS),TOP_GRADE_SETTINGS=$(TOP_GRADE_SETTINGS)) \
   TOP_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" TOP_LIB_FILES="$(LIBS_SLOW) $(LANE_LIB)" \
   TOP_SDC=$(TOP_SDC_FUNC) STAGE_REPORT_DIR=$(TOP_REPORTS)
 
@@ -215,29 +217,48 @@ $(TOP_LOGS) $(TOP_REPORTS) $(LANE_VIEWS):
 	mkdir -p $@
 
 # SIGN-OFF
-# Every level from a clean build to GDS, the ECO of both and the hand-off
-# views, the sign-off command on each level as released and as handed over,
-# lanes first because each top's levels check reads its lane's report, then
-# the project's own checks on the result. The runs go one after the other,
-# since each writes its figures to runs/signoff.csv. Each part runs even when
-# an earlier one fails, and the target fails if any did. A release run passes
-# --release with the flags.
+# Both grades from a clean build to GDS, with the ECO of both levels and the
+# hand-off views, the sign-off command on every configuration, lanes first
+# because each top's levels check reads its lane's report, then the
+# project's own checks on the result. Up to SIGNOFF_JOBS runs go side by
+# side, each with its log in SIGNOFF_LOGS. Each part runs even when an
+# earlier one fails, the last line gives the exit status, and the target
+# fails if any part did. A release run passes --release with the flags.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CORES ?= 6
-SIGNOFF_CONFIGS = rdr_lane rdr_lane_change $(TOP) $(TOP)_eco $(TOP)_change
+SIGNOFF_CORES ?= 4
+SIGNOFF_JOBS ?= 3
+SIGNOFF_LOGS ?= build/signoff/logs
+SIGNOFF_LANES = rdr_lane rdr_lane_change rdr_lane_1200
+SIGNOFF_TOPS = $(TOP) $(TOP)_eco $(TOP)_change $(TOP)_1200 $(TOP)_1200_eco
+SIGNOFF_CONFIGS = $(SIGNOFF_LANES) $(SIGNOFF_TOPS)
 SIGNOFF_CHECKS = top-check top-check-bad flat-timing flat-timing-change equiv-final equiv-change equiv-fold-bad \
   scan-shift-change \
   eco-check eco-check-bad hierarchy-checks liberty-check \
   hold-margin hold-margin-bad power-table power-table-bad \
   handoff-gds-check scan-shift four-state
+SIGNOFF_CHECKS_1200 = top-check flat-timing eco-check equiv-final hierarchy-checks handoff-gds-check scan-shift
+
+.PHONY: signoff-configs
+signoff-configs:
+	@echo $(SIGNOFF_CONFIGS)
+
+define signoff_group
+	printf '%s\n' $(1) | xargs -P $(SIGNOFF_JOBS) -I NAME sh -c \
+	  'signoff run signoff/NAME.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/NAME.log 2>&1; \
+	   echo "NAME exit status $$?"; tail -1 $(SIGNOFF_LOGS)/NAME.log' | tee -a $(SIGNOFF_LOGS)/status.log
+endef
 
 signoff:
 	@status=0; \
 	$(MAKE) all || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
+	mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/status.log; \
+	$(call signoff_group,$(SIGNOFF_LANES)); \
+	$(call signoff_group,$(SIGNOFF_TOPS)); \
+	test "$$(grep -c ' exit status 0$$' $(SIGNOFF_LOGS)/status.log)" -eq $(words $(SIGNOFF_CONFIGS)) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check || status=1; \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	exit $$status
+	for check in $(SIGNOFF_CHECKS_1200); do \
+	  $(MAKE) GRADE=1200 $$check || { echo "signoff: $$check of the 1.2 GHz grade failed"; status=1; }; \
+	done; \
+	echo "make signoff: exit status $$status"; exit $$status

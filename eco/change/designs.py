@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
-"""Writes the patched copy's design descriptions: paths into the copy, and the change's runs added."""
+"""Writes the patched copy's design descriptions: paths into the copy, and the change's runs added.
+The 1.2 GHz grade's descriptions add its clock periods, constraint sets and bench period."""
 import json
 import sys
+
+BASE_PERIOD = 0.943
+GRADE_PERIOD = 0.833
 
 
 def main():
@@ -20,6 +24,14 @@ def main():
             sys.exit(f"{name}: {len(bench['plusargs'])} runs, and the bench may have 12")
         with open(f"{folder}/designs/{name}", "w") as handle:
             json.dump(design, handle, indent=2)
+            handle.write("\n")
+        grade = json.loads(json.dumps(design))
+        for clock in grade["clocks"]:
+            clock["period_ns"] = clock["target_ns"] = round(clock["period_ns"] * GRADE_PERIOD / BASE_PERIOD, 3)
+        grade["flow"]["sdc"] = [path.replace(".func.sdc", "_1200.func.sdc") for path in grade["flow"]["sdc"]]
+        grade["bench"]["plusargs"] = [f"{run} +period_ns={GRADE_PERIOD}" for run in grade["bench"]["plusargs"]]
+        with open(f"{folder}/designs/{name[:-5]}_1200.json", "w") as handle:
+            json.dump(grade, handle, indent=2)
             handle.write("\n")
 
 

@@ -28,7 +28,7 @@ $(CHANGE_SOURCES)/designs/rdr_lane.json: $(CHANGE_SOURCES)/sources.stamp
 	  > gen_cases.log 2>&1 || { tail -5 gen_cases.log; exit 1; }
 	@python3 eco/change/designs.py $(CHANGE_SOURCES) "$(CHANGE_RUNS)"
 
-$(CHANGE_SOURCES)/designs/calcite_rdr.json: $(CHANGE_SOURCES)/designs/rdr_lane.json ;
+$(CHANGE_SOURCES)/designs/calcite_rdr.json $(CHANGE_SOURCES)/designs/rdr_lane_1200.json $(CHANGE_SOURCES)/designs/calcite_rdr_1200.json: $(CHANGE_SOURCES)/designs/rdr_lane.json ;
 
 .PHONY: change-sources
 change-sources: $(CHANGE_SOURCES)/designs/rdr_lane.json

@@ -1,14 +1,19 @@
 # LANE PARTITION
 DESIGN_TOP = rdr_lane
-SDC_FUNC = constraints/rdr_lane.func.sdc
+SDC_FUNC = constraints/rdr_lane$(GRADE_SUFFIX).func.sdc
 SDC_SHIFT = constraints/rdr_lane.shift.sdc
-# The source latency that the flow reads in place of the set's own, in ps:
-# the figure that the base lane of release 1.4 was closed with (see
-# flow/common.tcl). The set gives what the top delivers, 212 ps. With the
-# set's figure read by the flow, the lane's tree moved, the top then
-# delivered 164 to 182 ps and missed flat setup by 75 ps (run record
-# Release 1.4).
+# The source latency that the flow reads in place of the set's own, in ps.
+# The 1.06 GHz grade reads the figure that its base lane of release 1.4 was
+# closed with (see flow/common.tcl), while its set gives what the top
+# delivers, 212 ps. With the set's figure read by the flow, the lane's tree
+# moved, the top then delivered 164 to 182 ps and missed flat setup by 75 ps
+# (run record Release 1.4). The 1.2 GHz grade's flow reads its set's own
+# figure, which the top's tree delivers at every lane clock pin.
+ifeq ($(GRADE),)
 FLOW_SOURCE_LATENCY = 178
+else
+FLOW_SOURCE_LATENCY = $(shell sed -n 's/^set_clock_latency -source \([0-9.]*\) .*/\1/p' $(SDC_FUNC))
+endif
 
 VT_LIST = LVT RVT SLVT
 MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x28

@@ -120,6 +120,43 @@ while {$axi_lag > $axi_balance_tolerance && $delay_stages < 40} {
   set axi_lag [expr {[mean_arrival $core_pins slow] - [mean_arrival $axi_pins slow]}]
 }
 puts [format "axi_clk delay stages %d, left %.1f ps" $delay_stages $axi_lag]
+
+# LANE CLOCK PINS
+# Where the grade holds the lane clock pins to a latency, each pin's branch
+# takes delay buffers in front of the pin while its arrival at the slow
+# corner is short of the figure less the offset by which the estimate reads
+# below the extracted arrival. Each stage takes the candidate cell that
+# brings the arrival nearest that goal.
+set lane_pin_stages 0
+if {[info exists lane_pin_latency]} {
+  set lane_pin_goal [expr {$lane_pin_latency - $lane_pin_estimate_offset}]
+  foreach pin [get_pins $lane_clock_pins] {
+    set lane [get_full_name [get_cells -of_objects $pin]]
+    set stages 0
+    while {[clock_arrival $pin slow] < $lane_pin_goal - $lane_pin_tolerance && $stages < $lane_pin_max_stages} {
+      incr stages
+      set buffer ${lane}_clock_delay_$stages
+      insert_buffer -load_pins [get_full_name $pin] -buffer_cell [lindex $lane_pin_delay_buffers 0] \
+        -buffer_name $buffer -net_name ${lane}_clock_delay_net_$stages
+      set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+      set best ""
+      foreach cell $lane_pin_delay_buffers {
+        replace_cell $buffer $cell
+        estimate_parasitics -placement
+        set miss [expr {abs([clock_arrival $pin slow] - $lane_pin_goal)}]
+        if {$best eq "" || $miss < $best_miss} {
+          set best $cell
+          set best_miss $miss
+        }
+      }
+      replace_cell $buffer $best
+      estimate_parasitics -placement
+    }
+    incr lane_pin_stages $stages
+    puts [format "%s clock pin: %d delay stages, %.1f ps at the slow corner against %.1f ps" \
+      [get_full_name $pin] $stages [clock_arrival $pin slow] $lane_pin_goal]
+  }
+}
 detailed_placement
 
 # TIMING REPAIR
@@ -210,6 +247,7 @@ foreach corner {slow fast} {
   }
 }
 puts $channel "axi_clk delay stages $delay_stages"
+puts $channel "lane clock pin delay stages $lane_pin_stages"
 puts $channel "clock gates given a buffer $gate_buffers"
 puts $channel "cells added by repair $repair_cells"
 close $channel

@@ -1,6 +1,9 @@
 # INPUTS
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+if {[info exists ::env(TOP_GRADE_SETTINGS)]} {
+  source $::env(TOP_GRADE_SETTINGS)
+}
 set_thread_count $::env(THREADS)
 
 foreach lef $::env(TOP_LEF_FILES) {

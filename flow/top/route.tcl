@@ -54,10 +54,65 @@ report_slack $reports/5_route_slack.rpt "global route, repaired"
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_route_antennas.rpt
 
+define_process_corner -ext_model_index 0 X
+
+# LANE CLOCK PIN TRIM
+# The delay stages in front of the lane clock pins were chosen on estimated
+# wires, and the extracted arrival came out up to 8 ps off. Each stage may
+# take the L, SL or R flavour of its cell, which share one footprint, so the
+# flavours are tried on the extracted layout and the set whose late arrival
+# at the slow corner, as the lane's set counts its source latency, lies
+# nearest the latency is kept, with no wire changed.
+if {[info exists lane_pin_latency]} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  proc pin_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    return $late
+  }
+  set report [open $reports/5_route_lane_pins.rpt w]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $lane_master"] -filter "name == clk"] {
+    set lane [get_full_name [get_cells -of_objects $pin]]
+    set stages [lsort [lmap cell [get_cells -quiet ${lane}_clock_delay_*] {get_full_name $cell}]]
+    set before [pin_arrival $pin]
+    set choices [list {}]
+    foreach stage $stages {
+      set extended {}
+      foreach choice $choices {
+        foreach flavour {L SL R} {
+          lappend extended [concat $choice $flavour]
+        }
+      }
+      set choices $extended
+    }
+    set best ""
+    foreach choice $choices {
+      foreach stage $stages flavour $choice {
+        set cell [get_property [get_cells $stage] ref_name]
+        replace_cell $stage [regsub {_ASAP7_75t_[A-Z]+$} $cell _ASAP7_75t_$flavour]
+      }
+      set miss [expr {abs([pin_arrival $pin] - $lane_pin_latency)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $choice
+        set best_miss $miss
+      }
+    }
+    foreach stage $stages flavour $best {
+      set cell [get_property [get_cells $stage] ref_name]
+      replace_cell $stage [regsub {_ASAP7_75t_[A-Z]+$} $cell _ASAP7_75t_$flavour]
+    }
+    puts $report [format "%-12s %d stages %-10s %6.1f ps before, %6.1f ps after, against %s ps" \
+      [get_full_name $pin] [llength $stages] [join $best ,] $before [pin_arrival $pin] $lane_pin_latency]
+  }
+  close $report
+  exec cat $reports/5_route_lane_pins.rpt >@ stdout
+}
+
 # HOLD AFTER ROUTING
 # The top keeps no hold repair on the routed estimate (above). Endpoints
 # that the extraction puts under the routed margin get one delay cell each.
-define_process_corner -ext_model_index 0 X
 set route_hold_cell $route_hold_delay_cell
 set route_hold_setup_floor $route_hold_setup_floor
 set route_hold_modes {func}
