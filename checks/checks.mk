@@ -7,10 +7,15 @@ FLAT_INSERTION_LIMIT = 600 # ps, clk port to every register
 FLAT_SKEW_LIMIT = 100      # ps, over the registers of the top and all lanes
 SLVT_LIMIT = 35            # % of cells, each level
 IR_LIMIT = 2               # % of the supply, each rail, both levels added
+ifeq ($(GRADE),)
 IR_LANE_SHARE = 0.5
 IR_TOP_SHARE = 1.5
+else
+IR_LANE_SHARE = 0.6
+IR_TOP_SHARE = 1.4
+endif
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= build/checks$(GRADE_SUFFIX)
 
 # FLAT TIMING
 # One session a corner reads the top's netlist of the chosen stage, the routed
@@ -25,18 +30,22 @@ FLAT_DIR ?= $(CHECKS_DIR)/flat_timing
 FLAT_TOP_BUILD ?= $(FINAL_TOP)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_BUILD)/$(FLAT_STAGE).v
 FLAT_TOP_SPEF ?= $(or $(wildcard $(FLAT_TOP_BUILD)/$(FLAT_STAGE).spef),$(FLAT_DIR)/calcite_rdr_$(FLAT_STAGE).spef)
-FLAT_LANE_NETLIST ?= build/rdr_lane/6_final.v
-FLAT_LANE_SPEF ?= build/rdr_lane/6_final.spef
+FLAT_LANE_NETLIST ?= $(LANE_BUILD)/6_final.v
+FLAT_LANE_SPEF ?= $(LANE_BUILD)/6_final.spef
 # Hold and setup inside the lanes are judged on the lane's parasitics as the
 # sign-off extracted them for its own run, one file a corner, where a whole
 # run of this lane layout has kept them, and else on the flow's.
-FLAT_LANE_DEF ?= build/rdr_lane/6_final.def
-FLAT_LANE_SIGNOFF ?= build/signoff/rdr_lane
+FLAT_LANE_DEF ?= $(LANE_BUILD)/6_final.def
+FLAT_LANE_SIGNOFF ?= build/signoff/rdr_lane$(GRADE_SUFFIX)
 flat_signoff_spef = $(shell python3 checks/signoff_parasitics.py $(FLAT_LANE_SIGNOFF) $(FLAT_LANE_DEF) $(1))
 FLAT_LANE_SPEF_ss ?= $(or $(call flat_signoff_spef,SS),$(FLAT_LANE_SPEF))
 FLAT_LANE_SPEF_ff ?= $(or $(call flat_signoff_spef,FF),$(FLAT_LANE_SPEF))
-FLAT_LANE_LEF ?= $(or $(LANE_LEF),build/rdr_lane/views/rdr_lane.lef)
-FLAT_SDC ?= constraints/calcite_rdr.func.sdc
+FLAT_LANE_LEF ?= $(or $(LANE_LEF),$(LANE_BUILD)/views/rdr_lane.lef)
+FLAT_SDC ?= constraints/calcite_rdr$(GRADE_SUFFIX).func.sdc
+# The 1.2 GHz grade holds each lane clock pin within 10 ps of its lane set's
+# source latency at the slow corner.
+FLAT_LANE_PIN_LATENCY ?= $(if $(GRADE),$(FLOW_SOURCE_LATENCY))
+FLAT_LANE_PIN_WINDOW = 10
 # The port tables of an earlier run, for the record before and after a rebudget
 FLAT_BEFORE ?=
 
@@ -46,7 +55,8 @@ FLAT_ENV = THREADS=$(THREADS) FLAT_REPORT_DIR=$(FLAT_DIR) FLAT_SDC=$(FLAT_SDC) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
   FLAT_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-  FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT)
+  FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+  FLAT_LANE_PIN_LATENCY=$(FLAT_LANE_PIN_LATENCY) FLAT_LANE_PIN_WINDOW=$(FLAT_LANE_PIN_WINDOW)
 
 .PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-bad hierarchy-checks hierarchy-checks-bad
 
@@ -125,8 +135,8 @@ flat-timing-bad: $(filter-out none,$(FLAT_TOP_SPEF))
 # The IR drops come from each level's sign-off report.
 HIERARCHY_LANE_NETLIST ?= $(FLAT_LANE_NETLIST)
 HIERARCHY_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
-HIERARCHY_LANE_REPORT ?= build/signoff/rdr_lane/report.json
-HIERARCHY_TOP_REPORT ?= build/signoff/calcite_rdr_eco/report.json
+HIERARCHY_LANE_REPORT ?= build/signoff/rdr_lane$(GRADE_SUFFIX)/report.json
+HIERARCHY_TOP_REPORT ?= build/signoff/$(notdir $(FINAL_TOP))/report.json
 HIERARCHY_REPORT = $(CHECKS_DIR)/hierarchy.rpt
 
 define hierarchy_run
@@ -166,3 +176,34 @@ hierarchy-checks-bad:
 	    "unparsed ir item" "missing or empty input"; do \
 	  grep -q "$$expected" $(CHECKS_DIR)/hierarchy_bad.rpt || { echo "no failure '$$expected'"; exit 1; }; \
 	done; echo "the bad cases fail the hierarchy checks as expected"
+
+# TIMING CLASSES
+# Every endpoint at SS on the sign-off's parasitics, sorted into the classes
+# of paths of the 1.2 GHz grade's plan: the 1.06 GHz grade's routed lane and
+# top timed by the 1.2 GHz grade's constraint sets (before), and the 1.2 GHz
+# grade itself (after). The top is timed against each grade's lane view.
+CLASS_DIR = build/checks_1200/classes
+CLASS_RUNS = lane_1060 lane_1200 top_1060 top_1200
+class_lane_1060 = rdr_lane build/rdr_lane/6_final.v build/signoff/rdr_lane/parasitics/SS.spef constraints/rdr_lane_1200.func.sdc $(MACRO_LIBS)
+class_lane_1200 = rdr_lane build/rdr_lane_1200/6_final.v build/signoff/rdr_lane_1200/parasitics/SS.spef constraints/rdr_lane_1200.func.sdc $(MACRO_LIBS)
+class_top_1060 = calcite_rdr build/calcite_rdr/6_final.v build/signoff/calcite_rdr/parasitics/SS.spef constraints/calcite_rdr_1200.func.sdc build/rdr_lane/views/rdr_lane_ss.lib
+class_top_1200 = calcite_rdr build/calcite_rdr_1200_eco/6_final.v build/signoff/calcite_rdr_1200_eco/parasitics/SS.spef constraints/calcite_rdr_1200.func.sdc build/rdr_lane_1200/views/rdr_lane_ss.lib
+
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(CLASS_DIR)
+	@for run in $(CLASS_RUNS); do \
+	  case $$run in \
+	    lane_1060) set -- $(class_lane_1060) ;; lane_1200) set -- $(class_lane_1200) ;; \
+	    top_1060) set -- $(class_top_1060) ;; top_1200) set -- $(class_top_1200) ;; \
+	  esac; \
+	  design=$$1 netlist=$$2 spef=$$3 sdc=$$4; shift 4; \
+	  THREADS=$(THREADS) CLASS_DESIGN=$$design CLASS_NETLIST=$$netlist CLASS_SPEF=$$spef CLASS_SDC=$$sdc \
+	    CLASS_LIB_FILES="$(LIBS_SLOW) $$*" CLASS_OUT=$(CLASS_DIR)/$$run.tsv \
+	    $(PNR) checks/timing_classes.tcl > $(CLASS_DIR)/$$run.log 2>&1 \
+	    || { tail -5 $(CLASS_DIR)/$$run.log; echo "timing classes: $$run did not finish"; exit 1; }; \
+	done
+	python3 checks/timing_classes.py --level lane --run 1.06=$(CLASS_DIR)/lane_1060.tsv --run 1.2=$(CLASS_DIR)/lane_1200.tsv \
+	  --out $(CLASS_DIR)/lane_classes.rst
+	python3 checks/timing_classes.py --level top --run 1.06=$(CLASS_DIR)/top_1060.tsv --run 1.2=$(CLASS_DIR)/top_1200.tsv \
+	  --out $(CLASS_DIR)/top_classes.rst

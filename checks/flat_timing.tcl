@@ -19,6 +19,18 @@ foreach limit [list $insertion_limit $skew_limit] {
     error "flat timing: limit '$limit' is not a number"
   }
 }
+# A grade that holds the lane clock pins to the lane set's source latency
+# names it, with the window allowed at the slow corner (ps).
+set pin_latency ""
+if {[info exists ::env(FLAT_LANE_PIN_LATENCY)] && $::env(FLAT_LANE_PIN_LATENCY) ne ""} {
+  set pin_latency [setting FLAT_LANE_PIN_LATENCY]
+  set pin_window [setting FLAT_LANE_PIN_WINDOW]
+  foreach limit [list $pin_latency $pin_window] {
+    if {![string is double -strict $limit]} {
+      error "flat timing: lane pin latency '$limit' is not a number"
+    }
+  }
+}
 set_thread_count [setting THREADS]
 file mkdir $report_dir
 
@@ -483,6 +495,33 @@ foreach {group arrivals} [list registers $register_arrivals srams $sram_arrivals
     verdict [expr {$skew <= $skew_limit}] [format "clk skew at %s, registers of the top and all lanes: %.1f ps (at most %s)" $corner $skew $skew_limit]
   } else {
     figure srams_insertion_spread_ps [format %.1f [expr {$latest - $earliest}]]
+  }
+}
+
+# LANE CLOCK PINS
+# The arrival at each lane's clock pin is read at the clock inputs of the
+# lane's clk net, its first clock buffer, since a module's pin has no timing
+# node of its own.
+if {$pin_latency ne "" && $corner eq "ss"} {
+  foreach lane $lanes {
+    set arrivals {}
+    foreach load [get_pins -quiet -of_objects [get_nets $lane/clk] -filter "direction == input"] {
+      if {[string first / [string range [get_full_name $load] [string length $lane/] end]] < 0} {
+        continue
+      }
+      set arrival [late_arrival $load]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      verdict 0 "clk reaches the clock pin of $lane"
+      continue
+    }
+    set arrival [tcl::mathfunc::min {*}$arrivals]
+    figure "lane_pin_latency_ps $lane" [format %.1f $arrival]
+    verdict [expr {abs($arrival - $pin_latency) <= $pin_window}] \
+      [format "clk at the clock pin of %s at %s: %.1f ps (%s ps within %s)" $lane $corner $arrival $pin_latency $pin_window]
   }
 }
 

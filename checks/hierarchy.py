@@ -384,8 +384,12 @@ def eco_check(args):
         if ("setup", context) not in eco_ss or ("setup", context) not in release_ss:
             raise CannotRun(f"no setup slack at SS for {context} in both runs")
         now, before = eco_ss[("setup", context)], release_ss[("setup", context)]
-        verdict(now >= before - args.setup_loss,
-                f"flat setup at SS, {context}: {now:.1f} ps against {before:.1f} ps released (at most {args.setup_loss:g} ps worse)")
+        if args.setup_target is None:
+            verdict(now >= before - args.setup_loss,
+                    f"flat setup at SS, {context}: {now:.1f} ps against {before:.1f} ps released (at most {args.setup_loss:g} ps worse)")
+        else:
+            verdict(now >= args.setup_target,
+                    f"flat setup at SS, {context}: {now:.1f} ps, {before:.1f} ps released (at least {args.setup_target:g})")
 
     # Worst setup slack at SS through each port group of each copy
     def group_worst(path):
@@ -402,7 +406,8 @@ def eco_check(args):
         raise CannotRun("the port tables of the two runs list different port groups")
     for key in sorted(before_groups):
         now, before = now_groups[key], before_groups[key]
-        verdict(now >= before - args.setup_loss,
+        bound = before - args.setup_loss if args.setup_target is None else args.setup_target
+        verdict(now >= bound,
                 f"flat setup at SS through {key[0]} of {key[1]}: {now:.1f} ps against {before:.1f} ps released")
 
     # Every port of every copy within the constraint set
@@ -454,8 +459,14 @@ def eco_check(args):
     if not arrivals:
         raise CannotRun("no clock pin arrivals at SS")
     latest = max(arrivals)
-    verdict(latest <= latency < latest + args.latency_step,
-            f"source latency of the set {latency:g} ps against the latest clock arrival at the lane pins at SS, {latest:.1f} ps")
+    if args.latency_window is None:
+        verdict(latest <= latency < latest + args.latency_step,
+                f"source latency of the set {latency:g} ps against the latest clock arrival at the lane pins at SS, {latest:.1f} ps")
+    else:
+        earliest = min(arrivals)
+        verdict(latest - latency <= args.latency_window and latency - earliest <= args.latency_window,
+                f"source latency of the set {latency:g} ps against the clock's arrival at the lane pins at SS, "
+                f"{earliest:.1f} to {latest:.1f} ps (within {args.latency_window:g} ps)")
     print(f"eco check: {failures} checks failed")
     return failures
 
@@ -495,7 +506,9 @@ def main():
     eco.add_argument("--lane-sdc", required=True)
     eco.add_argument("--hold-target", type=float, required=True)
     eco.add_argument("--setup-loss", type=float, required=True)
+    eco.add_argument("--setup-target", type=float, help="hold setup to this in place of the loss against the release")
     eco.add_argument("--latency-step", type=float, default=5.0)
+    eco.add_argument("--latency-window", type=float, help="hold every lane pin within this of the set's latency instead")
     eco.add_argument("--period", type=float, default=943.0)
     eco.add_argument("--setup-uncertainty", type=float, default=28.0)
     eco.add_argument("--hold-uncertainty", type=float, default=8.0)

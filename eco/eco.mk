@@ -5,21 +5,30 @@
 # the cause of each. Only the nets that the cells split are routed again.
 # The lanes are handed over as their flow builds them.
 FINAL_LANE = $(LANE_BUILD)
-FINAL_TOP = build/calcite_rdr_eco
-FINAL_LANE_SDC_FUNC = constraints/rdr_lane.func.sdc
+FINAL_TOP = build/calcite_rdr$(GRADE_SUFFIX)_eco
+FINAL_LANE_SDC_FUNC = constraints/rdr_lane$(GRADE_SUFFIX).func.sdc
 FINAL_LANE_SDC_SHIFT = constraints/rdr_lane.shift.sdc
+# The sign-off file that holds the lane's functional port budgets
+LANE_BUDGETS = $(if $(GRADE),signoff/rdr_lane_$(GRADE).toml,signoff/rdr_lane.budgets.toml)
 
 # Flat hold at FF to reach at every endpoint of the top, and the margin kept
 # above it and above each lane output's budget in the constraint set. The
 # sign-off read the top's hold up to 3.6 ps lower than flat timing with the
 # flow's extraction (a scan input in ingress station 2), so the margin is 5.
 ECO_HOLD_TARGET = 5
-ECO_MARGIN = 5
+ECO_MARGIN = $(if $(GRADE),2,5)
+# The 1.2 GHz grade's top has less setup slack on the ingress paths, where a
+# margin of 5 ps put 226 cells in and took flat setup there from +34.9 to
+# -2.3 ps, so its endpoints keep a margin of 2 ps and the lane outputs, whose
+# paths in the top have setup to spare, that of 5 ps. One cell gave 5.1 ps at
+# FF ahead of the pix_ready loads of the south-west lane, so it counts 5 ps
+# a cell.
+ECO_PORT_MARGIN = 5
 # The kit's smallest delay cell, in the threshold flavour of the top's logic,
 # and the least delay in ps that one gives at FF: a pin takes one cell for
 # each such step of its shortfall
 ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
-ECO_CELL_DELAY = 10
+ECO_CELL_DELAY = $(if $(GRADE),5,10)
 
 .PHONY: eco eco-top
 
@@ -47,11 +56,11 @@ $(ECO_RELEASE_TABLES) &: $(TOP_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE
 	  grep -h "^FAIL" $(ECO_RELEASE_FLAT)/flat_ss.rpt $(ECO_RELEASE_FLAT)/flat_ff.rpt | sed 's/^/released assembly: /'; true
 
 $(ECO_TARGETS): $(ECO_RELEASE_FLAT)/flat_ff_port_times.tsv $(ECO_RELEASE_FLAT)/flat_ff_top_endpoints.tsv eco/targets.py \
-    checks/hierarchy.py signoff/rdr_lane.common.toml
+    checks/hierarchy.py $(LANE_BUDGETS)
 	@mkdir -p $(FINAL_TOP)
 	@python3 eco/targets.py --port-times $(ECO_RELEASE_FLAT)/flat_ff_port_times.tsv \
-	  --endpoints $(ECO_RELEASE_FLAT)/flat_ff_top_endpoints.tsv --lane-config signoff/rdr_lane.common.toml \
-	  --hold-target $(ECO_HOLD_TARGET) --margin $(ECO_MARGIN) --out $@ > $(FINAL_TOP)/targets.log \
+	  --endpoints $(ECO_RELEASE_FLAT)/flat_ff_top_endpoints.tsv --lane-config $(LANE_BUDGETS) \
+	  --hold-target $(ECO_HOLD_TARGET) --margin $(ECO_MARGIN) --port-margin $(ECO_PORT_MARGIN) --out $@ > $(FINAL_TOP)/targets.log \
 	  || { cat $(FINAL_TOP)/targets.log; rm -f $@; exit 1; }
 	@tail -1 $(FINAL_TOP)/targets.log
 
@@ -60,7 +69,7 @@ $(ECO_TARGETS): $(ECO_RELEASE_FLAT)/flat_ff_port_times.tsv $(ECO_RELEASE_FLAT)/f
 ECO_TOP_INPUTS = $(TOP_BUILD)/6_final.def $(ECO_TARGETS) eco/top_hold.tcl eco/pins.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) $(LANE_FAST_LIB)
 $(FINAL_TOP)/6_final.stamp: $(ECO_TOP_INPUTS) FORCE
 	@mkdir -p $(FINAL_TOP)/logs $(FINAL_TOP)/reports
-	$(call stamp,$(ECO_TOP_INPUTS),PLATFORM_DIR ECO_DELAY_CELL ECO_CELL_DELAY ECO_MARGIN ECO_SETUP_LOSS)
+	$(call stamp,$(ECO_TOP_INPUTS),PLATFORM_DIR ECO_DELAY_CELL ECO_CELL_DELAY ECO_MARGIN ECO_PORT_MARGIN ECO_SETUP_LOSS)
 
 $(FINAL_TOP)/6_final.def: $(FINAL_TOP)/6_final.stamp
 	@echo "top ECO: delay cells -> $@"
@@ -84,9 +93,14 @@ eco-top: $(FINAL_TOP)/6_final.def $(FINAL_TOP)/6_final.gds $(FINAL_TOP)/6_final.
 # every copy within the lane's constraint set, and the set's source latency
 # true of the clock's arrival at the lane pins.
 ECO_SETUP_LOSS = 5
-ECO_CHECK = python3 checks/hierarchy.py eco --lane-config signoff/rdr_lane.common.toml \
-  --hold-target $(ECO_HOLD_TARGET) --setup-loss $(ECO_SETUP_LOSS)
-ECO_CHECK_DIR = build/checks/eco
+ECO_CHECK = python3 checks/hierarchy.py eco --lane-config $(LANE_BUDGETS) \
+  --hold-target $(ECO_HOLD_TARGET) --setup-loss $(ECO_SETUP_LOSS) $(ECO_GRADE_CHECK)
+# The 1.2 GHz grade's period, its lane pins held within 10 ps of the set's
+# latency in place of the latest arrival, and its setup target of +5 ps in
+# flat timing in place of the loss against the top as built, since no
+# earlier release of the grade has handed its top over
+ECO_GRADE_CHECK = $(if $(GRADE),--period 833 --latency-window 10 --setup-target 5)
+ECO_CHECK_DIR = $(CHECKS_DIR)/eco
 
 .PHONY: eco-check eco-check-bad
 
