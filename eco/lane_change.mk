@@ -84,20 +84,39 @@ $(CHANGE_VIEWS)/rdr_lane_tt.lib $(CHANGE_VIEWS)/rdr_lane_ff.lib: $(CHANGE_VIEWS)
 change-lane: $(CHANGE_BUILD)/1_synth.v $(CHANGE_BUILD)/6_final.gds change-views
 
 # TOP WITH THE CHANGED LANES
-# The top as handed over is not rebuilt: its GDS takes the changed lane's.
+# The top as handed over is not rebuilt. Its routed layout is read with the
+# changed lane's abstract and timing view and written as the assembly's own
+# database, DEF and netlist, and its GDS takes the changed lane's.
+CHANGE_TOP_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TOP_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(CHANGE_VIEWS)/rdr_lane.lef" TOP_LIB_FILES="$(LIBS_SLOW) $(CHANGE_VIEWS)/rdr_lane_ss.lib" \
+  TOP_SDC=$(TOP_SDC_FUNC) STAGE_REPORT_DIR=$(CHANGE_TOP_BUILD)/reports
+CHANGE_ASSEMBLY_INPUTS = $(FINAL_TOP)/6_final.def eco/change_top.tcl $(TOP_SCRIPTS) $(TOP_SDC_FUNC) \
+  $(CHANGE_VIEWS)/rdr_lane.lef $(CHANGE_VIEWS)/rdr_lane_ss.lib
+$(CHANGE_TOP_BUILD)/6_final.stamp: $(CHANGE_ASSEMBLY_INPUTS) FORCE
+	@mkdir -p $(CHANGE_TOP_BUILD)/logs $(CHANGE_TOP_BUILD)/reports
+	$(call stamp,$(CHANGE_ASSEMBLY_INPUTS),PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SLOW)
+
+$(CHANGE_TOP_BUILD)/6_final.def: $(CHANGE_TOP_BUILD)/6_final.stamp
+	@echo "change: top with the changed lanes -> $@"
+	@$(CHANGE_TOP_ENV) STAGE_INPUT=$(FINAL_TOP)/6_final.def STAGE_OUTPUT=$@ $(PNR) eco/change_top.tcl \
+	  > $(CHANGE_TOP_BUILD)/logs/6_final.log 2>&1 || (tail -20 $(CHANGE_TOP_BUILD)/logs/6_final.log; exit 1)
+	@grep '^change:' $(CHANGE_TOP_BUILD)/logs/6_final.log
+
+$(CHANGE_TOP_BUILD)/6_final.odb $(CHANGE_TOP_BUILD)/6_final.v: $(CHANGE_TOP_BUILD)/6_final.def ;
+
 CHANGE_TOP_GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(CHANGE_BUILD)/6_final.gds
-CHANGE_TOP_INPUTS = $(FINAL_TOP)/6_final.def flow/top/merge_gds.py $(CHANGE_TOP_GDS_FILES) $(CHANGE_VIEWS)/rdr_lane.lef
+CHANGE_TOP_INPUTS = $(CHANGE_TOP_BUILD)/6_final.def flow/top/merge_gds.py $(CHANGE_TOP_GDS_FILES) $(CHANGE_VIEWS)/rdr_lane.lef
 $(CHANGE_TOP_BUILD)/6_final.gds.stamp: $(CHANGE_TOP_INPUTS) FORCE
 	@mkdir -p $(CHANGE_TOP_BUILD)/logs
 	$(call stamp,$(CHANGE_TOP_INPUTS),PLATFORM_DIR)
 
 $(CHANGE_TOP_BUILD)/6_final.gds: $(CHANGE_TOP_BUILD)/6_final.gds.stamp
 	@echo "change: top GDS with the changed lanes -> $@"
-	@klayout -zz -r flow/top/merge_gds.py -rd def=$(FINAL_TOP)/6_final.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@klayout -zz -r flow/top/merge_gds.py -rd def=$(CHANGE_TOP_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(CHANGE_VIEWS)/rdr_lane.lef)" -rd gds="$(abspath $(CHANGE_TOP_GDS_FILES))" \
 	  > $(CHANGE_TOP_BUILD)/logs/6_final_gds.log 2>&1 || (tail -20 $(CHANGE_TOP_BUILD)/logs/6_final_gds.log; exit 1)
 
-change-top: $(CHANGE_TOP_BUILD)/6_final.gds
+change-top: $(CHANGE_TOP_BUILD)/6_final.def $(CHANGE_TOP_BUILD)/6_final.gds
 
 # CHECKS ON THE CHANGED DESIGN
 # Flat timing of the top as handed over with four copies of the changed lane,
@@ -147,7 +166,7 @@ CHANGE_HANDOFF_ROWS = \
 .PHONY: handoff-change
 handoff-change: change
 	@$(MAKE) --no-print-directory top-views $(CHANGE_VIEW_SETTINGS)
-	@python3 flow/handoff.py gds --lane-gds $(CHANGE_BUILD)/6_final.gds --top-def $(FINAL_TOP)/6_final.def \
+	@python3 flow/handoff.py gds --lane-gds $(CHANGE_BUILD)/6_final.gds --top-def $(CHANGE_TOP_BUILD)/6_final.def \
 	  --top-gds $(CHANGE_TOP_BUILD)/6_final.gds > $(CHANGE_TOP_BUILD)/gds_check.rpt 2>&1; \
 	  status=$$?; cat $(CHANGE_TOP_BUILD)/gds_check.rpt; exit $$status
 	@mkdir -p $(HANDOFF_DIR)/change
@@ -177,8 +196,8 @@ change-record: $(CHANGE_BUILD)/6_final.odb
 
 # THE TOP WITH THE CHANGED LANES AGAINST THE TOP AS HANDED OVER
 # The sign-off's frozen check refuses a start that is the final layout
-# itself, and the top with the changed lanes is the handed-over top's own
-# layout. This check stands in: the top's netlists, abstract, parasitics and
+# itself, and the assembly's DEF comes out the same bytes as the handed-over
+# top's. This check stands in: the top's netlists, abstract, parasitics and
 # constraint sets in the change's hand-off folder are the same bytes as in
 # the base's, and handoff-change holds the changed top's GDS to the changed
 # lane's GDS at the four places. The bad input is a copy of the change's

@@ -1,6 +1,8 @@
 # The top as handed over in release 1.4, unchanged, with the lanes after the
-# detection change: the top's layout and netlist are those of its hold ECO,
-# and the lane's views, GDS and sign-off run are the changed lane's.
+# detection change: its layout is the hold ECO's, read against the changed
+# lane's views and written as an assembly of its own (eco/change_top.tcl),
+# and the lane's views, GDS and sign-off run are the changed lane's. The
+# top's RTL is the release's, so equivalence is against its synthesis.
 include = ["signoff/calcite_rdr.limits.toml", "signoff/calcite_rdr.common.toml"]
 design = "build/change/designs/calcite_rdr.json"
 
@@ -10,7 +12,7 @@ lane = "build/rdr_lane_change"
 
 [files]
 synth = "build/calcite_rdr/1_synth.v"
-def = "build/calcite_rdr_eco/6_final.def"
+def = "build/calcite_rdr_change/6_final.def"
 gds = "build/calcite_rdr_change/6_final.gds"
 
 # HARDENED LANE
@@ -21,7 +23,7 @@ gds = "$lane/6_final.gds"
 lib = { slow = "$lane/views/rdr_lane_ss.lib", typical = "$lane/views/rdr_lane_tt.lib", fast = "$lane/views/rdr_lane_ff.lib" }
 report = "build/signoff/rdr_lane_change/report.json"
 
-# Nothing of the top changes: its layout as handed over is the start.
+# Nothing of the top changes: the top as handed over is the start.
 [frozen]
 start = "build/calcite_rdr_eco/6_final.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
