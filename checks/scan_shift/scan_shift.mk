@@ -6,8 +6,8 @@
 # over: the routed lane's and the top's after its ECO, with every hold buffer
 # and change after placement. CI, which places the top only, checks its placed
 # netlist.
-SCAN_SHIFT_DIR ?= build/checks/scan_shift
-SCAN_SHIFT_LANE ?= build/rdr_lane/6_final.v
+SCAN_SHIFT_DIR ?= $(CHECKS_DIR)/scan_shift
+SCAN_SHIFT_LANE ?= $(LANE_BUILD)/6_final.v
 SCAN_SHIFT_TOP ?= $(FINAL_TOP)/6_final.v
 SCAN_SHIFT_PLATFORM ?= $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
 SCAN_SHIFT_MODELS = $(wildcard rtl/macros/*.sv) checks/scan_shift/scan_shift_driver.sv
