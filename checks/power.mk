@@ -4,10 +4,10 @@
 # workload. The instance power and the SRAM estimates must add up to the
 # run's sign-off figure. A table of the same groups is written as TSV beside
 # the RST one.
-POWER_RUN ?= build/signoff/rdr_lane
-POWER_NETLIST ?= build/rdr_lane/6_final.v
-POWER_LIMITS ?= signoff/rdr_lane.limits.toml
-POWER_DIR ?= build/checks/power
+POWER_RUN ?= build/signoff/rdr_lane$(GRADE_SUFFIX)
+POWER_NETLIST ?= $(LANE_BUILD)/6_final.v
+POWER_LIMITS ?= signoff/rdr_lane$(GRADE_SUFFIX).limits.toml
+POWER_DIR ?= $(CHECKS_DIR)/power
 POWER_TABLE ?= $(POWER_DIR)/power_table.rst
 POWER_GATE_TABLE ?= $(dir $(POWER_TABLE))clock_gates.rst
 # Flops of every flavour, for their clock pins' internal power
@@ -18,10 +18,11 @@ power_table = python3 checks/power_table.py --run $(1) --netlist $(2) --limits $
 
 # The release 1.2 lane's table to compare with, and the targets of the power
 # recovery: at most 400 hold buffers, and the logic power 10% below release
-# 1.2's. Each may be set empty to leave it out.
-POWER_BEFORE ?= runs/lane_power_1.2.tsv
+# 1.2's. Each may be set empty to leave it out. The 1.2 GHz grade is compared
+# with the 1.06 GHz grade's table of the same build, and has no power target.
+POWER_BEFORE ?= $(if $(GRADE),build/checks/power/power_table.tsv,runs/lane_power_1.2.tsv)
 POWER_MAX_HOLD_BUFFERS ?= 400
-POWER_MIN_LOGIC_REDUCTION ?= 10
+POWER_MIN_LOGIC_REDUCTION ?= $(if $(GRADE),,10)
 power_targets = $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
   $(if $(POWER_MAX_HOLD_BUFFERS),--max-hold-buffers $(POWER_MAX_HOLD_BUFFERS)) \
   $(if $(POWER_MIN_LOGIC_REDUCTION),--min-logic-reduction $(POWER_MIN_LOGIC_REDUCTION))
@@ -101,7 +102,7 @@ power-table-bad:
 # HOLD BUFFERS BY ENDPOINT
 # The routed lane's hold buffers by the pin that their chain ends at, for
 # the run records
-POWER_DEF ?= build/rdr_lane/6_final.def
+POWER_DEF ?= $(LANE_BUILD)/6_final.def
 .PHONY: hold-buffers
 hold-buffers:
 	@mkdir -p $(POWER_DIR)

@@ -780,6 +780,14 @@ def main():
     # BEFORE AND AFTER
     before_text = []
     if before is not None:
+        # The SRAM estimates' labels carry each grade's macro power, so a
+        # table of the other grade's is matched on the rest of the label.
+        def group_key(label):
+            return re.sub(r" \([0-9.]+ mW each\)$", "", label)
+        keys = {group_key(row[0]): row[0] for row in rows}
+        renamed = {keys.get(group_key(label), label): value for label, value in before.items()}
+        if len(renamed) == len(before):
+            before = renamed
         labels = [row[0] for row in rows]
         if set(before) != set(labels):
             raise CannotRun(f"{args.before} has other groups than this table: "
