@@ -20,14 +20,15 @@ ECO_MARGIN = $(if $(GRADE),2,5)
 # The 1.2 GHz grade's top has less setup slack on the ingress paths, where a
 # margin of 5 ps put 226 cells in and took flat setup there from +34.9 to
 # -2.3 ps, so its endpoints keep a margin of 2 ps and the lane outputs, whose
-# paths in the top have setup to spare, that of 5 ps. One cell gave 5.1 ps at
-# FF ahead of the pix_ready loads of the south-west lane, so it counts 5 ps
-# a cell.
+# paths in the top have setup to spare, that of 5 ps. The kit's delay cell
+# took up to 78 ps at SS on an ingress path for some 10 ps at FF, and the
+# smallest RVT buffer costs less setup for its hold, so the grade takes that,
+# counted 5 ps a cell at FF.
 ECO_PORT_MARGIN = 5
 # The kit's smallest delay cell, in the threshold flavour of the top's logic,
 # and the least delay in ps that one gives at FF: a pin takes one cell for
 # each such step of its shortfall
-ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
+ECO_DELAY_CELL = $(if $(GRADE),BUFx2_ASAP7_75t_R,HB1xp67_ASAP7_75t_R)
 ECO_CELL_DELAY = $(if $(GRADE),5,10)
 
 .PHONY: eco eco-top
