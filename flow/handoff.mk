@@ -146,9 +146,16 @@ include checks/liberty_check.mk
 # PICTURES FOR THE DOCUMENTS
 # The README and the specification show small copies of both layout pictures,
 # made from the routed layouts' pictures, and of the changed lane's picture
-# with its spare islands and the spares that the change used.
+# with its spare islands and the spares that the change used. The 1.2 GHz
+# grade's pictures carry the grade in their names.
 .PHONY: doc-images
+ifeq ($(GRADE),)
 doc-images: $(FINAL_TOP)/6_final.png $(LANE_BUILD)/reports/rdr_lane.png build/rdr_lane_change/reports/rdr_lane_change.png
 	magick $(FINAL_TOP)/6_final.png -resize 420x doc/images/calcite_rdr.png
 	magick $(LANE_BUILD)/reports/rdr_lane.png -resize 320x doc/images/rdr_lane.png
 	magick build/rdr_lane_change/reports/rdr_lane_change.png -resize 400x doc/images/rdr_lane_change.png
+else
+doc-images: $(FINAL_TOP)/6_final.png $(LANE_BUILD)/reports/rdr_lane.png
+	magick $(FINAL_TOP)/6_final.png -resize 420x doc/images/calcite_rdr$(GRADE_SUFFIX).png
+	magick $(LANE_BUILD)/reports/rdr_lane.png -resize 320x doc/images/rdr_lane$(GRADE_SUFFIX).png
+endif
