@@ -214,7 +214,7 @@ $(REPORT_DIR)/$(DESIGN).png: $(BUILD_DIR)/picture.stamp
 
 # The sign-off command's early run on the placed layout.
 early: $(BUILD_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def
+	signoff run signoff/$(DESIGN)$(GRADE_SUFFIX).toml --early $(BUILD_DIR)/3_place.def
 
 ci-flow: place early equiv
 

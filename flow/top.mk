@@ -163,7 +163,7 @@ $(eval $(call top_layout_rules,$(TOP_BUILD),$(TOP_LOGS),top))
 # built through its views first where a clean build has none.
 top-early: $(TOP_BUILD)/3_place.def
 	$(MAKE) DESIGN=rdr_lane views
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml --early $(TOP_BUILD)/3_place.def
 
 # FLOORPLAN AND SCAN CHECK
 # The placed top, the routed lane and the flow's settings against the
@@ -202,9 +202,16 @@ top-signoff-ci:
 
 # The parts run in this order, each timed, and the first failure stops the run.
 # CI places the top only, so its scan shift check reads the placed top.
-CI_PARTS = top-signoff-ci ci-flow top-early top-check top-check-bad pin-order-bad four-state four-state-bad \
+CI_PARTS = top-signoff-ci ci-flow ci-grade top-early top-check top-check-bad pin-order-bad four-state four-state-bad \
   scan-shift scan-shift-bad units units-bad bench-sim
 CI_SETTINGS = SCAN_SHIFT_TOP=$(TOP_BUILD)/3_place.v
+
+# The 1.2 GHz grade's lane through placement with its early sign-off. Its
+# floorplan check needs the routed lane and the placed top of the grade,
+# some ten minutes more, and runs in make signoff only.
+.PHONY: ci-grade
+ci-grade:
+	@$(MAKE) --no-print-directory GRADE=1200 place early
 
 ci:
 	@for part in $(CI_PARTS); do \
