@@ -26,7 +26,7 @@ REPORT_DIR = $(BUILD_DIR)/reports
 include tools/tools.mk
 
 # The design's description lists the RTL in compile order.
-RTL_FILES ?= $(addprefix $(GRADE_SOURCES),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(DESIGN).json))
+RTL_FILES = $(addprefix $(GRADE_SOURCES),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(DESIGN).json))
 
 export GRADE DESIGN DESIGN_TOP THREADS LEVEL_DIR BUILD_DIR RTL_FILES SDC_FUNC SDC_SHIFT FLOW_SOURCE_LATENCY
 export PLATFORM_DIR PRIMARY_VT LIBS_SLOW LIBS_TYPICAL LIBS_FAST MACROS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS
