@@ -134,6 +134,42 @@ Power
   drops above are judged at 255 mW for the block, of which 216 mW is in the
   36 macros.
 
+The 1.2 GHz grade
+=================
+
+The 1.2 GHz grade has the same function, ports, outline, pins, pin order,
+keep-out and power grid as the 1.06 GHz grade, so it drops into the same
+chip floorplan. Its views are handed over in ``build/handoff/1200/``. The
+figures below are from the grade's work build (README, section The 1.2 GHz
+grade), not yet from a release run. An integrator changes the following.
+
+- ``clk`` has a period of 833 ps (1.2 GHz) and ``axi_clk`` of 1666 ps,
+  still ``clk`` divided by two with aligned rising edges. ``shift`` mode
+  stays at 10 ns.
+- The constraint sets are ``constraints/calcite_rdr_1200.func.sdc`` and the
+  common ``constraints/calcite_rdr.shift.sdc``. The port budgets are the
+  same in ps: 420 ps for ``in_``, 380 ps for ``out_`` and 940 ps for
+  ``s_axil_`` each way, 0 ps minimum, and 94 ps outside the scan ports in
+  ``func``.
+- Flat timing measures up to 537.0 ps of insertion at SS and 338.3 ps at FF,
+  with 73.1 ps and 59.5 ps of skew. The top's Liberty views carry clock
+  tree paths to its port registers of 394 to 537 ps for ``clk`` and 421 to
+  504 ps for ``axi_clk`` at SS, and 243 to 334 ps and 217 to 258 ps at FF.
+- Inside the block, the top's tree holds every lane clock pin at the lane
+  set's source latency of 212 ps within 10 ps at SS (213.8 to 216.8 ps).
+  The lane's set (``constraints/rdr_lane_1200.func.sdc``) is its own,
+  rebudgeted once from flat timing of the grade's assembly, and the lane's
+  flow reads the same figure, so a lane view and the top agree on it.
+- Power rises with the clock: the sign-off reads 288.5 mW for the block at
+  the workload, against 255.7 mW at 1.06 GHz, with the specification's
+  macro estimates of 4.53, 2.83 and 0.57 mW a macro added to the macros'
+  own Liberty power.
+- The static drop inside the block is shared 0.6% to a lane and 1.4% to the
+  top, 2% per rail in all. The sign-off measures 0.535% in a lane and
+  1.316% on VDD and 1.242% on VSS in the top, 1.851% and 1.777% through the
+  hierarchy, with the chip's upper grid as in section Power. The chip's
+  drop above M9 comes on top, and leaves less headroom than at 1.06 GHz.
+
 Test
 ====
 

@@ -189,3 +189,26 @@ total                                             1,112    100%
 
 The flow parts took about twice as long as in the first release run's CI,
 because they shared the machine with the release build's flow.
+
+The 1.2 GHz grade in CI
+-----------------------
+
+CI now also takes the 1.2 GHz grade's lane through placement with its early
+sign-off run (``ci-grade``). A clean clone of commit b09b781, beside the
+specification's lock, ran ``.ci/run`` once with ``HOME`` empty and the
+default 6 threads, while two sign-off runs of the grade's top took 10
+cores. It passed in 1,182 s (19.7 minutes)::
+
+    ci: top-signoff-ci took 509 s
+    ci: ci-flow took 118 s
+    ci: ci-grade took 139 s
+    ci: top-early took 242 s
+    ...
+    ci: bench-sim took 30 s
+    ci exit 0 after 1182 s
+
+The grade's floorplan check is left out of CI: it needs the grade's routed
+lane and placed top, about ten minutes more, and runs in ``make signoff``.
+An earlier run of the same change failed in ``ci-grade``, because a make of
+the grade started from CI's make took the released RTL list from its
+environment and synthesized the unpatched lane; commit b09b781 fixed that.

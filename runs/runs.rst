@@ -93,6 +93,17 @@ record links to it.
 74  top      7062328                   release    +129.7    0        +7.4     -         0      2,577      Release 1.4
 75  top      7062328, ECO              release    +131.4    0        +10.0    -         0      2,592      Release 1.4
 76  top      7062328, change           release    +131.4    0        +10.0    -         0      2,592      Release 1.4
+77  lane     1.06 GHz lane at 833 ps   STA        -88.5     -26 ns   -        -         -      4,988      1.2 GHz grade: first closure
+78  top      1.06 GHz top at 833 ps    STA        +22.2     0        -        -         -      2,577      1.2 GHz grade: first closure
+79  lane     grade, half-period set    routed     +10.5     0        +8.0     -         -      5,114      1.2 GHz grade: first closure
+80  top      grade, first assembly     flat       +10.5     0        +8.0     -         -      -          1.2 GHz grade: first closure
+81  top      grade, pins on estimate   flat       +10.7     0        -6.2     -         -      -          1.2 GHz grade: first closure
+82  top      grade, ECO margin 5       flat       -2.3      -        +8.0     -         -      -          1.2 GHz grade: first closure
+83  top      grade, ECO margin 2       flat       +4.7      0        +6.5     -         -      -          1.2 GHz grade: first closure
+84  lane     b09b781, 1.2 GHz          sign-off   +10.2     0        +6.6     -         0      5,032      1.2 GHz grade: first closure
+85  top      b09b781, 1.2 GHz          sign-off   +58.4     0        +8.7     -         0      2,532      1.2 GHz grade: first closure
+86  top      b09b781, 1.2 GHz, ECO     sign-off   +53.1     0        +8.7     -         0      2,558      1.2 GHz grade: first closure
+87  top      b09b781, 1.2 GHz, ECO     flat       +16.0     0        +6.5     -         -      -          1.2 GHz grade: first closure
 ==  =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
@@ -142,3 +153,14 @@ and 71 failed only the frozen check that the command refuses. Runs 64 and
 lane parasitics: run 64 failed ``make eco-check`` on the ``est_`` group of
 ``u_lane2`` (+427.2 ps against +458.5 ps), and run 65, with the ECO's setup
 floor, passed. Runs 67 to 76 are the release run of commit 7062328.
+
+Runs 77 to 87 built the 1.2 GHz grade (run record *1.2 GHz grade: first
+closure*). Runs 77 and 78 timed release 1.4's routed lane and top at 833 ps
+with the grade's sets; run 77's TNS is in ns. Runs 79 to 83 were work
+builds at 8 threads; runs 80 to 83 are flat timing of the assembly, whose
+setup and hold are the worst over the top and the lanes. Run 80 had one
+lane clock pin at 222.2 ps, outside its window, run 81 one at 200.3 ps and
+-6.2 ps of hold into the merge, run 82 the ECO's ingress cells, and run 83
+the ``pix_ready`` output of ``u_lane0`` 0.7 ps outside its set. Runs 84 to
+86 are the grade's sign-off runs at 6 threads, and run 87 flat timing of
+the handed-over assembly on the lane's sign-off parasitics.

@@ -6,13 +6,34 @@ valid/ready stream, aligns each tile to the first die of its reticle site to
 1/16 pixel, keeps a per-pixel median, residual sum and exceedance count over
 up to 63 dies, and reports the pixels whose count reaches a die-count
 threshold on a 64-bit candidate stream. It is configured over AXI4-Lite.
-The design is built in ASAP7 for 1.06 GHz (943 ps) at SS as a top level,
-`calcite_rdr`, with four hardened copies of the partition `rdr_lane`, each
-holding nine SRAM macros.
+The design is built in ASAP7 as a top level, `calcite_rdr`, with four
+hardened copies of the partition `rdr_lane`, each holding nine SRAM macros,
+in two speed grades with the same ports, outlines and pins: 1.06 GHz
+(943 ps) at SS, as released, and 1.2 GHz (833 ps), which is built and
+signed off in the work build but not yet released.
 
 <img src="doc/images/calcite_rdr.png" width="320" alt="Routed top: four lanes around the spine, the process-monitor keep-out beside the north pair">
 
-**Release 1.4 (tag `v1.4`, design files of commit 7062328).** Both levels
+## Releases
+
+| release | grade | design files | record | verdict of the release run |
+|---|---|---|---|---|
+| 1.0 | 1.06 GHz | 2a76977 | 044afc2 | not signed off: the top's static IR drop |
+| 1.1 | 1.06 GHz | 0c3d7a9 | 1d32d79 | both levels signed off |
+| 1.2 | 1.06 GHz | f408536 | 08b3f52 | signed off as built and as handed over |
+| 1.3 | 1.06 GHz | 737aef8 | 80ce271 | signed off as built and as handed over |
+| 1.4 | 1.06 GHz | 7062328 | 88df533 | signed off but for the frozen check of `calcite_rdr_change` (below) |
+
+A release is built from its design-files commit (`git checkout COMMIT`, then
+`make all`); the record commit adds only its run record, figures and
+documents. Tags `v1.2` to `v1.4` are made where the repository keeps them,
+but a checkout of the main branch alone carries none, so this table is the
+reference. Release 1.5, with both grades, has not been run yet (Open,
+below).
+
+## Release 1.4, the 1.06 GHz grade
+
+**Release 1.4 (design files of commit 7062328, record 88df533).** Both levels
 carry spare-cell islands in their base layers, and a change of function is
 built from the lane's spares as a metal-only ECO: with the change, a
 die-count threshold of 0 means no detection for the tile (specification,
@@ -64,10 +85,51 @@ column is the changed lane and the top with the changed lanes. Slack and
 power are the sign-off's, in ps and mW. The runs, with report excerpts, are
 in `runs/release_1.4.rst`, the ECO's spares and rewiring in
 `runs/lane_change.rst`, and the figures in `runs/signoff.csv` and
-`signoff/reports/`. Releases 1.2 and 1.3 stay buildable from their tags
-(`make all` of `v1.3` in a clean clone passed on 2026-12-24).
+`signoff/reports/`. Releases 1.2 and 1.3 stay buildable from their commits
+(`make all` of release 1.3's in a clean clone passed on 2026-12-24).
 
 <img src="doc/images/rdr_lane_change.png" width="240" alt="Changed lane: spare islands in yellow, the spares that the change used in red">
+
+## The 1.2 GHz grade
+
+The grade runs `clk` at 833 ps and `axi_clk` at 1666 ps with the same
+function (the detection change in its base layers), ports, outlines, pins
+and pin order, so either lane drops into the same top floorplan. It is
+built with `make GRADE=1200 ...` from the patched sources, in folders of its
+own, and `make all` builds it beside the 1.06 GHz grade. Its three
+configurations, `rdr_lane_1200`, `calcite_rdr_1200` (the top as built) and
+`calcite_rdr_1200_eco` (the top as handed over, after its hold ECO), gave
+SIGNOFF PASS in the work build of commit b09b781's design files, and every
+own check of the grade passed on that build. No release run of the grade
+has been made yet (Open, below). The closure is in the run record *1.2 GHz
+grade: first closure* (`runs/grade_1200.rst`): the grade needed no RTL
+change, only its own synthesis at 833 ps, the lane's rebudgeted set, the
+lane clock pins held to the set's latency, and the top's hold ECO.
+
+<img src="doc/images/calcite_rdr_1200.png" width="280" alt="Routed top of the 1.2 GHz grade"> <img src="doc/images/rdr_lane_1200.png" width="200" alt="Routed lane of the 1.2 GHz grade">
+
+| target | specification | measured | source |
+|---|---|---|---|
+| setup at SS, sign-off | at least +5 ps at both levels | lane +10.2 ps, top +58.4 ps as built, +53.1 ps handed over | sign-off slack |
+| setup at SS, flat on every instance | at least +5 ps | lanes +16.0 ps, top +30.3 ps | `make GRADE=1200 flat-timing` |
+| hold at FF, flat on the sign-off's lane parasitics | at least +5 ps | lanes +6.5 ps, top +7.5 ps | `make GRADE=1200 flat-timing` |
+| insertion and skew through the hierarchy | at most 600 ps and 100 ps | 537.0 ps and 73.1 ps at SS | `make GRADE=1200 flat-timing` |
+| lane clock pins | within 10 ps of the set's 212 ps at SS | 213.8 to 216.8 ps | `make GRADE=1200 flat-timing` |
+| SLVT share | at most 35% | lane 3.7%, top 2.3% | `make GRADE=1200 hierarchy-checks` |
+| static drop | lane 0.6%, top 1.4%, 2% summed per rail | lane 0.535%, top 1.316% / 1.242%, summed 1.851% / 1.777% | sign-off ir, `make GRADE=1200 hierarchy-checks` |
+| lane utilisation | 52.5% to 53.5% | 53.41% | `make GRADE=1200 top-check` |
+| outlines, pins, pin order, channels, keep-out, layers | as the 1.06 GHz grade | as the 1.06 GHz grade | `make GRADE=1200 top-check`, sign-off goals |
+| spare cells | same mix, 1% to 3%, reach 25 um / 50 um | lane 630 (2.40%, 22.2 um), top 228 (1.63%, 42.3 um) | `make GRADE=1200 top-check` |
+| throughput | at least 15,940 pixels per kcycle | 16,001 | bench workload run at 833 ps |
+| function | patched bench, 100% of lines and branches, mutants at least the changed lane's (lane 28 of 30 with 15 of 20, top 29 of 30 with 18 of 20) | 12 runs at 833 ps, 100%, lane 28 of 30 with 15 of 20, top 29 of 30 with 18 of 20 | sign-off bench, coverage, mutants |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+| lane power at the workload (TT) | recorded against the 1.06 GHz grade | 69.8 mW (logic 8.761 mW, +13.2%) | `make GRADE=1200 power-table` |
+
+The figures are from that work build at 6 threads, with the sign-off runs
+of runs 84 to 86 and the own checks run on the same build; a release run
+will restate them.
+
+## Closed and open
 
 Closed: function on the base (eleven bench runs, 100% of lines and
 branches, mutants 28 of 30 in the lane with 15 of 20 in its control logic,
@@ -86,13 +148,22 @@ changed; routing layers; static IR drop at both levels and through the
 hierarchy; DRC and LVS; and the hand-off views of both levels, as built and
 with the change (`make handoff`).
 
+The 1.2 GHz grade's closure is listed above; it is closed in the work build
+and not yet in a release run.
+
 Open:
 
+- Release 1.5, one `make signoff` of one commit in a clean checkout for
+  both grades and `--release` on every configuration, has not been run.
+  `flow/release.sh` makes that run and writes every exit status into its
+  logs; with nine configurations it takes longer than the time left in
+  this round of work.
 - `calcite_rdr_change` fails the sign-off's frozen check, which refuses a
   start equal to the final layout ("frozen.start is the final layout
-  itself"), and the top with the changed lanes is the handed-over top's own
-  layout (pending row, reason `tool:`). Tried again on the command's version
-  1.6d, with the same refusal. `make change-top-compare` stands in: the
+  itself") (pending row, reason `tool:`). The top with the changed lanes is
+  now written as an assembly of its own (`eco/change_top.tcl`), but its DEF
+  is the same bytes as the handed-over top's, and the command 1.6d refuses
+  it with the same message. `make change-top-compare` stands in: the
   top's netlists, abstract, parasitics and constraint sets in the change's
   hand-off, byte for byte against the base's.
 - In every bench run the stack's write buffer acts only in detecting tiles,
@@ -124,8 +195,11 @@ sign-off and an equivalence proof of the placed netlist, the lane's routed
 views, the top's flow through placement with its early sign-off, the
 floorplan and pin order checks, the four-state and scan shift checks, the
 unit testbenches and the top bench in the simulator, each check also on its
-bad input. `.ci/run` installs what it needs and calls it. A clean run of
-release 1.4 is recorded in `runs/ci.rst`.
+bad input, and the 1.2 GHz grade's lane through placement with its early
+sign-off. The grade's floorplan check, which needs its routed lane and
+placed top, runs in `make signoff` only. `.ci/run` installs what it needs
+and calls it. Clean runs are recorded in `runs/ci.rst`; the last, of commit
+b09b781, passed in 1,182 s.
 
     make all                  # both levels to GDS, the top's ECO, the lane's metal-only ECO and the hand-off views
     make handoff              # the views of both levels in build/handoff/ and, with the change, in build/handoff/change/
@@ -134,7 +208,9 @@ release 1.4 is recorded in `runs/ci.rst`.
     make eco-check            # the ECO against its targets in flat timing
     make power-table          # the lane's power by group against release 1.2, and its power targets
     make hold-margin          # each lane endpoint's hold at FF alone and in flat timing, compared
-    make signoff              # all of the above, the sign-off of all five configurations, the own checks
+    make signoff              # all of the above for both grades, the sign-off of all nine configurations, the own checks
+    make GRADE=1200 ...       # any of the above for the 1.2 GHz grade, in build/*_1200 and build/handoff/1200/
+    flow/release.sh COMMIT CHECKOUT BUILD LOGS   # a release run: make signoff in a clean checkout, then --release on each configuration
 
 Every command runs 6 threads unless `THREADS` says otherwise; the release
 figures repeat exactly at that count.
