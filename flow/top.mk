@@ -243,7 +243,8 @@ SIGNOFF_CHECKS = top-check top-check-bad flat-timing flat-timing-change equiv-fi
   eco-check eco-check-bad hierarchy-checks liberty-check \
   hold-margin hold-margin-bad power-table power-table-bad \
   handoff-gds-check scan-shift four-state
-SIGNOFF_CHECKS_1200 = top-check flat-timing eco-check equiv-final hierarchy-checks power-table handoff-gds-check scan-shift
+SIGNOFF_CHECKS_1200 = top-check flat-timing eco-check equiv-final hierarchy-checks power-table handoff-gds-check scan-shift \
+  timing-classes
 
 .PHONY: signoff-configs
 signoff-configs:

@@ -176,5 +176,15 @@ Liberty and estimate against 54.0 mW, and the lane 69.8 mW in all against
 lane's cells in SLVT. The top draws 288.5 mW in its sign-off, four lanes
 included.
 
+The checks added for the grade were each seen to fail: flat timing's lane
+pin window on run 80 (u_lane0 at 222.2 ps), the ECO check's setup target on
+run 83 (+4.7 ps against +5), and ``checks/timing_classes.py`` on an
+unparsed line, an empty endpoint list and a missing file. The new
+``make signoff``, which runs up to three sign-off runs side by side and
+ends on its exit status, was run on this build with ``--only lock`` on all
+nine configurations (``make signoff: exit status 0``) and with a check name
+that the command does not know (every run ``exit status 2``, ``make
+signoff: exit status 1``), with the own checks left out of both.
+
 What was not run: a release run of the grade (``make signoff`` in a clean
 checkout, then ``--release``). The figures above come from the work build.
