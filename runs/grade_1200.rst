@@ -173,8 +173,34 @@ against the 1.06 GHz lane of the same build: the lane's logic draws
 8.761 mW against 7.738 mW (+13.2%, as the clock), its SRAMs 61.0 mW on
 Liberty and estimate against 54.0 mW, and the lane 69.8 mW in all against
 61.8 mW. Leakage is 0.039 mW of the logic's 8.761 mW, with 3.7% of the
-lane's cells in SLVT. The top draws 288.5 mW in its sign-off, four lanes
-included.
+lane's cells in SLVT, against 0.037 mW with 3.0% in the 1.06 GHz lane. The
+logic's leakage at TT therefore rose by 0.002 mW a lane with the SLVT share
+and the 217 more cells; leakage at SS, about seven times TT's, was not
+measured.
+
+The sign-off's power figures of both levels at the workload, in mW at TT,
+the 1.06 GHz grade's from the release run of release 1.4:
+
+=====  ===========================  ========  =======  ======
+level  group                        1.06 GHz  1.2 GHz  change
+=====  ===========================  ========  =======  ======
+lane   clock                        2.169     2.422    +11.7%
+lane   sequential                   3.538     4.002    +13.1%
+lane   combinational                2.031     2.336    +15.0%
+lane   SRAMs, Liberty and estimate  54.020    61.026   +13.0%
+lane   leakage, SRAMs included      1.197     1.199    +0.2%
+lane   total                        61.758    69.787   +13.0%
+top    clock                        2.247     2.564    +14.1%
+top    sequential                   4.232     4.785    +13.1%
+top    combinational                2.161     1.996    -7.6%
+top    four lanes as macros         247.033   279.150  +13.0%
+top    leakage of the top's cells   0.016     0.019    +18.8%
+top    total                        255.673   288.495  +12.8%
+=====  ===========================  ========  =======  ======
+
+The groups are the sign-off's (clock, sequential and combinational power
+of the level's own cells, and its macros); leakage is part of them. We
+did not trace why the top's combinational power falls.
 
 The checks added for the grade were each seen to fail: flat timing's lane
 pin window on run 80 (u_lane0 at 222.2 ps), the ECO check's setup target on
