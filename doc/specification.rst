@@ -7,7 +7,9 @@ die images as 64x64 tiles of 8-bit pixels, aligns every tile to the first die of
 its reticle site, keeps per-pixel statistics over up to 63 dies and reports the
 pixels whose exceedance count reaches a die-count threshold. It is built in
 ASAP7 for 1.06 GHz (943 ps) at the SS corner, as a top level that holds four
-hardened copies of one partition, one for each sensor tap.
+hardened copies of one partition, one for each sensor tap. A second grade
+runs at 1.2 GHz (833 ps) with the same function, ports, outlines and pins
+(section Implementation state).
 
 =========  ============  ==================================================  =============  =======
 level      module        instances                                           planned cells  macros
@@ -737,6 +739,20 @@ The top's sign-off setup is the top's as built, and its hold the top's as
 handed over. Flat timing reads each lane's parasitics as its sign-off run
 extracted them, and gives 509.7 ps of insertion delay at SS and 67.0 ps of
 skew through the hierarchy (509.8 and 66.9 ps with the changed lanes).
+
+The 1.2 GHz grade (``make GRADE=1200``) is built from the RTL with the
+detection change's patches, which its base layers hold, at 833 ps for
+``clk`` and 1666 ps for ``axi_clk``. It keeps the outlines, pins, pin
+order, channels, keep-out and power grid, and the port budgets of the top in
+ps. Its lane has a constraint set of its own, rebudgeted once from flat
+timing of the grade's assembly, whose source latency of 212 ps the lane's
+flow reads and the top's tree delivers at every lane clock pin within
+10 ps. No RTL parameter differs between the grades. In the grade's work
+build (run record *1.2 GHz grade: first closure*) the lane has 26,885 cells
+routed at 53.41% utilisation and signs off at +10.2 ps of setup and +6.6 ps
+of hold, and the top, after a hold ECO of 356 buffers, at +53.1 and
++8.7 ps, with +16.0 / +6.5 ps in the lanes and +30.3 / +7.5 ps in the top in
+flat timing, 537.0 ps of insertion and 73.1 ps of skew.
 
 Estimates
 =========
