@@ -212,5 +212,10 @@ nine configurations (``make signoff: exit status 0``) and with a check name
 that the command does not know (every run ``exit status 2``, ``make
 signoff: exit status 1``), with the own checks left out of both.
 
+A clean checkout of commit 292f82b with an empty build folder ran ``make
+all`` at 6 threads in 1,280 s (exit status 0). Its DEFs of both grades,
+eight in all, are the same bytes as the work build's above, and those of
+the 1.06 GHz grade the same as release 1.4's build.
+
 What was not run: a release run of the grade (``make signoff`` in a clean
 checkout, then ``--release``). The figures above come from the work build.

@@ -127,7 +127,9 @@ lane clock pins held to the set's latency, and the top's hold ECO.
 
 The figures are from that work build at 6 threads, with the sign-off runs
 of runs 84 to 86 and the own checks run on the same build; a release run
-will restate them.
+will restate them. A clean checkout of commit 292f82b built both grades with
+`make all` in 1,280 s, and every DEF of both grades came out the same bytes
+as in that work build, the 1.06 GHz grade's also as in release 1.4's.
 
 ## Closed and open
 
