@@ -3,7 +3,9 @@
 #
 # A release run: make signoff of one commit in a clean checkout with an empty
 # build folder, then the sign-off command with --release on every
-# configuration on that same build, up to RELEASE_JOBS at a time. Every exit
+# configuration on that same build, up to RELEASE_JOBS at a time. With
+# RELEASE_COMBINED=1, make signoff runs each configuration once with both
+# --record and --release instead, which halves the sign-off time. Every exit
 # status goes into the logs, and the script fails if any part did.
 set -u
 commit=${1:?commit}
@@ -27,11 +29,19 @@ echo "release: commit $(git rev-parse HEAD), build $build, $threads threads" | t
 
 # RECORD RUN
 start=$(date +%s)
-make signoff THREADS="$threads" > "$logs/make_signoff.log" 2>&1
+combined=${RELEASE_COMBINED:-0}
+flags=--record
+test "$combined" != 1 || flags="--record --release"
+make signoff THREADS="$threads" SIGNOFF_FLAGS="$flags" > "$logs/make_signoff.log" 2>&1
 status=$?
 echo "make signoff exit status $status after $(( $(date +%s) - start )) s" | tee -a "$logs/make_signoff.log" "$logs/release.log"
 
 # RELEASE RUNS
+if [ "$combined" = 1 ]; then
+  grep -q '^make signoff exit status 0 ' "$logs/release.log" || status=1
+  echo "release: every configuration ran with $flags in make signoff; exit status $status" | tee -a "$logs/release.log"
+  exit $status
+fi
 configs=$(make -s --no-print-directory signoff-configs)
 test -n "$configs" || { echo "release: no configurations" | tee -a "$logs/release.log"; exit 1; }
 for config in $configs; do
