@@ -158,8 +158,10 @@ Open:
 - Release 1.5, one `make signoff` of one commit in a clean checkout for
   both grades and `--release` on every configuration, has not been run.
   `flow/release.sh` makes that run and writes every exit status into its
-  logs; with nine configurations it takes longer than the time left in
-  this round of work.
+  logs. From this work's run times we expect about 25 minutes of build,
+  three hours of sign-off runs three at a time and an hour of own checks,
+  and as much again for a separate round of `--release` runs, which
+  `RELEASE_COMBINED=1` folds into the first round.
 - `calcite_rdr_change` fails the sign-off's frozen check, which refuses a
   start equal to the final layout ("frozen.start is the final layout
   itself") (pending row, reason `tool:`). The top with the changed lanes is
