@@ -212,3 +212,41 @@ lane and placed top, about ten minutes more, and runs in ``make signoff``.
 An earlier run of the same change failed in ``ci-grade``, because a make of
 the grade started from CI's make took the released RTL list from its
 environment and synthesized the unpatched lane; commit b09b781 fixed that.
+
+Release 1.5
+-----------
+
+A clean clone of commit 5234305 in ``/tmp``, away from the specification's
+lock, ran ``.ci/run`` once, without interruption, with ``HOME`` empty and
+``THREADS=4``, beside the first step of the release run of the same commit
+(its flow at 6 threads from an empty build folder). It passed in 1,511 s
+(25.2 minutes)::
+
+    ci: top-signoff-ci took 680 s
+    ci: ci-flow took 204 s
+    ci: ci-grade took 206 s
+    ci: top-early took 257 s
+    ...
+    ci: bench-sim took 30 s
+    CI exit 0 after 1511 s
+
+================================================  =======  ======
+part                                              seconds  share
+================================================  =======  ======
+sign-off lock, design, bench, coverage, mutants   680      45%
+lane flow to placement, early run, equivalence    204      14%
+the 1.2 GHz lane to placement, early run          206      14%
+top flow to placement, lane's routed views,       257      17%
+top early run
+floorplan check and its two bad inputs            72       5%
+four-state and scan shift checks, bad inputs      28       2%
+unit testbenches and their bad inputs             33       2%
+top bench in the simulator with the bank check    30       2%
+total                                             1,510    100%
+================================================  =======  ======
+
+The run took 25.2 minutes against the 20 minutes that CI aims at, at 4
+threads on a machine that built the release beside it. The 1.2 GHz lane's
+part is the largest addition since release 1.4; at 6 threads on a quieter
+machine the whole took 19.7 minutes (above). The lock check reported N/A,
+since the clone had no lock beside it. Nothing was left out.

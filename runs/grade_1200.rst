@@ -208,7 +208,7 @@ run 83 (+4.7 ps against +5), and ``checks/timing_classes.py`` on an
 unparsed line, an empty endpoint list and a missing file. The new
 ``make signoff``, which runs up to three sign-off runs side by side and
 ends on its exit status, was run on this build with ``--only lock`` on all
-nine configurations (``make signoff: exit status 0``) and with a check name
+eight configurations (``make signoff: exit status 0``) and with a check name
 that the command does not know (every run ``exit status 2``, ``make
 signoff: exit status 1``), with the own checks left out of both.
 

@@ -6,9 +6,9 @@ hold, from the sign-off where it ran and from the flow's own report where it
 did not. Area is standard-cell area without the macros. Each run with a
 record links to it.
 
-==  =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
+=== =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 #   level    commit                    stage      setup     TNS      hold     overflow  DRC    area um2   record
-==  =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
+=== =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 1   lane     0189b07, R = 4            placed     +33.5     0        -        -         -      5,060      Search range from the placed cell count
 2   lane     0189b07, R = 3            placed     +22.5     0        -        -         -      4,918      Search range from the placed cell count
 3   lane     0189b07, R = 2            placed     +30.3     0        -        -         -      4,815      Search range from the placed cell count
@@ -104,7 +104,20 @@ record links to it.
 85  top      b09b781, 1.2 GHz          sign-off   +58.4     0        +8.7     -         0      2,532      1.2 GHz grade: first closure
 86  top      b09b781, 1.2 GHz, ECO     sign-off   +53.1     0        +8.7     -         0      2,558      1.2 GHz grade: first closure
 87  top      b09b781, 1.2 GHz, ECO     flat       +16.0     0        +6.5     -         -      -          1.2 GHz grade: first closure
-==  =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
+88  lane     5234305                   sign-off   +19.0     0        +7.1     -         0      4,988      Release 1.5
+89  lane     5234305, ECO              sign-off   +19.1     0        +7.1     -         0      4,988      Release 1.5
+90  lane     5234305, 1.2 GHz          sign-off   +10.2     0        +6.6     -         0      5,032      Release 1.5
+91  top      5234305                   sign-off   +129.7    0        +7.4     -         0      2,577      Release 1.5
+92  top      5234305, ECO              sign-off   +131.4    0        +10.0    -         0      2,592      Release 1.5
+93  top      5234305, change           sign-off   +131.4    0        +10.0    -         0      2,592      Release 1.5
+94  top      5234305, 1.2 GHz          sign-off   +58.4     0        +8.7     -         0      2,532      Release 1.5
+95  top      5234305, 1.2 GHz, ECO     sign-off   +53.1     0        +8.7     -         0      2,558      Release 1.5
+96  lane     5234305                   release    +19.0     0        +7.1     -         0      4,988      Release 1.5
+97  lane     5234305, 1.2 GHz          release    +10.2     0        +6.6     -         0      5,032      Release 1.5
+98  top      5234305, 1.2 GHz          release    +58.4     0        +8.7     -         0      2,532      Release 1.5
+99  top      5234305, 1.2 GHz, ECO     release    +53.1     0        +8.7     -         0      2,558      Release 1.5
+100 top      5234305, 1.2 GHz, ECO     flat       @S100@    0        @H100@   -         -      -          Release 1.5
+=== =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
 adjusted capacity with free tracks in runs 5, 7 and 9, and none over the
@@ -164,3 +177,12 @@ lane clock pin at 222.2 ps, outside its window, run 81 one at 200.3 ps and
 the ``pix_ready`` output of ``u_lane0`` 0.7 ps outside its set. Runs 84 to
 86 are the grade's sign-off runs at 6 threads, and run 87 flat timing of
 the handed-over assembly on the lane's sign-off parasitics.
+
+Runs 88 to 100 are the release run of release 1.5, commit 5234305 (run
+record *Release 1.5*): runs 88 to 95 the ``--record`` runs of its
+``make signoff``, runs 96 to 99 the ``--release`` runs on the same build,
+and run 100 flat timing of the 1.2 GHz grade's handed-over assembly on the
+lane's sign-off parasitics. Run 93 is SIGNOFF OPEN on the frozen check that
+the command refuses. The ``--release`` runs of ``rdr_lane_change``,
+``calcite_rdr``, ``calcite_rdr_eco`` and ``calcite_rdr_change`` were not
+made (run record *Release 1.5*).
