@@ -116,7 +116,7 @@ record links to it.
 97  lane     5234305, 1.2 GHz          release    +10.2     0        +6.6     -         0      5,032      Release 1.5
 98  top      5234305, 1.2 GHz          release    +58.4     0        +8.7     -         0      2,532      Release 1.5
 99  top      5234305, 1.2 GHz, ECO     release    +53.1     0        +8.7     -         0      2,558      Release 1.5
-100 top      5234305, 1.2 GHz, ECO     flat       @S100@    0        @H100@   -         -      -          Release 1.5
+100 top      5234305, 1.2 GHz, ECO     flat       +16.0     0        +6.5     -         -      -          Release 1.5
 === =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
