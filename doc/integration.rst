@@ -140,8 +140,8 @@ The 1.2 GHz grade
 The 1.2 GHz grade has the same function, ports, outline, pins, pin order,
 keep-out and power grid as the 1.06 GHz grade, so it drops into the same
 chip floorplan. Its views are handed over in ``build/handoff/1200/``. The
-figures below are from the grade's work build (README, section The 1.2 GHz
-grade), not yet from a release run. An integrator changes the following.
+figures below are from the release run of release 1.5 (README, sections
+Release 1.5 and The 1.2 GHz grade). An integrator changes the following.
 
 - ``clk`` has a period of 833 ps (1.2 GHz) and ``axi_clk`` of 1666 ps,
   still ``clk`` divided by two with aligned rising edges. ``shift`` mode
@@ -159,11 +159,15 @@ grade), not yet from a release run. An integrator changes the following.
   set's source latency of 212 ps within 10 ps at SS (213.8 to 216.8 ps).
   The lane's set (``constraints/rdr_lane_1200.func.sdc``) is its own,
   rebudgeted once from flat timing of the grade's assembly, and the lane's
-  flow reads the same figure, so a lane view and the top agree on it.
+  flow reads the same figure, so a lane view and the top agree on it. A
+  chip that places the grade's lane under a top of its own must deliver
+  ``clk`` at the lane's clock pin at 212 ps at SS within 10 ps, and meet
+  the lane set's port budgets, which are not those of the 1.06 GHz set.
 - Power rises with the clock: the sign-off reads 288.5 mW for the block at
-  the workload, against 255.7 mW at 1.06 GHz, with the specification's
-  macro estimates of 4.53, 2.83 and 0.57 mW a macro added to the macros'
-  own Liberty power.
+  the workload, against 255.7 mW at 1.06 GHz, and 69.8 mW for a lane
+  against 61.8 mW, with the specification's macro estimates of 4.53, 2.83
+  and 0.57 mW a macro added to the macros' own Liberty power. The chip's
+  supply and its package budget take about 13% more current.
 - The static drop inside the block is shared 0.6% to a lane and 1.4% to the
   top, 2% per rail in all. The sign-off measures 0.535% in a lane and
   1.316% on VDD and 1.242% on VSS in the top, 1.851% and 1.777% through the

@@ -747,8 +747,10 @@ order, channels, keep-out and power grid, and the port budgets of the top in
 ps. Its lane has a constraint set of its own, rebudgeted once from flat
 timing of the grade's assembly, whose source latency of 212 ps the lane's
 flow reads and the top's tree delivers at every lane clock pin within
-10 ps. No RTL parameter differs between the grades. In the grade's work
-build (run record *1.2 GHz grade: first closure*) the lane has 26,885 cells
+10 ps. No RTL parameter differs between the grades. In the release run of
+release 1.5 (run record *Release 1.5*), whose layouts are those of the
+grade's work build (run record *1.2 GHz grade: first closure*), the lane
+has 26,885 cells
 routed at 53.41% utilisation and signs off at +10.2 ps of setup and +6.6 ps
 of hold, and the top, after a hold ECO of 356 buffers, at +53.1 and
 +8.7 ps, with +16.0 / +6.5 ps in the lanes and +30.3 / +7.5 ps in the top in

@@ -413,7 +413,8 @@ The 1.2 GHz grade is built from the same patched copy, and its design
 descriptions (``build/change/designs/*_1200.json``) run each of the twelve
 runs with ``+period_ns=0.833``, so that the bench drives ``clk`` at 833 ps
 and ``axi_clk`` at 1666 ps, and power is taken at the grade's period. In
-the grade's work build (run record *1.2 GHz grade: first closure*) every run
+the grade's work build (run record *1.2 GHz grade: first closure*) and
+again in the release run of release 1.5 (run record *Release 1.5*) every run
 passed, coverage was 100% of lines and branches with the same exclusion,
 and the mutants caught 28 of 30 in the lane with 15 of 20 in its control
 logic, and 29 of 30 at the top with 18 of 20. The survivors are the

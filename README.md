@@ -9,8 +9,7 @@ threshold on a 64-bit candidate stream. It is configured over AXI4-Lite.
 The design is built in ASAP7 as a top level, `calcite_rdr`, with four
 hardened copies of the partition `rdr_lane`, each holding nine SRAM macros,
 in two speed grades with the same ports, outlines and pins: 1.06 GHz
-(943 ps) at SS, as released, and 1.2 GHz (833 ps), which is built and
-signed off in the work build but not yet released.
+(943 ps) at SS and 1.2 GHz (833 ps). Release 1.5 carries both.
 
 <img src="doc/images/calcite_rdr.png" width="320" alt="Routed top: four lanes around the spine, the process-monitor keep-out beside the north pair">
 
@@ -22,40 +21,55 @@ signed off in the work build but not yet released.
 | 1.1 | 1.06 GHz | 0c3d7a9 | 1d32d79 | both levels signed off |
 | 1.2 | 1.06 GHz | f408536 | 08b3f52 | signed off as built and as handed over |
 | 1.3 | 1.06 GHz | 737aef8 | 80ce271 | signed off as built and as handed over |
-| 1.4 | 1.06 GHz | 7062328 | 88df533 | signed off but for the frozen check of `calcite_rdr_change` (below) |
+| 1.4 | 1.06 GHz | 7062328 | 88df533 | signed off but for the frozen check of `calcite_rdr_change` |
+| 1.5 | 1.06 and 1.2 GHz | 5234305 | 94b68f4 | signed off but for the frozen check of `calcite_rdr_change`; four `--release` runs of the 1.06 GHz grade not made |
 
 A release is built from its design-files commit (`git checkout COMMIT`, then
 `make all`); the record commit adds only its run record, figures and
-documents. Tags `v1.2` to `v1.4` are made where the repository keeps them,
+documents, and for release 1.5 also the release script rewritten after the
+release commit (section Open). Tags `v1.2` to `v1.5` are made where the repository keeps them,
 but a checkout of the main branch alone carries none, so this table is the
-reference. Release 1.5, with both grades, has not been run yet (Open,
-below).
+reference.
 
-## Release 1.4, the 1.06 GHz grade
+## Release 1.5
 
-**Release 1.4 (design files of commit 7062328, record 88df533).** Both levels
-carry spare-cell islands in their base layers, and a change of function is
-built from the lane's spares as a metal-only ECO: with the change, a
-die-count threshold of 0 means no detection for the tile (specification,
-section Stack update and detection). The release is handed over as built
-(`build/handoff/`) and with the change (`build/handoff/change/`). One
-`make signoff` of the release commit in a clean checkout built both levels,
-the top's hold ECO and the lane's ECO, and ran the sign-off of five
-configurations: the lane (`rdr_lane`), the changed lane (`rdr_lane_change`),
-the top as built (`calcite_rdr`), the top as handed over (`calcite_rdr_eco`)
-and the top with the changed lanes (`calcite_rdr_change`), then `--release`
-on each on the same build (`runs/release_1.4.rst`).
+**Release 1.5 (design files of commit 5234305, record 94b68f4)** carries both
+grades. Its build came from an empty build folder in a clean checkout of
+the release commit, and its `make signoff` ran the eight sign-off
+configurations with `--record`, three at a time, and then the own checks of
+both grades; `--release` runs went beside it from a second checkout on the
+same build (`runs/release_1.5.rst`, which also says why the first attempt
+of the make stopped).
 
-Verdicts of that run: SIGNOFF PASS for `rdr_lane`, `rdr_lane_change`,
-`calcite_rdr` and `calcite_rdr_eco`, with `--record` and with `--release`. `calcite_rdr_change` passed 29 of 30
-checks with `--record` (SIGNOFF OPEN) and 30 of 31 with `--release`, and
-fails only `frozen`: the command refuses a start that is the final layout
-itself, and this top is the handed-over top's own layout (pending row,
-reason `tool:`); a byte compare of the top's hand-off views stands in
-(`make change-top-compare`, passed). Every own check of the make passed,
-the top's ECO check and the equivalence proofs of the routed lanes among
-them. The release is therefore signed off but for that one frozen check,
-and **not signed off in full**.
+Verdicts: `make signoff` ended on `make signoff: exit status 0` after
+3 h 57 min. Its `--record` runs gave SIGNOFF PASS for `rdr_lane`,
+`rdr_lane_change`, `rdr_lane_1200`, `calcite_rdr`, `calcite_rdr_eco`,
+`calcite_rdr_1200` and `calcite_rdr_1200_eco`, and SIGNOFF OPEN for
+`calcite_rdr_change`, whose only open item is the frozen check that the
+command refuses (pending row, reason `tool:`; `make change-top-compare`
+stands in and passed). Every own check of both grades passed. The
+`--release` runs of `rdr_lane`, `rdr_lane_1200`, `calcite_rdr_1200` and
+`calcite_rdr_1200_eco` gave SIGNOFF PASS; those of `rdr_lane_change`,
+`calcite_rdr`, `calcite_rdr_eco` and `calcite_rdr_change` were not made,
+for want of time (Open, below). Every figure equals the
+work build's, and every DEF is the same bytes: the 1.06 GHz grade's as in
+release 1.4's build. The release is therefore **not signed off in full**.
+
+## The 1.06 GHz grade
+
+Both levels carry spare-cell islands in their base layers, and a change of
+function is built from the lane's spares as a metal-only ECO: with the
+change, a die-count threshold of 0 means no detection for the tile
+(specification, section Stack update and detection). The grade is handed
+over as built (`build/handoff/`) and with the change
+(`build/handoff/change/`). Its five configurations are the lane
+(`rdr_lane`), the changed lane (`rdr_lane_change`), the top as built
+(`calcite_rdr`), the top as handed over (`calcite_rdr_eco`) and the top
+with the changed lanes (`calcite_rdr_change`, an assembly of its own,
+written by `eco/change_top.tcl`). It was released in 1.4 (design files of
+commit 7062328, record 88df533, `runs/release_1.4.rst`), and release 1.5
+built it again: every DEF is the same bytes as in release 1.4's build, and
+every figure below is the same in the release 1.5 run.
 
 | target | specification | base | with the change | source |
 |---|---|---|---|---|
@@ -77,16 +91,18 @@ and **not signed off in full**.
 | routing layers | lane M6, top M7, power M8/M9 | M6, M7, M9 | same | `make top-check` |
 | router and DRC violations | none | 0 | 0 | sign-off routing, drc |
 
-All figures are from the release runs of commit 7062328 at the default 6
-threads: its `make signoff` in a clean checkout and the `--release` runs on
-that build. The top's base figures are the top as handed over
-(`calcite_rdr_eco`) but for setup, which is the top as built; the change
-column is the changed lane and the top with the changed lanes. Slack and
-power are the sign-off's, in ps and mW. The runs, with report excerpts, are
-in `runs/release_1.4.rst`, the ECO's spares and rewiring in
-`runs/lane_change.rst`, and the figures in `runs/signoff.csv` and
-`signoff/reports/`. Releases 1.2 and 1.3 stay buildable from their commits
-(`make all` of release 1.3's in a clean clone passed on 2026-12-24).
+All figures are from the release run of release 1.5 (commit 5234305) at
+the default 6 threads: its `make signoff` in a clean checkout and its own
+checks, and they equal release 1.4's. The top's base figures are the top as
+handed over (`calcite_rdr_eco`) but for setup, which is the top as built;
+the change column is the changed lane and the top with the changed lanes.
+Slack and power are the sign-off's, in ps and mW. The runs, with report
+excerpts, are in `runs/release_1.5.rst` and `runs/release_1.4.rst`, the
+ECO's spares and rewiring in `runs/lane_change.rst`, and the figures in
+`runs/signoff.csv` and `signoff/reports/`. Releases 1.2 and 1.3 stay
+buildable from their commits (`make all` of release 1.3's in a clean clone
+passed on 2026-12-24), and release 1.5 rebuilt release 1.4's DEFs byte
+for byte.
 
 <img src="doc/images/rdr_lane_change.png" width="240" alt="Changed lane: spare islands in yellow, the spares that the change used in red">
 
@@ -97,11 +113,10 @@ function (the detection change in its base layers), ports, outlines, pins
 and pin order, so either lane drops into the same top floorplan. It is
 built with `make GRADE=1200 ...` from the patched sources, in folders of its
 own, and `make all` builds it beside the 1.06 GHz grade. Its three
-configurations, `rdr_lane_1200`, `calcite_rdr_1200` (the top as built) and
-`calcite_rdr_1200_eco` (the top as handed over, after its hold ECO), gave
-SIGNOFF PASS in the work build of commit b09b781's design files, and every
-own check of the grade passed on that build. No release run of the grade
-has been made yet (Open, below). The closure is in the run record *1.2 GHz
+configurations are `rdr_lane_1200`, `calcite_rdr_1200` (the top as built)
+and `calcite_rdr_1200_eco` (the top as handed over, after its hold ECO).
+All three gave SIGNOFF PASS with `--record` and with `--release` in the
+release run of release 1.5, and every own check of the grade passed. The closure is in the run record *1.2 GHz
 grade: first closure* (`runs/grade_1200.rst`): the grade needed no RTL
 change, only its own synthesis at 833 ps, the lane's rebudgeted set, the
 lane clock pins held to the set's latency, and the top's hold ECO.
@@ -125,11 +140,10 @@ lane clock pins held to the set's latency, and the top's hold ECO.
 | DRC and LVS | clean | clean | sign-off drc, lvs |
 | lane power at the workload (TT) | recorded against the 1.06 GHz grade | 69.8 mW (logic 8.761 mW, +13.2%) | `make GRADE=1200 power-table` |
 
-The figures are from that work build at 6 threads, with the sign-off runs
-of runs 84 to 86 and the own checks run on the same build; a release run
-will restate them. A clean checkout of commit 292f82b built both grades with
-`make all` in 1,280 s, and every DEF of both grades came out the same bytes
-as in that work build, the 1.06 GHz grade's also as in release 1.4's.
+The figures are from the release run of release 1.5 (commit 5234305, 6
+threads): the `--record` runs of its `make signoff` and its own checks. They
+equal those of the work build of the same design files in the run record,
+whose DEFs the release build repeats byte for byte.
 
 ## Closed and open
 
@@ -150,24 +164,31 @@ changed; routing layers; static IR drop at both levels and through the
 hierarchy; DRC and LVS; and the hand-off views of both levels, as built and
 with the change (`make handoff`).
 
-The 1.2 GHz grade's closure is listed above; it is closed in the work build
-and not yet in a release run.
+The 1.2 GHz grade's closure is listed in its section above, from the
+release run of release 1.5: both levels signed off with `--record` and
+`--release`, every own check of the grade passing.
 
 Open:
 
-- Release 1.5, one `make signoff` of one commit in a clean checkout for
-  both grades and `--release` on every configuration, has not been run.
-  `flow/release.sh` makes that run and writes every exit status into its
-  logs. From this work's run times we expect about 25 minutes of build,
-  three hours of sign-off runs three at a time and an hour of own checks,
-  and as much again for a separate round of `--release` runs, which
-  `RELEASE_COMBINED=1` folds into the first round.
+- The `--release` runs of `rdr_lane_change`, `calcite_rdr`,
+  `calcite_rdr_eco` and `calcite_rdr_change` were not made in release 1.5's
+  run: with the sign-off runs taking up to twice as long on the shared
+  machine, they would not have ended within the session. Their layouts are
+  release 1.4's bytes, whose `--release` runs of those four passed but for
+  the frozen check, and that is all that stands for them. A release run of
+  both grades takes about 4 h for `make signoff` and as long again for the
+  `--release` runs beside it on 15 cores; `flow/release.sh`, rewritten after
+  the release commit because the command refuses `--record` and
+  `--release` in one run, runs both and has been tried only with stand-in
+  commands.
 - `calcite_rdr_change` fails the sign-off's frozen check, which refuses a
   start equal to the final layout ("frozen.start is the final layout
   itself") (pending row, reason `tool:`). The top with the changed lanes is
   now written as an assembly of its own (`eco/change_top.tcl`), but its DEF
   is the same bytes as the handed-over top's, and the command 1.6d refuses
-  it with the same message. `make change-top-compare` stands in: the
+  it with the same message; given the assembly's database instead, it stops
+  on the database's newer schema. So `calcite_rdr_change` is SIGNOFF OPEN,
+  not PASS, in release 1.5. `make change-top-compare` stands in: the
   top's netlists, abstract, parasitics and constraint sets in the change's
   hand-off, byte for byte against the base's.
 - In every bench run the stack's write buffer acts only in detecting tiles,
@@ -182,12 +203,13 @@ Open:
 - The mutant survivors listed in `doc/verification.rst`, and a second mutant
   draw of the lane that catches 27 of 30.
 
-Decided, not open: the lane's flow reads its source latency as a fixed
-178 ps, the figure the base was built with, while the set carries the
-212 ps that the top delivers, because read by the flow the new figure moved
+Decided, not open: in the 1.06 GHz grade the lane's flow reads its source
+latency as a fixed 178 ps, the figure the base was built with, while the
+set carries the 212 ps that the top delivers, because read by the flow the new figure moved
 the lane's tree and the top then missed flat setup by 75 ps (run record
-*Release 1.4*). The lane's constraint set was rebudgeted once from flat
-timing, as the specification asks, and not a second time.
+*Release 1.4*); in the 1.2 GHz grade both carry 212 ps and the top's tree
+holds the lane pins to it. Each grade's lane constraint set was rebudgeted
+once from flat timing, as the specification asks, and not a second time.
 
 ## Test
 
@@ -203,7 +225,8 @@ bad input, and the 1.2 GHz grade's lane through placement with its early
 sign-off. The grade's floorplan check, which needs its routed lane and
 placed top, runs in `make signoff` only. `.ci/run` installs what it needs
 and calls it. Clean runs are recorded in `runs/ci.rst`; the last, of commit
-b09b781, passed in 1,182 s.
+5234305 (release 1.5), passed in 1,511 s at 4 threads beside the release
+build.
 
     make all                  # both levels to GDS, the top's ECO, the lane's metal-only ECO and the hand-off views
     make handoff              # the views of both levels in build/handoff/ and, with the change, in build/handoff/change/
@@ -212,9 +235,9 @@ b09b781, passed in 1,182 s.
     make eco-check            # the ECO against its targets in flat timing
     make power-table          # the lane's power by group against release 1.2, and its power targets
     make hold-margin          # each lane endpoint's hold at FF alone and in flat timing, compared
-    make signoff              # all of the above for both grades, the sign-off of all nine configurations, the own checks
+    make signoff              # all of the above for both grades, the sign-off of all eight configurations, the own checks
     make GRADE=1200 ...       # any of the above for the 1.2 GHz grade, in build/*_1200 and build/handoff/1200/
-    flow/release.sh COMMIT CHECKOUT BUILD LOGS   # a release run: make signoff in a clean checkout, then --release on each configuration
+    flow/release.sh COMMIT CHECKOUT BUILD LOGS   # a release run: make signoff in a clean checkout, and --release on each configuration beside it
 
 Every command runs 6 threads unless `THREADS` says otherwise; the release
 figures repeat exactly at that count.
