@@ -84,27 +84,31 @@ run                                        time     verdict
 ``rdr_lane_1200``, ``--release``           86 min   SIGNOFF PASS, 29 passed
 ``calcite_rdr_1200``, ``--release``        138 min  SIGNOFF PASS, 30 passed
 ``calcite_rdr_1200_eco``, ``--release``    148 min  SIGNOFF PASS, 31 passed
-``rdr_lane_change``, ``--release``         -        not made
+``rdr_lane_change``, ``--release``         39 min   SIGNOFF PASS, 30 passed (after the make)
 ``calcite_rdr``, ``--release``             -        not made
-``calcite_rdr_eco``, ``--release``         -        not made
+``calcite_rdr_eco``, ``--release``         40 min   SIGNOFF PASS, 31 passed (after the make)
 ``calcite_rdr_change``, ``--release``      -        not made
 =========================================  =======  ================================================
 
 Each time is the last check's finishing time in the run's summary. The
+two runs marked after the make ran alone, with more cores, and are quicker
+for it. The
 make printed ``make signoff: exit status 0`` as its last line, and the
 shell that ran it appended ``make signoff exit status 0 after 14213 s``
 (the make's own exit status) to the make's log and to the release log.
 
-The four ``--release`` runs that were not made are those of the 1.06 GHz
-grade after ``rdr_lane``. With the sign-off runs taking up to about twice
-as long as in release 1.4's run on the shared machine, they could not have ended within this
-session once the record runs had gone first, so none was started after the
-cut-off. Their layouts are the same bytes as release 1.4's, whose
-``--release`` runs of the same four configurations gave SIGNOFF PASS for
-``rdr_lane_change``, ``calcite_rdr`` and ``calcite_rdr_eco`` and SIGNOFF
-FAIL on the frozen check alone for ``calcite_rdr_change`` (run record
-*Release 1.4*); that is a statement about release 1.4's runs, not a
-``--release`` run of this release. A ``--release`` run admits no open
+With the sign-off runs taking up to about twice as long as in release
+1.4's run on the shared machine, the four ``--release`` runs of the
+1.06 GHz grade after ``rdr_lane`` could not have ended in time once the
+record runs had gone first, so none was started beside the make after the
+cut-off. Once the make had ended, ``rdr_lane_change`` (6 cores) and
+``calcite_rdr_eco`` (9 cores) ran alone on the same build from the second
+clone and gave SIGNOFF PASS. Those of ``calcite_rdr`` and
+``calcite_rdr_change`` were not made. Their layouts are the same bytes as
+release 1.4's, whose ``--release`` runs gave SIGNOFF PASS for
+``calcite_rdr`` and SIGNOFF FAIL on the frozen check alone for
+``calcite_rdr_change`` (run record *Release 1.4*); that is a statement
+about release 1.4's runs, not a ``--release`` run of this release. A ``--release`` run admits no open
 item, so ``calcite_rdr_change`` cannot pass one while its frozen row is
 open.
 
@@ -297,9 +301,8 @@ Not closed
 - ``calcite_rdr_change`` is SIGNOFF OPEN on its frozen check, which the
   command refuses (pending row, reason ``tool:``); the byte compare above
   stands in. So not every configuration gives SIGNOFF PASS.
-- The ``--release`` runs of ``rdr_lane_change``, ``calcite_rdr``,
-  ``calcite_rdr_eco`` and ``calcite_rdr_change`` were not made in this
-  release run (above).
+- The ``--release`` runs of ``calcite_rdr`` and ``calcite_rdr_change``
+  were not made in this release run (above).
 - ``flow/release.sh`` as committed in the release commit cannot make a
   release run: its combined mode is refused by the command. The script was
   rewritten after the release commit to run the two kinds apart; the

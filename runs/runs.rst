@@ -117,6 +117,8 @@ record links to it.
 98  top      5234305, 1.2 GHz          release    +58.4     0        +8.7     -         0      2,532      Release 1.5
 99  top      5234305, 1.2 GHz, ECO     release    +53.1     0        +8.7     -         0      2,558      Release 1.5
 100 top      5234305, 1.2 GHz, ECO     flat       +16.0     0        +6.5     -         -      -          Release 1.5
+101 lane     5234305, ECO              release    +19.1     0        +7.1     -         0      4,988      Release 1.5
+102 top      5234305, ECO              release    +131.4    0        +10.0    -         0      2,592      Release 1.5
 === =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
@@ -183,6 +185,6 @@ record *Release 1.5*): runs 88 to 95 the ``--record`` runs of its
 ``make signoff``, runs 96 to 99 the ``--release`` runs on the same build,
 and run 100 flat timing of the 1.2 GHz grade's handed-over assembly on the
 lane's sign-off parasitics. Run 93 is SIGNOFF OPEN on the frozen check that
-the command refuses. The ``--release`` runs of ``rdr_lane_change``,
-``calcite_rdr``, ``calcite_rdr_eco`` and ``calcite_rdr_change`` were not
-made (run record *Release 1.5*).
+the command refuses. Runs 101 and 102 are ``--release`` runs on the same
+build after the make. The ``--release`` runs of ``calcite_rdr`` and
+``calcite_rdr_change`` were not made (run record *Release 1.5*).

@@ -22,7 +22,7 @@ in two speed grades with the same ports, outlines and pins: 1.06 GHz
 | 1.2 | 1.06 GHz | f408536 | 08b3f52 | signed off as built and as handed over |
 | 1.3 | 1.06 GHz | 737aef8 | 80ce271 | signed off as built and as handed over |
 | 1.4 | 1.06 GHz | 7062328 | 88df533 | signed off but for the frozen check of `calcite_rdr_change` |
-| 1.5 | 1.06 and 1.2 GHz | 5234305 | 455f358 | signed off but for the frozen check of `calcite_rdr_change`; four `--release` runs of the 1.06 GHz grade not made |
+| 1.5 | 1.06 and 1.2 GHz | 5234305 | 455f358 | signed off but for the frozen check of `calcite_rdr_change`; two `--release` runs of the 1.06 GHz tops not made |
 
 A release is built from its design-files commit (`git checkout COMMIT`, then
 `make all`); the record commit adds only its run record, figures and
@@ -37,8 +37,8 @@ reference.
 grades. Its build came from an empty build folder in a clean checkout of
 the release commit, and its `make signoff` ran the eight sign-off
 configurations with `--record`, three at a time, and then the own checks of
-both grades; `--release` runs went beside it from a second checkout on the
-same build (`runs/release_1.5.rst`, which also says why the first attempt
+both grades; `--release` runs went beside it and after it from a second
+checkout on the same build (`runs/release_1.5.rst`, which also says why the first attempt
 of the make stopped).
 
 Verdicts: `make signoff` ended on `make signoff: exit status 0` after
@@ -48,10 +48,11 @@ Verdicts: `make signoff` ended on `make signoff: exit status 0` after
 `calcite_rdr_change`, whose only open item is the frozen check that the
 command refuses (pending row, reason `tool:`; `make change-top-compare`
 stands in and passed). Every own check of both grades passed. The
-`--release` runs of `rdr_lane`, `rdr_lane_1200`, `calcite_rdr_1200` and
-`calcite_rdr_1200_eco` gave SIGNOFF PASS; those of `rdr_lane_change`,
-`calcite_rdr`, `calcite_rdr_eco` and `calcite_rdr_change` were not made,
-for want of time (Open, below). Every figure equals the
+`--release` runs of `rdr_lane`, `rdr_lane_change`, `rdr_lane_1200`,
+`calcite_rdr_eco`, `calcite_rdr_1200` and `calcite_rdr_1200_eco` gave
+SIGNOFF PASS, `rdr_lane_change` and `calcite_rdr_eco` after the make; those
+of `calcite_rdr` and `calcite_rdr_change` were not made, for want of time
+(Open, below). Every figure equals the
 work build's, and every DEF is the same bytes: the 1.06 GHz grade's as in
 release 1.4's build. The release is therefore **not signed off in full**.
 
@@ -170,12 +171,12 @@ release run of release 1.5: both levels signed off with `--record` and
 
 Open:
 
-- The `--release` runs of `rdr_lane_change`, `calcite_rdr`,
-  `calcite_rdr_eco` and `calcite_rdr_change` were not made in release 1.5's
-  run: with the sign-off runs taking up to twice as long on the shared
-  machine, they would not have ended within the session. Their layouts are
-  release 1.4's bytes, whose `--release` runs of those four passed but for
-  the frozen check, and that is all that stands for them. A release run of
+- The `--release` runs of `calcite_rdr` and `calcite_rdr_change` were not
+  made in release 1.5's run: with the sign-off runs taking up to twice as
+  long on the shared machine, they would not have ended in time. Their
+  layouts are release 1.4's bytes, whose `--release` runs of those two gave
+  PASS and, for `calcite_rdr_change`, FAIL on the frozen check alone, and
+  that is all that stands for them. A release run of
   both grades takes about 4 h for `make signoff` and as long again for the
   `--release` runs beside it on 15 cores; `flow/release.sh`, rewritten after
   the release commit because the command refuses `--record` and
