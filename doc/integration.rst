@@ -7,12 +7,10 @@ stream enters on its south edge, and candidates leave on the north edge, where
 the AXI4-Lite port also sits. Inside are four hardened lanes around a spine that
 carries the top logic.
 
-The block is 314.01 x 386.37 um, with lanes of 136 x 188 um. Figures in these
-notes come from the build of the release commit named in the README, through
-``make all`` and ``make flat-timing``, unless a run record is named. The block
-is handed over as release 1.3: the lanes rebuilt for power (run record *Lane
-power recovery*), and the top built on them after its hold ECO (run record
-*Hold ECO of the released top*).
+The block is 314.01 x 386.37 um, with lanes of 136 x 188 um. It is handed
+over as release 1.5, whose 1.06 GHz layouts are those of release 1.4.
+Figures in these notes are from release 1.5's release run (run record
+*Release 1.5*), unless another run record is named.
 
 Clocks
 ======
@@ -24,13 +22,12 @@ Clocks
   synchronizers, so the relation must hold at the block's pins.
 - The ``s_axil_`` ports are timed on ``axi_clk`` at the boundary.
 - Inside the block, insertion delay from the ``clk`` pin to any register is at
-  most 600 ps and skew at most 100 ps. Flat timing measures up to 476.2 ps
-  at SS and 298.6 ps at FF, with 39.6 ps and 29.9 ps of skew. The ``axi_clk``
-  tree is balanced to the ``clk`` arrival at the top's registers.
+  most 600 ps and skew at most 100 ps. Flat timing measures up to 509.7 ps
+  at SS, with 67.0 ps of skew. The ``axi_clk`` tree is balanced to the
+  ``clk`` arrival at the top's registers.
 - For balancing the adjacent blocks, the top's Liberty views carry the clock
-  tree paths to its port registers: ``clk`` 368 to 481 ps and ``axi_clk`` 414
-  to 497 ps at SS, and ``clk`` 232 to 298 ps and ``axi_clk`` 215 to 256 ps at
-  FF, over both edges and without OCV derates.
+  tree paths to its port registers, over both edges and without OCV
+  derates.
 - In ``shift`` mode both clock pins run at 10 ns.
 
 Resets
@@ -74,16 +71,16 @@ Resets are asynchronous. ``scan_en`` and ``test_mode`` are static in ``func``,
 and the scan ports keep 94 ps outside there. In ``shift`` every port has 4 ns
 of its 10 ns period outside. The top's views were checked against flat timing
 at SS and FF (``make liberty-check``): the setup and hold arcs of all 332
-``in_``, ``out_`` and ``s_axil_`` ports agree within 0.8 ps. In flat timing
+``in_``, ``out_`` and ``s_axil_`` ports agree within 3 ps. In flat timing
 with 0 ps of minimum delay at every input, hold at FF inside the block is at
-least +6.2 ps (+9.9 ps in the top's own logic).
+least +7.1 ps (+9.9 ps in the top's own logic).
 
 The lanes' ports are internal. Their constraint set, rebudgeted once from
 flat timing, is part of the hand-off as ``constraints/rdr_lane.*.sdc`` (run
 record *Lane port rebudget from flat timing*). Its source latency, 212 ps,
 is the latest arrival of the top's ``clk`` at a lane's clock pin at SS
-(201.8 to 211.7 ps in release 1.4), so that a lane's own report of its clock
-latency counts the whole insertion. The lane's flow reads the set with the
+(201.8 to 211.7 ps, run record *Release 1.4*), so that a lane's own report
+of its clock latency counts the whole insertion. The lane's flow reads the set with the
 fixed figure of 178 ps that the base lane was closed with, which moves no
 path. Every port of every lane copy lies within the set in flat timing of
 the assembly (``make eco-check``).
@@ -125,10 +122,10 @@ Power
   another offset leaves the feed current to run along M9 to M8, which cost
   up to 4 mV in the block (run record *Top power grid under the feed rows*).
 - Static IR drop inside the block is at most 2% per rail, 1.5% in the top and
-  0.5% in a lane. Fed at those crossings only, the sign-off measures 1.14% on
-  VDD and 1.08% on VSS in the top, and 0.474% in a lane, so 1.61% and 1.56%
-  through the hierarchy. Vias at more crossings would only lower these. The
-  chip's drop above M9 comes on top.
+  0.5% in a lane. Fed at those crossings only, the sign-off measures 1.178%
+  on VDD and 1.089% on VSS in the top, and 0.474% in a lane, so 1.652% and
+  1.563% through the hierarchy. Vias at more crossings would only lower
+  these. The chip's drop above M9 comes on top.
 - The sign-off adds the estimated macro power (4, 2.5 and 0.5 mW a macro,
   106 mW in all) to each macro's own Liberty power of about 3 mW, so the
   drops above are judged at 255 mW for the block, of which 216 mW is in the
@@ -137,11 +134,14 @@ Power
 The 1.2 GHz grade
 =================
 
-The 1.2 GHz grade has the same function, ports, outline, pins, pin order,
+The 1.2 GHz grade has the function of the changed design (section Detection
+change of release 1.4) and the same ports, outline, pins, pin order,
 keep-out and power grid as the 1.06 GHz grade, so it drops into the same
 chip floorplan. Its views are handed over in ``build/handoff/1200/``. The
-figures below are from the release run of release 1.5 (README, sections
-Release 1.5 and The 1.2 GHz grade). An integrator changes the following.
+figures below are from release 1.5's release run, but for those at FF and
+the Liberty clock paths, which are from the grade's work build (run record
+*1.2 GHz grade: first closure*), whose layouts the release rebuilt byte for
+byte. An integrator changes the following.
 
 - ``clk`` has a period of 833 ps (1.2 GHz) and ``axi_clk`` of 1666 ps,
   still ``clk`` divided by two with aligned rising edges. ``shift`` mode
@@ -236,8 +236,8 @@ pin order                ``doc/pin_order_rdr_lane.rst``         ``doc/pin_order_
 Detection change of release 1.4
 ===============================
 
-Release 1.4 is handed over twice. The base (``build/handoff/``) is the
-design as built, with spare cells in both levels' base layers and the old
+The 1.06 GHz grade is handed over twice. The base (``build/handoff/``) is
+the design as built, with spare cells in both levels' base layers and the old
 meaning of a die-count threshold of 0. The changed design
 (``build/handoff/change/``) gives a threshold of 0 the meaning of no
 detection for the tile (interface specification, section Registers). It is a

@@ -7,7 +7,8 @@ candidates on a 64-bit valid/ready stream and is configured over AXI4-Lite. The
 pixel and candidate streams run on ``clk`` and the AXI4-Lite port on ``axi_clk``,
 which is ``clk`` divided by two with aligned rising edges. A transfer takes
 place on a rising edge of its clock at which valid and ready are both high.
-Except in reset, the block holds ``out_valid`` and ``out_data`` until they are
+The pixel source may drop ``in_valid`` before its beat is taken. Except in
+reset, the block holds ``out_valid`` and ``out_data`` until they are
 accepted.
 
 Top ports
@@ -93,13 +94,13 @@ A tile is 1024 beats. Beat b carries row y = b / 16. Lane k takes
 ``in_data[32k+31:32k]``, and within those 32 bits pixel x = 4 (b mod 16) + n is
 at bits [8n+7:8n]. The four lanes receive four tiles that share one header.
 
-=============  ======  ============================================
+=============  ======  =========================================================
 field          bits    meaning
-=============  ======  ============================================
+=============  ======  =========================================================
 site           [28:7]  reticle site
-die            [6:1]   die index within the site, 0 is the reference
+die            [6:1]   die index within the site, 0 to 63; 0 is the reference
 last_die       [0]     last die of the site
-=============  ======  ============================================
+=============  ======  =========================================================
 
 ``in_header`` and ``pix_header`` have this layout. The dies of a site are
 expected in order, die 0 first, ending with the tile that has ``last_die``.
@@ -113,17 +114,17 @@ Stations and threshold lookup.
 Candidate format
 ================
 
-=========  =========  =========  =============================================
+=========  =========  =========  ================================================
 field      out_data   cand_data  meaning
-=========  =========  =========  =============================================
+=========  =========  =========  ================================================
 site       [63:42]    [61:40]    reticle site
 lane       [41:40]               lane that found the candidate
 y          [39:34]    [39:34]    pixel row
 x          [33:28]    [33:28]    pixel column
 count      [27:22]    [27:22]    exceedance count after the last die
-dies       [21:16]    [21:16]    die index of the last-die tile + 1
+dies       [21:16]    [21:16]    (die index of the last-die tile + 1) mod 64
 sum        [15:0]     [15:0]     residual sum after the last die, 8.2 grey levels
-=========  =========  =========  =============================================
+=========  =========  =========  ================================================
 
 Register map
 ============
@@ -145,18 +146,19 @@ address        name        access  content
 
 - Every register resets to 0, except ID and THRESH_i, whose reset value is
   0x003F0028 (exceedance threshold 40, die-count threshold 63).
-- A die-count threshold of 0 has two meanings. In release 1.4 as built, and
-  in every earlier release, it makes every pixel of a last-die tile a
-  candidate, 4,096 a lane, and ``in_ready`` is held while they drain. With the
-  detection change of release 1.4 it means no detection for the tile: the
-  stack is updated as before and no candidate is made (specification,
-  section Stack update and detection). ID reads 0x52445231 with either rule,
-  so software takes the rule from the chip's revision. The reset value, 63,
-  gives no candidate with either rule for an in-order site of up to 63 dies.
-- The three counters are 32 bits wide and wrap. TILES counts every accepted
-  beat with ``in_first``. DISCARDS counts every tile marked discard once, even
-  when it is both short and orphaned. SHIFT_k is loaded at each ``est_valid`` of
-  lane k.
+- A die-count threshold of 0 has two meanings. In the 1.06 GHz grade as
+  built it makes every pixel of a last-die tile a candidate, 4,096 a lane,
+  and ``in_ready`` is held while they drain. With the detection change of
+  release 1.4, which the changed 1.06 GHz design and the 1.2 GHz grade
+  carry, it means no detection for the tile: the stack is updated as before
+  and no candidate is made (specification, section Stack update and
+  detection). ID reads 0x52445231 with either rule, so software takes the
+  rule from the chip's revision. The reset value, 63, gives no candidate
+  with either rule for an in-order site of up to 63 dies.
+- The three counters are 32 bits wide and wrap. TILES counts a tile when
+  its header leaves the framer, and DISCARDS counts a discarded tile when
+  its last beat leaves it, once even when the tile is both short and
+  orphaned. SHIFT_k is loaded at each ``est_valid`` of lane k.
 - THRESH_i honours ``wstrb`` byte by byte. A write to STATUS clears only the
   bits written as 1 in bytes whose strobe is set.
 - A write to a read-only register is ignored and answered OKAY. An unmapped
@@ -179,7 +181,11 @@ arrive in either order, and a write is pending once both have been received.
    * - THRESH_i write and the lookup of entry i in the same cycle
      - The lookup gets the old value. Lookups from the next cycle get the new one.
    * - THRESH_i write while a tile that uses entry i is in the lanes
-     - The tile keeps the thresholds looked up when its header passed the framer.
+     - The tile keeps the thresholds looked up when its header passed the
+       framer. A write answered before the tile's ``in_first`` beat is taken
+       applies to the tile. A write whose AW or W is taken at or after the
+       edge that takes beat 2 of the tile does not. Between the two, the
+       outcome is free.
    * - a write and a read both pending when the next access starts
      - The write goes first, whichever arrived first, so a read of the same
        register returns the new value.
@@ -195,8 +201,9 @@ arrive in either order, and a write is pending once both have been received.
    * - candidates of one lane
      - Tiles in arrival order, and within a tile raster order (y, then x).
    * - ``in_first`` while a short tile is padded
-     - ``in_ready`` is low. The beat is taken after the padding and starts the
-       next tile.
+     - The ``in_first`` beat that cuts the tile, and the beat after it, are
+       taken at once and wait while the framer pads. ``in_ready`` is then low
+       until the padding ends.
    * - a tile both orphaned and short
      - Both STATUS bits are set and the tile is counted once in DISCARDS.
    * - AXI4-Lite access and a reset of either domain
@@ -219,6 +226,9 @@ released                   ``in_ready``      ``awready``, ``wready``, ``arready`
 both together              4                 10
 =========================  ================  ==========================================
 
+With ``test_mode`` high, ``in_ready`` rises 2 cycles after ``rst_n`` is
+released, and the AXI4-Lite readies rise no later than the table gives.
+
 ``in_ready`` waits for the two synchronizer flops, the framer's copy of the core
 reset and the ready register of its port slice. The AXI4-Lite readies wait for
 their domain's release and for the in-reset flag of the other domain to clear
@@ -239,8 +249,10 @@ Core reset alone (``rst_n``):
 - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` go low once the
   AXI side has seen the core in reset (within 9 ``clk`` cycles) and stay low until
   it has seen the release. An access whose handshake with ``rdr_regs`` has not
-  completed by then ends with SLVERR (read data 0). An access completed before
-  keeps its response, and a write it made is cleared by the reset.
+  completed by then ends with SLVERR (read data 0). A write of which only AW
+  or only W had been taken ends the same way when its other half arrives.
+  An access completed before keeps its response, and a write it made is
+  cleared by the reset.
 
 AXI4-Lite reset alone (``axi_rst_n``):
 

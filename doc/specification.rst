@@ -53,7 +53,7 @@ record (``tile_info_t``, 46 bits):
 field                 bits  meaning
 ====================  ====  ===================================================
 ``site``              22    reticle site
-``die``               6     die index within the site
+``die``               6     die index within the site, 0 to 63
 ``last_die``          1     last die of the site
 ``discard``           1     set by the framer, the tile changes nothing
 ``exceed_threshold``  10    exceedance threshold, compared with the residual in 8.2 grey levels
@@ -135,15 +135,16 @@ A last-die tile that is not discarded gives a candidate for every pixel with
 count' >= count_threshold, carrying count' and sum'. A die-0 tile that is also
 the last die gives count' = 0 and sum' = 0.
 
-The meaning of a die-count threshold of 0 depends on the release:
+The meaning of a die-count threshold of 0 depends on the design:
 
-- Up to release 1.4 as built (the base layers), a threshold of 0 makes every
-  pixel of the tile a candidate, 4,096 a lane, which fill the candidate stream
-  and hold the ingress while they drain.
-- From release 1.4 with the detection change (the metal-only ECO of the lane,
-  which the hand-off's ``change`` views carry), a threshold of 0 means no
-  detection for the tile. The stack is updated exactly as before and no
-  candidate is made. Thresholds 1 to 63 work as before.
+- In the 1.06 GHz grade as built (the base layers), a threshold of 0 makes
+  every pixel of the tile a candidate, 4,096 a lane, which fill the candidate
+  stream and hold the ingress while they drain.
+- With the detection change of release 1.4 (the metal-only ECO of the lane,
+  which the hand-off's ``change`` views carry, and the base layers of the
+  1.2 GHz grade), a threshold of 0 means no detection for the tile. The
+  stack is updated exactly as before and no candidate is made. Thresholds 1
+  to 63 work as before.
 
 With the change, a tile at threshold 0 is still a detecting tile for the tile
 records and the queue: it takes a tag, needs ``queue_free`` >= 4 and waits for
@@ -261,7 +262,7 @@ position rule         ``pix_ready`` low                          the resampler h
 queue admission       stack read held                            ``queue_free`` < 4 (1 + words accepted but not yet delivered)
 tag wait              first stack read of a detecting tile held  ``tag_busy`` of its tag is high
 egress backpressure   ``cand_ready`` low                         ``out_ready`` is low or the merge serves another lane
-reset                 every ready low                            either domain is in reset
+reset                 ``in_ready``, the AXI4-Lite readies        ``in_ready`` low while the core is in reset, the AXI4-Lite readies while either domain is
 ====================  =========================================  ==============================================
 
 A station pops only when every consumer is ready, so a stall in one lane holds
@@ -275,7 +276,8 @@ Candidate queue and tile records
   An entry holds the pixel fields (y, x, count, sum) and a 1-bit tag.
 - Tags go to detecting tiles only (last die and not discarded) and alternate
   from tile to tile. Two tile records, one for each tag, hold site and die count
-  (``dies`` = die + 1). They are joined with the entry at the queue output.
+  (``dies`` = (die + 1) mod 64). They are joined with the entry at the queue
+  output.
 - The stack update accepts a word of a detecting tile only if ``queue_free`` >=
   4 (1 + words accepted but not yet delivered to ``rdr_detect``). At most 7
   words are in flight, so at most 28 entries are reserved, the queue never
@@ -303,9 +305,11 @@ tiles of 1024 beats:
   sticky ``STATUS.long_tile`` is set. Its first 1024 beats are processed
   normally.
 - an ``in_first`` before beat 1024 ends the current tile early. The framer pads
-  the tile to 1024 beats with zero pixels, holds ``in_ready`` low meanwhile,
-  marks it discard and sets the sticky ``STATUS.short_tile``. The ``in_first``
-  beat then starts the next tile.
+  the tile to 1024 beats with zero pixels, marks it discard and sets the
+  sticky ``STATUS.short_tile``. The ``in_first`` beat that cuts the tile, and
+  the beat after it, are taken at once and wait in the framer's port slice,
+  and ``in_ready`` is then low until the padding ends. The ``in_first`` beat
+  then starts the next tile.
 
 Site validity
 -------------
@@ -336,10 +340,10 @@ Stations and threshold lookup
   result is attached to the last beat of that tile as the trailer, together with
   the discard flag, and travels with that beat through the stations.
 
-A tile therefore uses the thresholds in force when its header passed the
-framer. The last die of a site with n dies uses entry n mod 64 for both
-thresholds, and every other die uses its own entry for the exceedance
-threshold.
+A tile therefore uses the table as it stands two edges after its header
+leaves the framer's port slice (interface specification, section Ordering).
+The last die of a site with n dies uses entry n mod 64 for both thresholds,
+and every other die uses its own entry for the exceedance threshold.
 
 Candidate merge and registers
 -----------------------------
@@ -586,7 +590,7 @@ levels add, a lane gets 0.5% and the top 1.5%. Macro power is taken as 4 mW for
 a 256x128, 2.5 mW for a 256x64 and 0.5 mW for a 64x28, so 26.5 mW a lane and
 106 mW for the block, and the drops below rest on those estimates. The
 sign-off adds them to each macro's own Liberty power of about 3 mW, so it
-judges a lane at 61.8 mW and the block at 255 mW (release 1.3).
+judges a lane at 61.8 mW and the block at 255.7 mW at 1.06 GHz.
 
 - A lane has rails on M1 and M2 and pairs of M5 and M6 straps every 2.7 um. The
   pitch is set by static drop, because a pitch of 5.4 um left 1.2% in the lane.
@@ -606,13 +610,13 @@ judges a lane at 61.8 mW and the block at 255 mW (release 1.3).
 - SLVT cells are at most 35% of all cells, which the project's own script
   measures.
 
-=====  ===============  =====  ========
-level  grid             share  measured
-=====  ===============  =====  ========
+=====  ===============  =====  ===================================
+level  grid             share  measured at 1.06 GHz, VDD / VSS
+=====  ===============  =====  ===================================
 lane   M5/M6 at 2.7 um  0.5%   0.474%
-top    M8 at 50/7 um    1.5%   1.20%
-sum                     2%     1.67%
-=====  ===============  =====  ========
+top    M8 at 50/7 um    1.5%   1.178% / 1.089%
+sum                     2%     1.652% / 1.563%
+=====  ===============  =====  ===================================
 
 Spare cells
 ===========
