@@ -85,14 +85,15 @@ run                                        time     verdict
 ``calcite_rdr_1200``, ``--release``        138 min  SIGNOFF PASS, 30 passed
 ``calcite_rdr_1200_eco``, ``--release``    148 min  SIGNOFF PASS, 31 passed
 ``rdr_lane_change``, ``--release``         39 min   SIGNOFF PASS, 30 passed (after the make)
-``calcite_rdr``, ``--release``             -        not made
+``calcite_rdr``, ``--release``             27 min   SIGNOFF PASS, 30 passed (second build)
 ``calcite_rdr_eco``, ``--release``         40 min   SIGNOFF PASS, 31 passed (after the make)
-``calcite_rdr_change``, ``--release``      -        not made
+``calcite_rdr_change``, ``--release``      29 min   SIGNOFF FAIL, 30 passed, failed: frozen alone (second build)
 =========================================  =======  ================================================
 
-Each time is the last check's finishing time in the run's summary. The
-two runs marked after the make ran alone, with more cores, and are quicker
-for it. The
+Each time is the last check's finishing time in the run's summary, but
+for the two runs on the second build (below), whose times are the wall
+time from the shell that started them. The two runs marked after the make
+ran alone, with more cores, and are quicker for it. The
 make printed ``make signoff: exit status 0`` as its last line, and the
 shell that ran it appended ``make signoff exit status 0 after 14213 s``
 (the make's own exit status) to the make's log and to the release log.
@@ -104,13 +105,9 @@ record runs had gone first, so none was started beside the make after the
 cut-off. Once the make had ended, ``rdr_lane_change`` (6 cores) and
 ``calcite_rdr_eco`` (9 cores) ran alone on the same build from the second
 clone and gave SIGNOFF PASS. Those of ``calcite_rdr`` and
-``calcite_rdr_change`` were not made. Their layouts are the same bytes as
-release 1.4's, whose ``--release`` runs gave SIGNOFF PASS for
-``calcite_rdr`` and SIGNOFF FAIL on the frozen check alone for
-``calcite_rdr_change`` (run record *Release 1.4*); that is a statement
-about release 1.4's runs, not a ``--release`` run of this release. A ``--release`` run admits no open
-item, so ``calcite_rdr_change`` cannot pass one while its frozen row is
-open.
+``calcite_rdr_change`` were made later, on a second build of the same
+commit (below). A ``--release`` run admits no open item, so
+``calcite_rdr_change`` cannot pass one while its frozen row is open.
 
 Every sign-off figure of this release equals that of the work build of the
 same design files: the 1.06 GHz grade's those of release 1.4
@@ -118,6 +115,57 @@ same design files: the 1.06 GHz grade's those of release 1.4
 *1.2 GHz grade: first closure*. The ``--record`` runs therefore left
 ``runs/signoff.csv`` unchanged, and each ``--release`` run passed its record
 check against it.
+
+The last two ``--release`` runs, on a second build
+--------------------------------------------------
+
+The release build was no longer on the machine when the last two
+``--release`` runs were made, in a later session on 2026-12-25. The 1.06
+GHz grade was built again from an empty build folder at 6 threads (``make
+lane top change``, 277 s) from the main branch, whose design files, flow,
+scripts, constraints and configurations are those of commit 5234305; only
+``flow/release.sh``, which no stage reads, differs. In a clean clone of
+5234305 whose ``build`` link points at that folder, the same make then
+rebuilt no stage, and every sign-off run below ran from that clone at 7
+cores, two at a time:
+
+=========================================  =========  ======================================================
+run                                        wall time  verdict
+=========================================  =========  ======================================================
+``rdr_lane``, ``--release``                16 min     SIGNOFF PASS, 29 passed
+``rdr_lane_change``, ``--release``         17 min     SIGNOFF PASS, 30 passed
+``calcite_rdr``, ``--release``             27 min     SIGNOFF PASS, 30 passed
+``calcite_rdr_change``, ``--release``      29 min     SIGNOFF FAIL, 30 passed, failed: frozen alone
+=========================================  =========  ======================================================
+
+The lanes ran again because a top's run reads its lane's report. Every
+run passed its record check against ``runs/signoff.csv``, so its figures
+are the release's: setup +19.0 and +19.1 ps and hold +7.1 ps in the lanes,
+setup +129.7 ps and hold +7.4 ps in the top as built, +131.4 ps and
++10.0 ps in the top with the changed lanes. ``calcite_rdr_change`` failed
+only the frozen check that the command refuses, as in release 1.4's
+``--release`` run of it. ``make handoff handoff-change change-top-compare
+change-top-compare-bad`` on the same build passed: the top GDS checks (3
+of 3), 20 files each in ``build/handoff/`` and ``build/handoff/change/``
+naming commit 5234305, the six files of the changed top the same bytes as
+the handed-over top's, and the altered netlist failing. The chain tracer
+of ``make scan-shift`` gave the ten chain lengths of the integration
+notes (3,981 and 3,980 in each lane, 3,522 and 118 in the top), and the
+shift passed. The release build's DEFs were not kept, so this build's are
+not compared with them byte for byte; their SHA-256 sums, for a later
+build to compare with, begin:
+
+======================================  ============
+DEF                                     SHA-256
+======================================  ============
+``build/rdr_lane/6_final.def``          6c351943019
+``build/rdr_lane_change/6_final.def``   66e0b14c1d8
+``build/calcite_rdr/6_final.def``       c738096e467
+``build/calcite_rdr_eco/6_final.def``   4089d02ccdd
+======================================  ============
+
+The assembly ``build/calcite_rdr_change/6_final.def`` is the same bytes as
+``build/calcite_rdr_eco/6_final.def``.
 
 The frozen check of ``calcite_rdr_change`` stops with "frozen.start is the
 final layout itself". The top with the changed lanes is now written by a
@@ -302,7 +350,9 @@ Not closed
   command refuses (pending row, reason ``tool:``); the byte compare above
   stands in. So not every configuration gives SIGNOFF PASS.
 - The ``--release`` runs of ``calcite_rdr`` and ``calcite_rdr_change``
-  were not made in this release run (above).
+  were made on a second build of the same commit, not on the release
+  build (above); that of ``calcite_rdr_change`` failed on the frozen
+  check alone.
 - ``flow/release.sh`` as committed in the release commit cannot make a
   release run: its combined mode is refused by the command. The script was
   rewritten after the release commit to run the two kinds apart; the

@@ -119,6 +119,10 @@ record links to it.
 100 top      5234305, 1.2 GHz, ECO     flat       +16.0     0        +6.5     -         -      -          Release 1.5
 101 lane     5234305, ECO              release    +19.1     0        +7.1     -         0      4,988      Release 1.5
 102 top      5234305, ECO              release    +131.4    0        +10.0    -         0      2,592      Release 1.5
+103 lane     5234305, second build     release    +19.0     0        +7.1     -         0      4,988      Release 1.5
+104 lane     5234305, ECO, second      release    +19.1     0        +7.1     -         0      4,988      Release 1.5
+105 top      5234305, second build     release    +129.7    0        +7.4     -         0      2,577      Release 1.5
+106 top      5234305, change, second   release    +131.4    0        +10.0    -         0      2,592      Release 1.5
 === =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
@@ -186,5 +190,7 @@ record *Release 1.5*): runs 88 to 95 the ``--record`` runs of its
 and run 100 flat timing of the 1.2 GHz grade's handed-over assembly on the
 lane's sign-off parasitics. Run 93 is SIGNOFF OPEN on the frozen check that
 the command refuses. Runs 101 and 102 are ``--release`` runs on the same
-build after the make. The ``--release`` runs of ``calcite_rdr`` and
-``calcite_rdr_change`` were not made (run record *Release 1.5*).
+build after the make. Runs 103 to 106 are ``--release`` runs on a second
+build of the same commit, made from empty in a later session; run 106
+failed only the frozen check that the command refuses (run record
+*Release 1.5*).

@@ -22,7 +22,7 @@ in two speed grades with the same ports, outlines and pins: 1.06 GHz
 | 1.2 | 1.06 GHz | f408536 | 08b3f52 | signed off as built and as handed over |
 | 1.3 | 1.06 GHz | 737aef8 | 80ce271 | signed off as built and as handed over |
 | 1.4 | 1.06 GHz | 7062328 | 88df533 | signed off but for the frozen check of `calcite_rdr_change` |
-| 1.5 | 1.06 and 1.2 GHz | 5234305 | 46e3943 | signed off but for the frozen check of `calcite_rdr_change`; two `--release` runs of the 1.06 GHz tops not made |
+| 1.5 | 1.06 and 1.2 GHz | 5234305 | 46e3943 | signed off but for the frozen check of `calcite_rdr_change` |
 
 A release is built from its design-files commit (`git checkout COMMIT`, then
 `make all`); the record commit adds only its run record, figures and
@@ -50,11 +50,14 @@ command refuses (pending row, reason `tool:`; `make change-top-compare`
 stands in and passed). Every own check of both grades passed. The
 `--release` runs of `rdr_lane`, `rdr_lane_change`, `rdr_lane_1200`,
 `calcite_rdr_eco`, `calcite_rdr_1200` and `calcite_rdr_1200_eco` gave
-SIGNOFF PASS, `rdr_lane_change` and `calcite_rdr_eco` after the make; those
-of `calcite_rdr` and `calcite_rdr_change` were not made, for want of time
-(Open, below). Every figure equals the
-work build's, and every DEF is the same bytes: the 1.06 GHz grade's as in
-release 1.4's build. The release is therefore **not signed off in full**.
+SIGNOFF PASS, `rdr_lane_change` and `calcite_rdr_eco` after the make.
+Those of `calcite_rdr` and `calcite_rdr_change` were made in a later
+session, after the lanes' again, on a second build of the same commit
+made from empty: `calcite_rdr` gave SIGNOFF PASS, and
+`calcite_rdr_change` SIGNOFF FAIL on the refused frozen check alone. Every figure equals the work
+build's, and every DEF of the release build is the same bytes: the
+1.06 GHz grade's as in release 1.4's build. The release is therefore
+**not signed off in full**: `calcite_rdr_change` alone is not.
 
 ## The 1.06 GHz grade
 
@@ -171,25 +174,23 @@ release run of release 1.5: both levels signed off with `--record` and
 
 Open:
 
-- The `--release` runs of `calcite_rdr` and `calcite_rdr_change` were not
-  made in release 1.5's run: with the sign-off runs taking up to twice as
-  long on the shared machine, they would not have ended in time. Their
-  layouts are release 1.4's bytes, whose `--release` runs of those two gave
-  PASS and, for `calcite_rdr_change`, FAIL on the frozen check alone, and
-  that is all that stands for them. A release run of
-  both grades takes about 4 h for `make signoff` and as long again for the
-  `--release` runs beside it on 15 cores; `flow/release.sh`, rewritten after
-  the release commit because the command refuses `--record` and
-  `--release` in one run, runs both and has been tried only with stand-in
-  commands.
+- The `--release` runs of `calcite_rdr` and `calcite_rdr_change` of
+  release 1.5 ran on a second build of commit 5234305, made from empty in
+  a later session, not on the release build, which was no longer on the
+  machine; that build's DEFs were not compared byte for byte with the
+  release build's. In release 1.5's run, `make signoff` took about 4 h
+  and the `--release` runs beside it as long again on 15 cores;
+  `flow/release.sh`, rewritten after the release commit because the
+  command refuses `--record` and `--release` in one run, runs both and has
+  been tried only with stand-in commands.
 - `calcite_rdr_change` fails the sign-off's frozen check, which refuses a
   start equal to the final layout ("frozen.start is the final layout
   itself") (pending row, reason `tool:`). The top with the changed lanes is
   now written as an assembly of its own (`eco/change_top.tcl`), but its DEF
   is the same bytes as the handed-over top's, and the command 1.6d refuses
-  it with the same message; given the assembly's database instead, it stops
+  it with the same message (tried again on a build from empty); given the assembly's database instead, it stops
   on the database's newer schema. So `calcite_rdr_change` is SIGNOFF OPEN,
-  not PASS, in release 1.5. `make change-top-compare` stands in: the
+  not PASS, in release 1.5, and its `--release` run fails. `make change-top-compare` stands in: the
   top's netlists, abstract, parasitics and constraint sets in the change's
   hand-off, byte for byte against the base's.
 - In every bench run the stack's write buffer acts only in detecting tiles,
