@@ -8,8 +8,10 @@
 # build folder. A --release run compares its figures with the committed
 # record (runs/signoff.csv of the commit), which the command requires to come
 # from a run of its own, so --record and --release cannot be one run. The
-# --release runs of the lanes start at once; a top's waits until the make's
-# record run of its lane has ended, since the top reads that run's report.
+# --release runs of the lanes wait until the make's build has ended, which
+# the make shows by making its sign-off log folder in the empty build; a
+# top's waits until the make's record run of its lane has ended, since the
+# top reads that run's report.
 # Up to RELEASE_JOBS --release runs go at a time with RELEASE_CORES each.
 # Every exit status goes into the logs, and the script fails if any part did.
 set -u
@@ -47,7 +49,8 @@ record=$!
 
 # RELEASE RUNS
 cd "$second" || exit 2
-status_log="$checkout/build/signoff/logs/status.log"
+signoff_logs="$checkout/build/signoff/logs"
+status_log="$signoff_logs/status.log"
 configs=$(make -s --no-print-directory signoff-configs)
 test -n "$configs" || { echo "release: no configurations" | tee -a "$logs/release.log"; exit 1; }
 lanes=$(printf '%s\n' $configs | grep -v '^calcite_rdr')
@@ -65,10 +68,18 @@ recorded() {
   test -f "$status_log" && test "$(stat -c %Y "$status_log")" -ge "$start" \
     && grep -q "^$1 exit status" "$status_log"
 }
+# The build folder was empty at the start, so the log folder is the make's.
+built() {
+  test -d "$signoff_logs"
+}
 pids=()
 for config in $lanes $tops; do
-  case $config in calcite_rdr*) until recorded "$(lane_of "$config")"; do
-    kill -0 $record 2>/dev/null || break; sleep 30; done ;; esac
+  case $config in
+    calcite_rdr*) until recorded "$(lane_of "$config")"; do
+      kill -0 $record 2>/dev/null || break; sleep 30; done ;;
+    *) until built; do
+      kill -0 $record 2>/dev/null || break; sleep 30; done ;;
+  esac
   while test "$(jobs -rp | grep -vc "^$record\$")" -ge "$jobs"; do sleep 30; done
   (
     begin=$(date +%s)
