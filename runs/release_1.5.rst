@@ -167,6 +167,72 @@ DEF                                     SHA-256
 The assembly ``build/calcite_rdr_change/6_final.def`` is the same bytes as
 ``build/calcite_rdr_eco/6_final.def``.
 
+The release script, run whole
+-----------------------------
+
+The same session then ran ``flow/release.sh`` whole for the first time,
+on commit 5234305, with new clones, a new empty build folder and the
+settings ``THREADS=6 SIGNOFF_JOBS=2 SIGNOFF_CORES=4 RELEASE_JOBS=2
+RELEASE_CORES=3``, so that the make's runs and the ``--release`` runs
+together asked for 14 of the 15 cores.
+
+The first try, with the script as rewritten after the release commit,
+started the lanes' ``--release`` runs at once, on the still empty build:
+``rdr_lane_change`` and ``rdr_lane_1200`` gave SIGNOFF FAIL within a
+second on missing files, and the try was stopped after about a minute.
+Commit 17a6157 makes the lanes' ``--release`` runs wait until the make has
+made its sign-off log folder, which it does after ``make all``. The second
+try, with the script of 17a6157, started at 14:13 UTC:
+
+- ``make all`` built both grades from the empty folder, and ``make
+  signoff`` ended on ``make signoff: exit status 0`` after 11,517 s
+  (3 h 12 min). Its ``--record`` runs gave SIGNOFF PASS for the seven
+  configurations that passed in the first release run and SIGNOFF OPEN
+  for ``calcite_rdr_change`` on the refused frozen check, and every own
+  check of both grades passed.
+- Its ``--release`` runs, from the second clone:
+
+  =========================================  =========  ============================================================
+  run                                        wall time  verdict
+  =========================================  =========  ============================================================
+  ``rdr_lane``, ``--release``                41 min     SIGNOFF PASS, 29 passed
+  ``rdr_lane_change``, ``--release``         46 min     SIGNOFF PASS, 30 passed
+  ``rdr_lane_1200``, ``--release``           47 min     SIGNOFF PASS, 29 passed
+  ``calcite_rdr``, ``--release``             67 min     SIGNOFF PASS, 30 passed
+  ``calcite_rdr_eco``, ``--release``         105 min    SIGNOFF PASS, 31 passed
+  ``calcite_rdr_change``, ``--release``      105 min    SIGNOFF FAIL, 30 passed, failed: frozen alone
+  ``calcite_rdr_1200``, ``--release``        61 min     SIGNOFF PASS, 30 passed
+  ``calcite_rdr_1200_eco``, ``--release``    -          stopped unfinished at 18:41 UTC
+  =========================================  =========  ============================================================
+
+Two changes were made by hand while it ran. At 14:28 UTC, with the load
+at 20 on 15 cores, the ``--release`` runs and the script's loop that
+starts them were set to scheduling priority nice 10, so that the make came
+first. At 15:43 UTC the make's group of top runs was raised from two to
+three runs at a time, by the signal that its ``xargs`` takes for this, so
+that the last three tops ran together; an earlier signal meant for it
+reached the lanes' group after its last run had started and changed
+nothing.
+
+Every finished ``--release`` run passed its record check, so the figures
+are the release's, and the ``--record`` runs left ``runs/signoff.csv`` of
+the clone unchanged.
+The 1.06 GHz grade's DEFs are the same bytes as those of the second build
+above (the SHA-256 prefixes in the table there). The make's flat timing
+gave, besides the figures of the README, 324.0 ps of insertion and
+48.1 ps of skew at FF for the 1.06 GHz assembly (324.0 ps and 48.0 ps with
+the changed lanes), and 338.3 ps and 59.5 ps for the 1.2 GHz grade; its
+Liberty check found the top's 622 arcs within 1.1 ps of flat timing at SS
+and 0.7 ps at FF.
+
+The session had to end before the ``--release`` run of
+``calcite_rdr_1200_eco`` ended: it had waited for a free place behind the
+slower tops, started at 18:04 UTC, and was stopped with the script at
+18:41 UTC, so the script's closing count of exit statuses and its own exit
+status did not run. That configuration gave SIGNOFF PASS with
+``--release`` in the first release run. The script has now run whole but
+for that run and its last lines.
+
 The frozen check of ``calcite_rdr_change`` stops with "frozen.start is the
 final layout itself". The top with the changed lanes is now written by a
 stage of its own (``eco/change_top.tcl``: it opens the handed-over top's

@@ -123,6 +123,21 @@ record links to it.
 104 lane     5234305, ECO, second      release    +19.1     0        +7.1     -         0      4,988      Release 1.5
 105 top      5234305, second build     release    +129.7    0        +7.4     -         0      2,577      Release 1.5
 106 top      5234305, change, second   release    +131.4    0        +10.0    -         0      2,592      Release 1.5
+107 lane     5234305                   sign-off   +19.0     0        +7.1     -         0      4,988      Release 1.5
+108 lane     5234305, ECO              sign-off   +19.1     0        +7.1     -         0      4,988      Release 1.5
+109 lane     5234305, 1.2 GHz          sign-off   +10.2     0        +6.6     -         0      5,032      Release 1.5
+110 top      5234305                   sign-off   +129.7    0        +7.4     -         0      2,577      Release 1.5
+111 top      5234305, ECO              sign-off   +131.4    0        +10.0    -         0      2,592      Release 1.5
+112 top      5234305, change           sign-off   +131.4    0        +10.0    -         0      2,592      Release 1.5
+113 top      5234305, 1.2 GHz          sign-off   +58.4     0        +8.7     -         0      2,532      Release 1.5
+114 top      5234305, 1.2 GHz, ECO     sign-off   +53.1     0        +8.7     -         0      2,558      Release 1.5
+115 lane     5234305                   release    +19.0     0        +7.1     -         0      4,988      Release 1.5
+116 lane     5234305, ECO              release    +19.1     0        +7.1     -         0      4,988      Release 1.5
+117 lane     5234305, 1.2 GHz          release    +10.2     0        +6.6     -         0      5,032      Release 1.5
+118 top      5234305                   release    +129.7    0        +7.4     -         0      2,577      Release 1.5
+119 top      5234305, ECO              release    +131.4    0        +10.0    -         0      2,592      Release 1.5
+120 top      5234305, change           release    +131.4    0        +10.0    -         0      2,592      Release 1.5
+121 top      5234305, 1.2 GHz          release    +58.4     0        +8.7     -         0      2,532      Release 1.5
 === =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
@@ -194,3 +209,9 @@ build after the make. Runs 103 to 106 are ``--release`` runs on a second
 build of the same commit, made from empty in a later session; run 106
 failed only the frozen check that the command refuses (run record
 *Release 1.5*).
+
+Runs 107 to 121 are the whole run of the release script on commit 5234305
+in the same later session, on a build of its own made from empty: runs 107
+to 114 the ``--record`` runs of its ``make signoff``, runs 115 to 121 its
+``--release`` runs, of which run 120 failed only the refused frozen check
+(run record *Release 1.5*, section The release script, run whole).

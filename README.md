@@ -181,8 +181,14 @@ Open:
   release build's. In release 1.5's run, `make signoff` took about 4 h
   and the `--release` runs beside it as long again on 15 cores;
   `flow/release.sh`, rewritten after the release commit because the
-  command refuses `--record` and `--release` in one run, runs both and has
-  been tried only with stand-in commands.
+  command refuses `--record` and `--release` in one run, then ran on
+  5234305 from empty in a later session, after a fix of when the lanes'
+  `--release` runs start (17a6157): its `make signoff` ended on exit
+  status 0 after 3 h 12 min, and seven of its eight `--release` runs
+  ended as in the first release run (six PASS, `calcite_rdr_change` FAIL
+  on the frozen check); that of `calcite_rdr_1200_eco` was stopped
+  unfinished at the end of the session, so the script's last lines have
+  not run.
 - `calcite_rdr_change` fails the sign-off's frozen check, which refuses a
   start equal to the final layout ("frozen.start is the final layout
   itself") (pending row, reason `tool:`). The top with the changed lanes is
