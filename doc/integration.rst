@@ -9,7 +9,7 @@ carries the top logic.
 
 The block is 314.01 x 386.37 um, with lanes of 136 x 188 um. It is handed
 over as release 1.5, whose 1.06 GHz layouts are those of release 1.4.
-Figures in these notes are from release 1.5's release run (run record
+Figures in these notes are from release 1.5's release runs (run record
 *Release 1.5*), unless another run record is named.
 
 Clocks
@@ -23,8 +23,9 @@ Clocks
 - The ``s_axil_`` ports are timed on ``axi_clk`` at the boundary.
 - Inside the block, insertion delay from the ``clk`` pin to any register is at
   most 600 ps and skew at most 100 ps. Flat timing measures up to 509.7 ps
-  at SS, with 67.0 ps of skew. The ``axi_clk`` tree is balanced to the
-  ``clk`` arrival at the top's registers.
+  at SS and 324.0 ps at FF, with 67.0 ps and 48.1 ps of skew. The
+  ``axi_clk`` tree is balanced to the ``clk`` arrival at the top's
+  registers.
 - For balancing the adjacent blocks, the top's Liberty views carry the clock
   tree paths to its port registers, over both edges and without OCV
   derates.
@@ -71,7 +72,7 @@ Resets are asynchronous. ``scan_en`` and ``test_mode`` are static in ``func``,
 and the scan ports keep 94 ps outside there. In ``shift`` every port has 4 ns
 of its 10 ns period outside. The top's views were checked against flat timing
 at SS and FF (``make liberty-check``): the setup and hold arcs of all 332
-``in_``, ``out_`` and ``s_axil_`` ports agree within 3 ps. In flat timing
+``in_``, ``out_`` and ``s_axil_`` ports agree within 1.1 ps. In flat timing
 with 0 ps of minimum delay at every input, hold at FF inside the block is at
 least +7.1 ps (+9.9 ps in the top's own logic).
 
@@ -138,10 +139,10 @@ The 1.2 GHz grade has the function of the changed design (section Detection
 change of release 1.4) and the same ports, outline, pins, pin order,
 keep-out and power grid as the 1.06 GHz grade, so it drops into the same
 chip floorplan. Its views are handed over in ``build/handoff/1200/``. The
-figures below are from release 1.5's release run, but for those at FF and
-the Liberty clock paths, which are from the grade's work build (run record
-*1.2 GHz grade: first closure*), whose layouts the release rebuilt byte for
-byte. An integrator changes the following.
+figures below are from release 1.5's release runs, but for the Liberty
+clock paths, which are from the grade's work build (run record *1.2 GHz
+grade: first closure*), whose layouts the release rebuilt byte for byte.
+An integrator changes the following.
 
 - ``clk`` has a period of 833 ps (1.2 GHz) and ``axi_clk`` of 1666 ps,
   still ``clk`` divided by two with aligned rising edges. ``shift`` mode
