@@ -22,7 +22,7 @@ in two speed grades with the same ports, outlines and pins: 1.06 GHz
 | 1.2 | 1.06 GHz | f408536 | 08b3f52 | signed off as built and as handed over |
 | 1.3 | 1.06 GHz | 737aef8 | 80ce271 | signed off as built and as handed over |
 | 1.4 | 1.06 GHz | 7062328 | 88df533 | signed off but for the frozen check of `calcite_rdr_change` |
-| 1.5 | 1.06 and 1.2 GHz | 5234305 | 80f7e63 | signed off but for the frozen check of `calcite_rdr_change` |
+| 1.5 | 1.06 and 1.2 GHz | 5234305 | 73a5db1 | signed off but for the frozen check of `calcite_rdr_change` |
 
 A release is built from its design-files commit (`git checkout COMMIT`, then
 `make all`); the record commit adds only its run record, figures and
@@ -33,7 +33,7 @@ reference.
 
 ## Release 1.5
 
-**Release 1.5 (design files of commit 5234305, record 80f7e63)** carries both
+**Release 1.5 (design files of commit 5234305, record 73a5db1)** carries both
 grades. Its build came from an empty build folder in a clean checkout of
 the release commit, and its `make signoff` ran the eight sign-off
 configurations with `--record`, three at a time, and then the own checks of
