@@ -184,8 +184,8 @@ arrive in either order, and a write is pending once both have been received.
      - The tile keeps the thresholds looked up when its header passed the
        framer. A write answered before the tile's ``in_first`` beat is taken
        applies to the tile. A write whose AW or W is taken at or after the
-       edge that takes beat 2 of the tile does not. Between the two, the
-       outcome is free.
+       edge that takes the second beat after the tile's ``in_first`` beat
+       does not. Between the two, the outcome is free.
    * - a write and a read both pending when the next access starts
      - The write goes first, whichever arrived first, so a read of the same
        register returns the new value.
