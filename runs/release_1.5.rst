@@ -244,7 +244,9 @@ change touches nothing of the top, the two DEFs are the same bytes, and the
 command refuses them as one layout. Given the assembly's database as
 ``files.odb`` instead, the check stops on "incompatible database schema
 revision 0.139 > 0.129": the router writes a newer database schema than the
-command reads. The pending row (reason ``tool:``) stays with both messages,
+command reads. Run alone (``--only frozen``) on the work build in the next
+session, with the same command 1.6d, the check stopped on the same
+message. The pending row (reason ``tool:``) stays with both messages,
 and ``make change-top-compare`` stands in (own checks, below).
 
 Timing classes before and after
