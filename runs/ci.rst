@@ -250,3 +250,11 @@ threads on a machine that built the release beside it. The 1.2 GHz lane's
 part is the largest addition since release 1.4; at 6 threads on a quieter
 machine the whole took 19.7 minutes (above). The lock check reported N/A,
 since the clone had no lock beside it. Nothing was left out.
+
+A clean clone of commit ced5e67 (release 1.5's design files with later
+text changes) ran ``.ci/run`` with ``HOME`` empty, at scheduling priority
+nice 10, beside a ``--release`` run with 8 cores. It passed
+(``ci: bench-sim`` last, exit status 0); its log was last written about
+16 minutes after the clone was made. The parts' own times were 514 s for
+the sign-off part, 116 s for the lane, 127 s for the 1.2 GHz lane and
+176 s for the top's early run.

@@ -202,7 +202,7 @@ try, with the script of 17a6157, started at 14:13 UTC:
   ``calcite_rdr_eco``, ``--release``         105 min    SIGNOFF PASS, 31 passed
   ``calcite_rdr_change``, ``--release``      105 min    SIGNOFF FAIL, 30 passed, failed: frozen alone
   ``calcite_rdr_1200``, ``--release``        61 min     SIGNOFF PASS, 30 passed
-  ``calcite_rdr_1200_eco``, ``--release``    -          stopped unfinished at 18:41 UTC
+  ``calcite_rdr_1200_eco``, ``--release``    26 min     SIGNOFF PASS, 31 passed (by hand in the next session, below)
   =========================================  =========  ============================================================
 
 Two changes were made by hand while it ran. At 14:28 UTC, with the load
@@ -230,8 +230,17 @@ The session had to end before the ``--release`` run of
 slower tops, started at 18:04 UTC, and was stopped with the script at
 18:41 UTC, so the script's closing count of exit statuses and its own exit
 status did not run. That configuration gave SIGNOFF PASS with
-``--release`` in the first release run. The script has now run whole but
-for that run and its last lines.
+``--release`` in the first release run.
+
+In the next session that run was made by hand, with the script's command
+line but ``-j 8`` and no other run beside it, from a new clone of 5234305
+on the script's build, which was still on the machine as the script left
+it: SIGNOFF PASS with 31 checks passed, its record check included, after
+1,563 s. The script's closing lines were then run alone on a copy of its
+log with that run's exit line added: seven of eight ``--release`` exit
+statuses were 0, and the script's exit status was 1, for
+``calcite_rdr_change``. So every run of the script has ended, but the
+script has not run whole in one go to its own exit status.
 
 The frozen check of ``calcite_rdr_change`` stops with "frozen.start is the
 final layout itself". The top with the changed lanes is now written by a

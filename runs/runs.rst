@@ -138,6 +138,7 @@ record links to it.
 119 top      5234305, ECO              release    +131.4    0        +10.0    -         0      2,592      Release 1.5
 120 top      5234305, change           release    +131.4    0        +10.0    -         0      2,592      Release 1.5
 121 top      5234305, 1.2 GHz          release    +58.4     0        +8.7     -         0      2,532      Release 1.5
+122 top      5234305, 1.2 GHz, ECO     release    +53.1     0        +8.7     -         0      2,558      Release 1.5
 === =======  ========================  =========  ========  =======  =======  ========  =====  =========  ============================
 
 Overflow is the global router's, after repair: a few edges stood over the
@@ -214,4 +215,6 @@ Runs 107 to 121 are the whole run of the release script on commit 5234305
 in the same later session, on a build of its own made from empty: runs 107
 to 114 the ``--record`` runs of its ``make signoff``, runs 115 to 121 its
 ``--release`` runs, of which run 120 failed only the refused frozen check
-(run record *Release 1.5*, section The release script, run whole).
+(run record *Release 1.5*, section The release script, run whole). Run 122
+is the script's last ``--release`` run, stopped with the script and made
+by hand on the same build in the next session.

@@ -186,9 +186,11 @@ Open:
   `--release` runs start (17a6157): its `make signoff` ended on exit
   status 0 after 3 h 12 min, and seven of its eight `--release` runs
   ended as in the first release run (six PASS, `calcite_rdr_change` FAIL
-  on the frozen check); that of `calcite_rdr_1200_eco` was stopped
-  unfinished at the end of the session, so the script's last lines have
-  not run.
+  on the frozen check); that of `calcite_rdr_1200_eco`, stopped with the
+  script at the end of that session, was made by hand on the same build in
+  the next and gave SIGNOFF PASS, and the script's closing lines, run alone
+  on its log, gave exit status 1 for `calcite_rdr_change`. The script has
+  not yet run whole in one go to its own exit status.
 - `calcite_rdr_change` fails the sign-off's frozen check, which refuses a
   start equal to the final layout ("frozen.start is the final layout
   itself") (pending row, reason `tool:`). The top with the changed lanes is
